@@ -1,0 +1,774 @@
+Interface
+=========
+
+This manual gives what is seen at the ports and registers of ``ddc_top``
+and of the hardened partition ``ddc_channel``. All times are in
+``clk_sample`` edges unless a clock is named. Edge 0 of a command is the
+``clk_sample`` edge at which the sequencer input register captures
+``seq_valid`` high.
+
+Bands are numbered 0 to 7. Band ``2k + b`` is band ``b`` (0 proton,
+1 heteronuclear) of channel ``k``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk_sample``
+     - in
+     - 1
+     -
+     - sample clock, 120 MHz (``scan_clk`` in shift mode)
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 50 MHz, asynchronous (``scan_clk`` in shift mode)
+   * - ``rst_sample_n``
+     - in
+     - 1
+     - async
+     - sample domain reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register domain reset, active low
+   * - ``adcK_data``
+     - in
+     - 14
+     - ``clk_sample``
+     - ADC sample of channel K (0 to 3), two's complement
+   * - ``adcK_ovr``
+     - in
+     - 1
+     - ``clk_sample``
+     - ADC overrange of channel K
+   * - ``seq_event``
+     - in
+     - 64
+     - ``clk_sample``
+     - sequencer event word
+   * - ``seq_valid``
+     - in
+     - 1
+     - ``clk_sample``
+     - event valid, one cycle per event
+   * - ``seq_gate``
+     - in
+     - 8
+     - ``clk_sample``
+     - acquisition gate of each band, level
+   * - ``seq_status``
+     - out
+     - 8
+     - ``clk_sample``
+     - status bits, see `Status`_
+   * - ``acq_valid``
+     - out
+     - 1
+     - ``clk_sample``
+     - output word valid
+   * - ``acq_ready``
+     - in
+     - 1
+     - ``clk_sample``
+     - receiver ready
+   * - ``acq_data``
+     - out
+     - 64
+     - ``clk_sample``
+     - output word, see `Output words`_
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - register request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``clk_reg``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid while ``reg_ack`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan modes, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 18
+     - ``scan_clk``
+     - bits 4k to 4k+3 feed channel k, bits 16 and 17 the top's chains
+   * - ``scan_out``
+     - out
+     - 18
+     - ``scan_clk``
+     - chain outputs, numbered as ``scan_in``
+
+Every output of ``ddc_top`` comes from a register. In the RTL the scan
+outputs of the top's own chains are tied low, and the chains are stitched
+in the layout.
+
+Sequencer events
+----------------
+
+An event is taken at a ``clk_sample`` edge where ``seq_valid`` is high and
+``seq_status[0]`` (ready) was high in the cycle before that edge. Events
+and gate changes that arrive while the ready bit is low are ignored, and
+the gates then read as closed.
+
+The channels and the top leave a sample reset on the same edge, called
+edge ``r``, and capture ADC sample 0 at it. ``seq_status[0]`` is high from
+edge ``r`` on, so the first event can be taken at edge ``r + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:0]``
+     - value
+   * - ``[39:32]``
+     - band mask, bit ``n`` selects band ``n``
+   * - ``[42:40]``
+     - opcode
+   * - ``[63:43]``
+     - reserved, must be zero
+
+An event with a reserved bit set is refused. It has no effect and sets the
+event-refused bit of the status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - effect on each masked band
+   * - 0
+     - no operation
+     - none
+   * - 1
+     - set frequency
+     - active frequency and shadow frequency take the value
+   * - 2
+     - set phase
+     - active phase offset and shadow phase offset take the value
+   * - 3
+     - apply
+     - frequency, phase offset, CIC rate, coefficient set and output
+       shift are loaded from the shadow configuration, and the CIC
+       decimation count restarts
+   * - 4
+     - clear time stamp
+     - the mask is ignored; the top's time stamp and every channel's copy
+       restart from 0 (see `Time stamp`_)
+   * - 5
+     - insert marker
+     - the mask is ignored; one marker word is sent (see `Output words`_)
+   * - 6
+     - load phase accumulator
+     - the phase accumulator takes the value
+   * - 7
+     - measure
+     - the mask is ignored; every channel's busy and total counters
+       measure ``value[15:0]`` periods of 256 cycles (0 is refused)
+
+Set frequency, set phase and apply never load the phase accumulator, so
+the phase stays continuous across a frequency change. The phase of an
+apply is the phase offset. Load phase accumulator is the only command that
+moves the accumulator, and it acts on all masked bands on the same edge.
+
+Command timing
+~~~~~~~~~~~~~~
+
+A command captured at edge 0 is decoded at edge 1, reaches the broadcast
+copies at edge 2 and the channel command input registers at edge 3. For a
+masked band the active frequency register loads at edge 4, the phase
+offset register and a load of the phase accumulator at edge 5. The mixer
+output register first holds a product made with the new frequency, phase
+offset or accumulator value at edge 10, in every channel. A CIC rate
+loaded by an apply acts from the same sample as the frequency, sample
+``c + 3`` in the terms of the data path in the specification. The
+coefficient set and the output shift load into the channel's active
+registers at edge 4, and each filter job uses the values that it latches
+at its grant.
+
+The gates ``seq_gate`` follow the same path and reach the channel's
+``gate`` input register at edge 3.
+
+Commands from the register port (`Register map`_: apply and measure) enter
+the same decode stage. A sequencer event taken in a cycle has the decode
+stage first, and a register command then waits one cycle. A register
+command therefore reaches all channels on one edge, as a sequencer command
+does.
+
+Shadow writes from commands and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Set frequency and set phase write the shadow at edge 1. Register writes to
+a shadow field take effect on the ``clk_sample`` edge at which the
+register crossing performs the write. Where a register write and a command
+write the same band's field on the same edge, the command's value remains,
+as if the register write had come one cycle earlier. The register write is
+still acknowledged.
+
+An apply loads the shadow values that stand after its edge 2. A register
+write performed at edge 2 or earlier is included, and a later one is not.
+
+Time stamp
+----------
+
+The top keeps a 48-bit time stamp and each channel a copy of its low 9
+bits. Both count ``clk_sample`` edges and are equal to each other. After
+the sample domain leaves reset both read 0 after the first edge at which
+the channels are out of reset. After a clear time stamp command captured
+at edge ``c`` they read ``t - c`` after edge ``t``.
+
+The time of an ADC sample is the value of the time stamp after the edge at
+which the channel's ADC input register captures that sample. The time of a
+marker is the value of the time stamp after the marker event's edge 0.
+
+Gates and flags
+---------------
+
+Each band has a gate. The gate value captured by the channel at edge ``t``
+belongs to the ADC sample captured at edge ``t``. An output sample is sent
+only if the gate of its time-defining sample (see the data path in the
+specification) is high.
+The filters keep running while the gate is low, so they stay full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - bit of ``outN_flags``
+     - set on an output when
+   * - first
+     - 0
+     - it is sent and the band's previous output was not (or it is the
+       band's first output after reset)
+   * - overrange
+     - 1
+     - ``adc_ovr`` was high on any sample after the time-defining sample
+       of the band's previous output, up to and including its own
+   * - lost
+     - 2
+     - an output of the band, or an input of one of its filter stages,
+       was dropped since the band's previous sent output
+
+Output words
+------------
+
+``acq_data`` carries one word per transfer. A transfer takes place at
+every ``clk_sample`` edge where ``acq_valid`` and ``acq_ready`` are both
+high. ``acq_valid`` stays high and ``acq_data`` unchanged until the
+transfer.
+
+.. list-table:: Sample word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:40]``
+     - I, 24 bits, two's complement
+   * - ``[39:16]``
+     - Q, 24 bits, two's complement
+   * - ``[15]``
+     - 0
+   * - ``[14:12]``
+     - band number
+   * - ``[11:9]``
+     - flags: lost, overrange, first
+   * - ``[8:0]``
+     - time of the time-defining sample, low 9 bits
+
+.. list-table:: Marker word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:16]``
+     - time of the marker, 48 bits
+   * - ``[15]``
+     - 1
+   * - ``[14:0]``
+     - ``value[14:0]`` of the insert marker command
+
+Bit 15 tells a marker from a sample. The 9-bit time wraps every 512
+cycles, and the longest spacing between outputs of one band is 256 cycles
+(R = 64 and decimation by 4), so the receiver can extend a sample's time
+from the last marker and the previous sample of the band.
+
+A marker is written to the output FIFO ahead of every sample word that the
+packer has not yet accepted at the marker's edge 2. If the FIFO is full
+the marker waits in a one-word register. A marker that arrives while
+another waits is lost and sets the marker-lost bit of the status.
+
+The eight band streams are served round-robin by word. When the FIFO is
+full the top stops accepting band words, and a channel whose band output
+is still held drops the next output of that band and flags it as lost.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in the ``clk_reg`` domain.
+
+1. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The port raises ``reg_ack``. For a read ``reg_rdata`` is valid from
+   this edge until ``reg_ack`` falls.
+3. The master lowers ``reg_req``. It keeps address, direction and data
+   stable until then.
+4. The port lowers ``reg_ack``. The master may raise ``reg_req`` for the
+   next access on any edge after it samples ``reg_ack`` low.
+
+The request is captured in a held register at the ``clk_reg`` edge that
+first samples ``reg_req`` high, and passes to ``clk_sample`` through a
+two-stage synchronizer. The access is performed in the sample domain: a
+top register in the cycle after the synchronized request rises, a channel
+access by a channel bus request that waits for the channel's acknowledge.
+The acknowledge returns to ``clk_reg`` through a two-stage synchronizer.
+An access takes about 6 ``clk_reg`` cycles to a top register, and longer
+to a coefficient memory, whose access waits for the end of the current
+filter job of that band (at most 48 taps and the turnaround, about 52
+``clk_sample`` cycles).
+
+A write is performed at one ``clk_sample`` edge, whole. For a top register
+that is the edge at which the register takes the value. For a channel
+access it is the edge at which ``bus_req`` is issued. Once issued the
+channel completes it, whatever happens to the crossing afterwards.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. ``reg_addr[11:10]`` selects channel ``k``
+and ``reg_addr[9:0]`` is that channel's bus address, except where
+``reg_addr[9:8]`` is 3, which selects the top's registers. Of those only
+the ones in the table decode. Every other address reads 0 and ignores a
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - ``0x300 + 8n``
+     - ``FREQ[n]``
+     - rw
+     - 0
+     - shadow frequency of band n, 32 bits
+   * - ``0x301 + 8n``
+     - ``PHASE[n]``
+     - rw
+     - 0
+     - shadow phase offset of band n, 32 bits
+   * - ``0x302 + 8n``
+     - ``RATE[n]``
+     - rw
+     - 63
+     - shadow CIC rate code ``R - 1`` in bits ``[5:0]``; a code below 7
+       is refused
+   * - ``0x303 + 8n``
+     - ``SET[n]``
+     - rw
+     - 0
+     - shadow coefficient set in bits ``[1:0]``
+   * - ``0x304 + 8n``
+     - ``SHIFT[n]``
+     - rw
+     - 0
+     - shadow output shift in bits ``[3:0]``
+   * - ``0x340``
+     - ``APPLY``
+     - w
+     -
+     - a write issues an apply to the bands in bits ``[7:0]``; reads 0
+   * - ``0x341``
+     - ``STATUS``
+     - r, w1c
+     - 0
+     - the status bits below; a write of 1 clears a sticky bit
+   * - ``0x342``
+     - ``MEASURE``
+     - rw
+     - 0
+     - a write issues a measure of ``[15:0]`` periods (0 is refused);
+       reads the last count written
+   * - ``k·0x400 + 0x000`` to ``+ 0x0FF``
+     - ``COEF0``
+     - rw
+     -
+     - channel k, band 0 coefficient memory, word ``[7:0]``
+   * - ``k·0x400 + 0x100`` to ``+ 0x1FF``
+     - ``COEF1``
+     - rw
+     -
+     - channel k, band 1 coefficient memory
+   * - ``k·0x400 + 0x200``
+     - ``BUSY``
+     - r
+     - 0
+     - channel k, busy cycles of the last measure (24 bits)
+   * - ``k·0x400 + 0x201``
+     - ``TOTAL``
+     - r
+     - 0
+     - channel k, total cycles of the last measure (24 bits)
+   * - ``k·0x400 + 0x202``
+     - ``MSTAT``
+     - r
+     - 0
+     - channel k, bit 0 measure running, bit 1 measure done
+
+A refused write changes nothing, is acknowledged, and sets the refusal bit
+of the status. These writes are refused: a ``RATE`` code below 7, a
+``MEASURE`` count of 0, and a coefficient word that belongs to the set
+that the band is using (its active set, words ``36·s`` to ``36·s + 35``).
+
+A band's coefficient set ``s`` holds 36 words from word ``36·s``. Words
+0 to 11 of a set hold the 24 stage-1 coefficients and words 12 to 35 the 48
+stage-2 coefficients, two to a word. Coefficient ``2j`` is in bits
+``[15:0]`` of word ``j`` and coefficient ``2j + 1`` in bits ``[31:16]``,
+each 16-bit two's complement with 15 fractional bits. Words 144 to 255
+are memory without a use.
+
+Status
+~~~~~~
+
+``seq_status`` and ``STATUS`` hold the same bits. ``seq_status`` is
+registered and follows a change one edge later than ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - kind
+     - set when
+   * - 0
+     - ready
+     - level
+     - the sample domain is out of reset and the sequencer input is open
+   * - 1
+     - FIFO half
+     - level
+     - the output FIFO holds 256 words or more
+   * - 2
+     - FIFO full
+     - level
+     - the output FIFO holds 512 words
+   * - 3
+     - refusal
+     - sticky
+     - a register write was refused
+   * - 4
+     - lost
+     - sticky
+     - a sample word with the lost flag entered the FIFO
+   * - 5
+     - marker lost
+     - sticky
+     - a marker was lost
+   * - 6
+     - overrange
+     - sticky
+     - a sample word with the overrange flag entered the FIFO
+   * - 7
+     - event refused
+     - sticky
+     - a sequencer event had a reserved bit set
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - sequencer event and register command in one cycle
+     - the event is decoded first, the register command one cycle later
+   * - register write and set command on one shadow field, same edge
+     - the command's value remains
+   * - two sequencer commands on consecutive edges
+     - both act, in order, each with the latency of a single command
+   * - coefficient access and a filter job of the same band
+     - the access takes the first cycle after the current job ends; the
+       next job of the band waits that cycle
+   * - coefficient write and an apply that changes the active set
+     - decided at the access's cycle: a word of the set then active is
+       refused
+   * - band word and FIFO full
+     - the word is held in the channel; the next output of that band is
+       dropped and flagged
+   * - marker and band words
+     - the marker goes first (see `Output words`_)
+   * - measure command while a measure runs
+     - the new measure restarts the counters at the next boundary
+
+Resets
+------
+
+``rst_sample_n`` and ``rst_reg_n`` are asserted asynchronously and
+released through a reset synchronizer of their own domain. In test mode
+the synchronizers are bypassed. Each reset must be held low for at least
+80 ns (four ``clk_reg`` periods), which every synchronizer, pipeline and
+handshake that it clears needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - leaves running
+   * - ``rst_sample_n``
+     - the four channels, sequencer interface, time stamp, shadow
+       configuration, stream arbiter, packer, FIFO pointers, the sample
+       half of the register crossing, and (through its synchronizer in
+       the register domain) the register half
+     - nothing in the sample domain
+   * - ``rst_reg_n``
+     - the register half of the crossing, and (through a synchronizer in
+       the sample domain that times assertion and release) the sample
+       half
+     - the channels, the shadow configuration and all sample traffic
+
+A reset of the other domain reaches each half of the crossing as a
+synchronous clear. A write that has started in the sample domain is
+therefore never cut in the middle.
+
+An access in flight when either reset asserts is abandoned. ``reg_ack``
+stays low and ``reg_req`` is ignored until both halves are out of reset and
+any channel bus access that the sample half has issued has been
+acknowledged. That acknowledge is discarded. The port then serves a
+request only after it has sampled ``reg_req`` low at a ``clk_reg`` edge,
+and edges during the reset count. A master that holds ``reg_req`` low
+during the reset and raises it in the first cycle after is served once the
+port opens. A master whose request stays high through the reset is not
+served until it lowers it.
+
+.. list-table:: Outcome of a write by the cycle in which a reset asserts
+   :header-rows: 1
+
+   * - reset asserts
+     - write
+   * - before the sample half performs the write
+     - not performed
+   * - at or after the edge that performs it
+     - performed, whole
+   * - after ``reg_ack`` has risen
+     - performed; ``reg_ack`` may fall before ``reg_req``
+
+No port accepts a transfer while the logic behind it is in reset. The
+sequencer input waits for the ready bit, ``acq_valid`` is low, and the
+register port is closed as above. The ADC inputs are ignored.
+
+``ddc_channel`` ports
+---------------------
+
+Every channel input is captured in a register at the boundary and every
+output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk_sample``
+     - in
+     - 1
+     - sample clock
+   * - ``rst_sample_n``
+     - in
+     - 1
+     - synchronized sample reset from the top, active low
+   * - ``adc_data``
+     - in
+     - 14
+     - ADC sample
+   * - ``adc_ovr``
+     - in
+     - 1
+     - ADC overrange
+   * - ``cmd_valid``
+     - in
+     - 1
+     - command valid, one cycle
+   * - ``cmd_op``
+     - in
+     - 3
+     - opcode, as in `Sequencer events`_
+   * - ``cmd_band``
+     - in
+     - 2
+     - band mask of this channel (bit b for band b)
+   * - ``cmd_value``
+     - in
+     - 32
+     - value
+   * - ``gate``
+     - in
+     - 2
+     - gates of bands 0 and 1
+   * - ``cfg_freq0``, ``cfg_freq1``
+     - in
+     - 32
+     - shadow frequency
+   * - ``cfg_phase0``, ``cfg_phase1``
+     - in
+     - 32
+     - shadow phase offset
+   * - ``cfg_rate0``, ``cfg_rate1``
+     - in
+     - 6
+     - shadow rate code ``R - 1``
+   * - ``cfg_set0``, ``cfg_set1``
+     - in
+     - 2
+     - shadow coefficient set
+   * - ``cfg_shift0``, ``cfg_shift1``
+     - in
+     - 4
+     - shadow output shift
+   * - ``bus_req``
+     - in
+     - 1
+     - channel bus request, one cycle
+   * - ``bus_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``bus_addr``
+     - in
+     - 10
+     - channel bus address
+   * - ``bus_wdata``
+     - in
+     - 32
+     - write data
+   * - ``bus_ack``
+     - out
+     - 1
+     - acknowledge, one cycle
+   * - ``bus_rdata``
+     - out
+     - 32
+     - read data with ``bus_ack``; for a write, bit 0 is 1 if refused
+   * - ``out0_valid``, ``out1_valid``
+     - out
+     - 1
+     - band output valid
+   * - ``out0_ready``, ``out1_ready``
+     - in
+     - 1
+     - acceptance pulse from the top
+   * - ``out0_i``, ``out1_i``
+     - out
+     - 24
+     - I
+   * - ``out0_q``, ``out1_q``
+     - out
+     - 24
+     - Q
+   * - ``out0_flags``, ``out1_flags``
+     - out
+     - 3
+     - flags: bit 0 first, 1 overrange, 2 lost
+   * - ``out0_time``, ``out1_time``
+     - out
+     - 9
+     - time of the time-defining sample
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, clock gate test enable
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs (tied low in the RTL)
+
+The channel obeys only ``cmd_op`` values 1, 2, 3, 4, 6 and 7. Clear time
+stamp (4) clears its time copy at its edge 3, to the value that keeps it
+equal to the top's time stamp.
+
+Channel bus
+~~~~~~~~~~~
+
+``bus_req`` is high for one cycle with ``bus_write``, ``bus_addr`` and
+``bus_wdata``. The channel answers with ``bus_ack`` high for one cycle and
+``bus_rdata``, at least two cycles later. The top issues at most one
+access to a channel at a time. Bus addresses 0x000 to 0x1FF are the
+coefficient memories and 0x200 to 0x202 the registers of the `Register
+map`_. Every other address answers with 0.
+
+Band streams
+~~~~~~~~~~~~
+
+Each band stream uses a valid and acceptance pulse handshake that works
+with registers on both sides of the boundary.
+
+1. The channel raises ``outN_valid`` with the sample's I, Q, flags and
+   time, and holds all of them.
+2. The top takes the sample and answers with ``outN_ready`` high for
+   exactly one cycle.
+3. The channel lowers ``outN_valid`` in the cycle after its input register
+   captures the pulse, and holds it low for at least one cycle.
+4. The top ignores ``outN_valid`` from its pulse until it has seen it low.
+
+A transfer takes at least six cycles, and a band gives at most one output
+in 32 cycles (R = 8).
+
+Busy measure
+~~~~~~~~~~~~
+
+The filter bank is busy in a cycle while a job holds it, from the job's
+grant up to the cycle in which the next grant could be made. With four
+lanes the bank is busy while either lane pair is. A measure command starts
+the busy and total counters at the next 256-cycle boundary of the
+channel's time copy (its low 8 bits at 0), and freezes them after the
+given number of periods. ``TOTAL`` is then 256 times that number.
