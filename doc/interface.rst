@@ -329,7 +329,10 @@ transfer.
 Bit 15 tells a marker from a sample. The 9-bit time wraps every 512
 cycles, and the longest spacing between outputs of one band is 256 cycles
 (R = 64 and decimation by 4), so the receiver can extend a sample's time
-from the last marker and the previous sample of the band.
+from the last marker and the previous sample of the band. After a gap in a
+band's stream (an output with the first or lost flag) the spacing can
+exceed 512 cycles, and such an output's time extends only from a marker
+sent after the gap.
 
 A marker is written to the output FIFO ahead of every sample word that the
 packer has not yet accepted at the marker's edge 2. If the FIFO is full
@@ -367,17 +370,21 @@ filter job of that band (at most 48 taps and the turnaround, about 52
 
 A write is performed at one ``clk_sample`` edge, whole. For a top register
 that is the edge at which the register takes the value. For a channel
-access it is the edge at which ``bus_req`` is issued. Once issued the
-channel completes it, whatever happens to the crossing afterwards.
+access under ``rst_reg_n`` it is the edge at which ``bus_req`` is issued:
+once issued the channel completes it, whatever happens to the crossing
+afterwards. Under ``rst_sample_n`` it is the edge at which the channel
+writes the memory, so a write that still waits for the end of a filter job
+is not performed.
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. ``reg_addr[11:10]`` selects channel ``k``
 and ``reg_addr[9:0]`` is that channel's bus address, except where
-``reg_addr[9:8]`` is 3, which selects the top's registers. Of those only
-the ones in the table decode. Every other address reads 0 and ignores a
-write.
+``reg_addr[9:8]`` is 3, which selects the top's registers. These decode
+on ``reg_addr[9:0]`` alone, so they appear in every channel's page (0x3xx,
+0x7xx, 0xBxx and 0xFxx). Of those only the ones in the table decode. Every
+other address reads 0 and ignores a write.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,92 @@
+include = "signoff/ddc_top.limits.toml"
+design = "designs/ddc_top.json"
+
+[files]
+synth = "build/ddc_top/1_synth.v"
+odb = "build/ddc_top/final.odb"
+gds = "build/ddc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ddc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ddc_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "ddc_channel"
+lef = "build/ddc_channel/7_abstract.lef"
+gds = "build/ddc_channel/final.gds"
+lib = { slow = "build/ddc_channel/7_abstract_slow.lib", typical = "build/ddc_channel/7_abstract_typ.lib", fast = "build/ddc_channel/7_abstract_fast.lib" }
+
+# In shift the functional ports keep their func budgets against scan_clk, so that no endpoint is left untimed there.
+[[timing.port]]
+name = "adc*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = "acq_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through ddc_reset_sync in its own domain, and feeds the other domain's half of the register crossing through a ddc_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sample_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives every register's reset directly and holds it inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_held"]
+reason = "the register request, held high from capture until reg_ack, enters clk_sample through u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_sample", "u_reg_port.sample_open"]
+reason = "the acknowledge and the open flag of the sample half enter clk_reg through u_ack_sync and u_open_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "loaded in clk_reg only while req_held is low, and taken into clk_sample only by take_request, which follows from u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_held"]
+reason = "loaded in clk_sample before ack_sample rises, and taken into reg_rdata only when u_ack_sync shows the acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the lockup latches between the clk_reg and clk_sample parts of the top's two chains are added in the layout"
