@@ -58,7 +58,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/Makefile",
+    "config": "Makefile",
     "sdc": [
       "flow/sdc/ddc_channel_func.sdc"
     ]

@@ -41,16 +41,12 @@ Top ports
      - 1
      - async
      - register domain reset, active low
-   * - ``adcK_data``
+   * - ``adc0_data``, ``adc0_ovr`` to ``adc3_data``, ``adc3_ovr``
      - in
-     - 14
+     - 14, 1
      - ``clk_sample``
-     - ADC sample of channel K (0 to 3), two's complement
-   * - ``adcK_ovr``
-     - in
-     - 1
-     - ``clk_sample``
-     - ADC overrange of channel K
+     - ADC sample of channel K (two's complement) and its overrange, in the
+       order ``adc0_data``, ``adc0_ovr``, ``adc1_data`` and so on
    * - ``seq_event``
      - in
      - 64
@@ -203,7 +199,8 @@ event-refused bit of the status.
    * - 7
      - measure
      - the mask is ignored; every channel's busy and total counters
-       measure ``value[15:0]`` periods of 256 cycles (0 is refused)
+       measure ``value[15:0]`` periods of 256 cycles (a count of 0 does
+       nothing)
 
 Set frequency, set phase and apply never load the phase accumulator, so
 the phase stays continuous across a frequency change. The phase of an
@@ -223,7 +220,9 @@ loaded by an apply acts from the same sample as the frequency, sample
 ``c + 3`` in the terms of the data path in the specification. The
 coefficient set and the output shift load into the channel's active
 registers at edge 4, and each filter job uses the values that it latches
-at its grant.
+at its grant. A job is granted after its last input is written, within
+one job of the other band (about 50 cycles), so outputs whose stage-1 or
+stage-2 jobs are granted around edge 4 can use either set.
 
 The gates ``seq_gate`` follow the same path and reach the channel's
 ``gate`` input register at edge 3.
@@ -277,8 +276,9 @@ The filters keep running while the gate is low, so they stay full.
      - set on an output when
    * - first
      - 0
-     - it is sent and the band's previous output was not (or it is the
-       band's first output after reset)
+     - it is sent and the band's previous output was not, because its
+       gate was low or it was dropped (or it is the band's first output
+       after reset)
    * - overrange
      - 1
      - ``adc_ovr`` was high on any sample after the time-defining sample
@@ -363,6 +363,8 @@ two-stage synchronizer. The access is performed in the sample domain: a
 top register in the cycle after the synchronized request rises, a channel
 access by a channel bus request that waits for the channel's acknowledge.
 The acknowledge returns to ``clk_reg`` through a two-stage synchronizer.
+A top register is written within two ``clk_sample`` cycles after the
+synchronized request rises.
 An access takes about 6 ``clk_reg`` cycles to a top register, and longer
 to a coefficient memory, whose access waits for the end of the current
 filter job of that band (at most 48 taps and the turnaround, about 52
@@ -472,7 +474,9 @@ A band's coefficient set ``s`` holds 36 words from word ``36·s``. Words
 stage-2 coefficients, two to a word. Coefficient ``2j`` is in bits
 ``[15:0]`` of word ``j`` and coefficient ``2j + 1`` in bits ``[31:16]``,
 each 16-bit two's complement with 15 fractional bits. Words 144 to 255
-are memory without a use.
+are memory without a use. The memories keep their contents through a
+reset. After a reset every band uses set 0, so set 0 can be written only
+once an apply has moved the band to another set.
 
 Status
 ~~~~~~
@@ -498,7 +502,8 @@ registered and follows a change one edge later than ``STATUS``.
    * - 2
      - FIFO full
      - level
-     - the output FIFO holds 512 words
+     - the output FIFO holds 512 words (a word counts from its write into
+       the FIFO to its transfer on ``acq_data``)
    * - 3
      - refusal
      - sticky
@@ -594,9 +599,11 @@ served until it lowers it.
 
    * - reset asserts
      - write
-   * - before the sample half performs the write
+   * - two or more ``clk_sample`` periods before the edge that performs it
      - not performed
-   * - at or after the edge that performs it
+   * - less than two periods before that edge
+     - performed whole, or not performed
+   * - at or after that edge
      - performed, whole
    * - after ``reg_ack`` has risen
      - performed; ``reg_ack`` may fall before ``reg_req``
@@ -748,7 +755,8 @@ Channel bus
 
 ``bus_req`` is high for one cycle with ``bus_write``, ``bus_addr`` and
 ``bus_wdata``. The channel answers with ``bus_ack`` high for one cycle and
-``bus_rdata``, at least two cycles later. The top issues at most one
+``bus_rdata``, at the earliest one edge after the edge at which the
+channel's input register captures ``bus_req``. The top issues at most one
 access to a channel at a time. Bus addresses 0x000 to 0x1FF are the
 coefficient memories and 0x200 to 0x202 the registers of the `Register
 map`_. Every other address answers with 0.

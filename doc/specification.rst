@@ -296,7 +296,8 @@ input register captures them. Sample ``n`` is captured at channel edge
 ``n``, counted from the edge ``r`` at which the channels leave reset
 (see the interface manual, sequencer events). All arithmetic is two's complement. ``round_k(v)`` is
 ``floor((v + 2^(k-1)) / 2^k)``, ``sat_w(v)`` limits ``v`` to the signed
-``w``-bit range, and ``sat14`` limits to -8191 and +8191.
+``w``-bit range, except that ``sat14`` limits to -8191 and +8191, so that
+the range is symmetric.
 
 NCO
 ~~~
@@ -353,7 +354,8 @@ adds the register of the stage before it:
 ``A1[n] = A1[n-1] + I[n]`` and ``Ak[n] = Ak[n-1] + A(k-1)[n-1]`` for
 k = 2 to 4, with every ``A`` zero before sample 0. The decimation count
 ``d`` runs from 0 to ``R - 1`` over samples from sample 0 and restarts at
-0 with the first sample that an apply affects. At each sample ``n`` with
+0 with the first sample that an apply affects. An apply clears no
+integrator, comb or overrange state. At each sample ``n`` with
 ``d = R - 1`` the combs take ``A4[n]`` as their input ``u[m]``:
 ``D0[m] = u[m]`` and ``Dk[m] = D(k-1)[m] - D(k-1)[m-1]`` for k = 1 to 4,
 with zeros before the first input. The CIC output is
