@@ -57,7 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=timing",
+      "+test=starve",
+      "+test=config",
+      "+test=command",
+      "+test=saturate",
+      "+test=reset_sample",
+      "+test=reset_register",
+      "+test=reset_sweep",
+      "+test=reset_register +seed=5",
+      "+test=reset_sweep +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
@@ -69,7 +79,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/Makefile",
+    "config": "Makefile",
     "sdc": [
       "flow/sdc/ddc_top_func.sdc"
     ]

@@ -747,8 +747,9 @@ output comes from a register.
      - scan chain outputs (tied low in the RTL)
 
 The channel obeys only ``cmd_op`` values 1, 2, 3, 4, 6 and 7. Clear time
-stamp (4) clears its time copy at its edge 3, to the value that keeps it
-equal to the top's time stamp.
+stamp (4) reaches the channel at its edge 3. The channel then sets its
+copy, and the times of the samples captured since edge 0, to the values
+that keep them equal to the top's time stamp.
 
 Channel bus
 ~~~~~~~~~~~
@@ -784,6 +785,8 @@ Busy measure
 The filter bank is busy in a cycle while a job holds it, from the job's
 grant up to the cycle in which the next grant could be made. With four
 lanes the bank is busy while either lane pair is. A measure command starts
-the busy and total counters at the next 256-cycle boundary of the
-channel's time copy (its low 8 bits at 0), and freezes them after the
-given number of periods. ``TOTAL`` is then 256 times that number.
+the busy and total counters at the first 256-cycle boundary of the
+channel's time copy (its low 8 bits at 0) after the command reaches the
+channel, and freezes them after the given number of periods. ``TOTAL`` is
+then 256 times that number. ``MSTAT`` bit 0 is set from the command, the
+wait for the boundary included, until the counters freeze.

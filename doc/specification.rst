@@ -371,7 +371,9 @@ input, after inputs 1, 3, 5 and so on:
 Stage 2 takes ``x2[j] = y1[j]`` and gives
 ``y2[l] = sat24(round_(23-s)(Σ h2[k] · x2[2l+1-k]))`` over k = 0 to 47,
 where ``s`` is the output shift (0 to 15). An input with a negative index,
-and a delay line entry not written since reset, reads as zero. ``h1`` and
+and a delay line entry not written since reset, reads as zero. A stage
+input that is dropped is never written and does not count, so the indices
+above run over the inputs that were taken. ``h1`` and
 ``h2`` are the band's coefficients of the set that the job latched at its
 grant. The output shift is latched the same way.
 

@@ -53,6 +53,12 @@ output_ns = [0.0, 1.1]
 
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 11.1]
 output_ns = [0.0, 11.1]

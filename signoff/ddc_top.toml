@@ -90,3 +90,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the lockup latches between the clk_reg and clk_sample parts of the top's two chains are added in the layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "sg13g2_dllrq_1 lockup latches where a top chain passes from the clk_reg tree to the clk_sample tree"
