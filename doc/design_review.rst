@@ -32,7 +32,7 @@ recorded in ``runs/``.
      - Each channel keeps a copy of the low time stamp bits, cleared by the
        broadcast clear command. An output's time is that of its
        time-defining sample and travels with the job on ``outN_time``.
-     - ``+test=timestamps``, with one band, both bands, all channels and
+     - ``+test=timing``, with one band, both bands, all channels and
        the FIFO held full for a while
    * - R2
      - ``rst_reg_n`` alone during a coefficient write let the late
@@ -44,7 +44,7 @@ recorded in ``runs/``.
        flight is abandoned, the port stays closed until both halves are
        out of reset, a write is performed whole or not at all, and each
        reset lasts at least four ``clk_reg`` periods.
-     - ``+test=reg_resets``, with each reset in each cycle of the
+     - ``+test=reset_register`` and ``+test=reset_sweep``, with each reset in each cycle of the
        handshake and an access in the first cycle after each reset
    * - R3
      - With band 0 at R = 8 asking for 3 tap cycles per cycle, a band or
@@ -54,7 +54,7 @@ recorded in ``runs/``.
      - Round-robin by job between the bands, stage 2 first within a band,
        the coefficient set latched at the grant, and a coefficient access
        in the first cycle after the band's current job.
-     - ``+test=starvation`` and the channel testbench's starvation run
+     - ``+test=starve`` and the channel testbench's starvation run
    * - R4
      - At LANES = 2 the lanes, read and input registers and hold delays
        needed 65,000 to 85,000 um2 before clock tree and repair, against
@@ -97,7 +97,7 @@ recorded in ``runs/``.
        unseen.
      - moderate
      - A ready bit in ``seq_status``, and events before it are ignored.
-     - ``+test=resets``, with one event an edge before ready rises and one
+     - ``+test=command``, with one event an edge before ready rises and one
        on the first edge with ready high
    * - R9
      - The overhead budget gave exactly 216 of 256 cycles (54.00), and
@@ -126,7 +126,7 @@ recorded in ``runs/``.
      - Set frequency and set phase also write the masked bands' shadow,
        and a command wins over a register write on the same field and
        edge.
-     - ``+test=commands``, with set frequency then apply, and a register
+     - ``+test=command``, with set frequency then apply, and a register
        write and a command on the same edge
    * - R12
      - With both active registers loaded at edge 4, the table address took
@@ -143,7 +143,7 @@ recorded in ``runs/``.
        the CIC.
      - moderate
      - The rounded products saturate to plus and minus 8191.
-     - ``+test=saturation`` and the channel testbench's full-scale run,
+     - ``+test=saturate`` and the channel testbench's full-scale run,
        over all table phases against the model
    * - S1
      - With 10 time bits, 3 flags and 3 band bits the 16-bit tag was full,
@@ -151,7 +151,7 @@ recorded in ``runs/``.
      - serious
      - The tag carries 9 bits of time, which still exceed the 256-cycle
        output spacing, and tag bit 15 marks a marker word.
-     - ``+test=saturation``, with markers among sample words across a
+     - ``+test=saturate``, with markers among sample words across a
        wrap of the 9-bit time
    * - S2
      - ``rst_reg_n`` alone, asserted while the sample half wrote a 32-bit
@@ -160,7 +160,7 @@ recorded in ``runs/``.
      - serious
      - The other domain's reset is synchronized in assertion and release
        and acts on each half as a synchronous clear.
-     - ``+test=reg_resets``, with ``rst_reg_n`` in each cycle of a shadow
+     - ``+test=reset_register`` and ``+test=reset_sweep``, with ``rst_reg_n`` in each cycle of a shadow
        write, read back whole or unchanged
    * - S3
      - An 80 ns ``rst_reg_n`` ended while a coefficient write still waited
@@ -170,7 +170,7 @@ recorded in ``runs/``.
      - After a reset the port stays closed until the sample half's
        outstanding channel bus access is acknowledged, and that
        acknowledge is discarded.
-     - ``+test=reg_resets``, with a minimum-length ``rst_reg_n`` during a
+     - ``+test=reset_register`` and ``+test=reset_sweep``, with a minimum-length ``rst_reg_n`` during a
        coefficient write behind a stage-2 job and a new access in the
        first cycle after it
    * - S4
@@ -181,7 +181,7 @@ recorded in ``runs/``.
      - The band streams use a valid and acceptance pulse handshake that
        works with registers on both sides of the boundary.
      - the channel testbench's back-pressure run, and
-       ``+test=timestamps`` with the FIFO held full
+       ``+test=timing`` with the FIFO held full
    * - S5
      - After a reset the first outputs of each stage used delay-line
        words from before the reset, or unknown SRAM contents after
@@ -198,5 +198,5 @@ recorded in ``runs/``.
      - Opcode 6 loads the accumulators of all masked bands on one edge.
        Set frequency, set phase and apply never load it, and the phase of
        an apply is its offset.
-     - ``+test=commands`` and the channel testbench's data path run, and
+     - ``+test=command`` and the channel testbench's data path run, and
        the latency check for opcode 6

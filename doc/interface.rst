@@ -282,7 +282,8 @@ The filters keep running while the gate is low, so they stay full.
    * - overrange
      - 1
      - ``adc_ovr`` was high on any sample after the time-defining sample
-       of the band's previous output, up to and including its own
+       of the band's previous output (sent or not), up to and including
+       its own
    * - lost
      - 2
      - an output of the band, or an input of one of its filter stages,
@@ -334,8 +335,9 @@ band's stream (an output with the first or lost flag) the spacing can
 exceed 512 cycles, and such an output's time extends only from a marker
 sent after the gap.
 
-A marker is written to the output FIFO ahead of every sample word that the
-packer has not yet accepted at the marker's edge 2. If the FIFO is full
+A marker follows every sample word that the top accepted from a channel
+before the marker's edge 0, and precedes every sample word accepted after
+its edge 2. Between those edges the order is free. If the FIFO is full
 the marker waits in a one-word register. A marker that arrives while
 another waits is lost and sets the marker-lost bit of the status.
 
@@ -365,7 +367,8 @@ access by a channel bus request that waits for the channel's acknowledge.
 The acknowledge returns to ``clk_reg`` through a two-stage synchronizer.
 A top register is written within two ``clk_sample`` cycles after the
 synchronized request rises.
-An access takes about 6 ``clk_reg`` cycles to a top register, and longer
+From ``reg_req`` rising to ``reg_ack`` rising an access takes about 6
+``clk_reg`` cycles to a top register (about 12 for the whole handshake), and longer
 to a coefficient memory, whose access waits for the end of the current
 filter job of that band (at most 48 taps and the turnaround, about 52
 ``clk_sample`` cycles).
@@ -465,7 +468,7 @@ other address reads 0 and ignores a write.
      - channel k, bit 0 measure running, bit 1 measure done
 
 A refused write changes nothing, is acknowledged, and sets the refusal bit
-of the status. These writes are refused: a ``RATE`` code below 7, a
+of the status at the edge at which the write would have been performed. These writes are refused: a ``RATE`` code below 7, a
 ``MEASURE`` count of 0, and a coefficient word that belongs to the set
 that the band is using (its active set, words ``36·s`` to ``36·s + 35``).
 
@@ -476,7 +479,9 @@ stage-2 coefficients, two to a word. Coefficient ``2j`` is in bits
 each 16-bit two's complement with 15 fractional bits. Words 144 to 255
 are memory without a use. The memories keep their contents through a
 reset. After a reset every band uses set 0, so set 0 can be written only
-once an apply has moved the band to another set.
+once an apply has moved the band to another set. Until the first apply a
+band filters with whatever set 0 holds, so its outputs are defined only
+while its input is zero.
 
 Status
 ~~~~~~
@@ -584,8 +589,12 @@ A reset of the other domain reaches each half of the crossing as a
 synchronous clear. A write that has started in the sample domain is
 therefore never cut in the middle.
 
-An access in flight when either reset asserts is abandoned. ``reg_ack``
-stays low and ``reg_req`` is ignored until both halves are out of reset and
+Each half sees the other domain's reset through a two-stage synchronizer,
+so the synchronous clear acts at the second or third edge of its own clock
+after the pin falls. An access in flight when either reset asserts is
+abandoned. Within three ``clk_reg`` edges after the assertion ``reg_ack``
+can still rise, and then only for a write that was performed. After that
+``reg_ack`` stays low and ``reg_req`` is ignored until both halves are out of reset and
 any channel bus access that the sample half has issued has been
 acknowledged. That acknowledge is discarded. The port then serves a
 request only after it has sampled ``reg_req`` low at a ``clk_reg`` edge,
@@ -599,9 +608,9 @@ served until it lowers it.
 
    * - reset asserts
      - write
-   * - two or more ``clk_sample`` periods before the edge that performs it
+   * - three or more ``clk_sample`` periods before the edge that performs it
      - not performed
-   * - less than two periods before that edge
+   * - less than three periods before that edge
      - performed whole, or not performed
    * - at or after that edge
      - performed, whole
