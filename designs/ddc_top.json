@@ -75,7 +75,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "ddc_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

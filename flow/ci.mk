@@ -1,0 +1,77 @@
+OPENROAD ?= openroad
+KIT ?= build/kit
+CI_OUT := build/ci
+CI_PLACED := build/ddc_channel/5_global_place.odb
+CI_TOOLS := python3 yosys openroad verilator signoff
+
+# Set CI_MUTANTS to 1 from the first landing whose bench passes, so that every later landing also runs the mutants.
+CI_MUTANTS ?= 0
+comma := ,
+CI_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+CI_STEPS := tools bench-channel bench-top synth-top place timing-func timing-shift early-channel early-top \
+	targets target-cases
+
+.PHONY: test $(addprefix test-,$(CI_STEPS))
+
+test:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory test-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "PASS  $$step"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL  $$step ($(CI_OUT)/$$step.log)"; tail -n 25 $(CI_OUT)/$$step.log | sed 's/^/      /'; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/summary.txt; \
+	test $$failed -eq 0
+
+test-tools:
+	@for tool in $(CI_TOOLS); do command -v $$tool || { echo "missing tool: $$tool"; exit 1; }; done
+	test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "missing kit: PDK_ROOT=$(PDK_ROOT)"; exit 1; }
+	test -d "$(FLOW_HOME)/platforms/ihp-sg13g2" || { echo "missing platform: FLOW_HOME=$(FLOW_HOME)"; exit 1; }
+
+# sources and benches
+test-bench-channel:
+	signoff run signoff/ddc_channel.toml --only $(CI_CHECKS) --out $(CI_OUT)/signoff_ddc_channel
+
+test-bench-top:
+	signoff run signoff/ddc_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/signoff_ddc_top
+
+# the channel floorplan reads the top netlist too, for the width of the row of channels
+test-synth-top:
+	$(MAKE) --no-print-directory LEVEL=ddc_top synth
+
+# channel through global placement
+test-place:
+	$(MAKE) --no-print-directory ci-place
+	test -f $(CI_PLACED)
+
+# Every endpoint must be timed in both modes, and every name in the SDC must match. check_setup reports by printing,
+# so its log is searched.
+test-timing-func test-timing-shift: test-timing-%:
+	mkdir -p $(CI_OUT)
+	printf '%s\n' 'source $(KIT)/kit.tcl' 'foreach lib $$kit_libs(slow) { read_liberty $$lib }' \
+		'read_db $(CI_PLACED)' 'read_sdc flow/sdc/ddc_channel_$*.sdc' \
+		'check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks' \
+		| $(OPENROAD) -no_init -no_splash -threads 2 -exit -log $(CI_OUT)/timing_$*.txt
+	! grep -E '^Warning: There (is|are) [0-9]+ |not found|no (clocks|pins|ports|cells|nets) matched|\[ERROR' $(CI_OUT)/timing_$*.txt
+
+# early sign-off, the channel on its placed database and the top on its netlist
+test-early-channel:
+	signoff run signoff/ddc_channel.toml --early $(CI_PLACED) --out $(CI_OUT)/early_ddc_channel
+
+test-early-top:
+	signoff run signoff/ddc_top.toml --early build/ddc_top/1_synth.v --out $(CI_OUT)/early_ddc_top
+
+# floorplan and scan targets, and each bad variant that the checker must refuse
+test-targets:
+	$(OPENROAD) -python -no_init -no_splash -exit flow/check_targets.py --odb $(CI_PLACED)
+
+test-target-cases:
+	@cases="$(wildcard tests/cases/targets/*.json)"; test -n "$$cases" || { echo "no cases in tests/cases/targets"; exit 1; }; \
+	status=0; \
+	for case in $$cases; do \
+		$(OPENROAD) -python -no_init -no_splash -exit flow/check_targets.py --odb $(CI_PLACED) --case $$case || status=1; \
+	done; \
+	exit $$status
