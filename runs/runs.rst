@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops and
+clock gates in, and placement parasitics with ideal clocks unless the
+stage says otherwise. Hold is at the fast corner. Overflow is that of a
+trial global route of the placed database. DRC is not run before
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - `synthesis, LANES = 2 <synthesis_lanes.rst>`_
+     - ``ddc_channel``
+     - 78257de
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 546,263 um2 cells, 285,338 um2 macros
+   * - `synthesis, LANES = 4 <synthesis_lanes.rst>`_
+     - ``ddc_channel``
+     - 78257de, LANES = 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 699,739 um2 cells, 285,338 um2 macros
+   * - `first placement <channel_place.rst>`_
+     - ``ddc_channel``
+     - 78257de
+     - detailed placement
+     - -0.020
+     - -0.054
+     - +0.050
+     - 9,316
+     - not run
+     - 944,662 um2, 55%
+   * - `first placement <top_place.rst>`_
+     - ``ddc_top``
+     - 78257de
+     - detailed placement
+     - -0.018
+     - -0.046
+     - +0.050
+     - 21,611
+     - not run
+     - 7,404,480 um2, 52%
