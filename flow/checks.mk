@@ -1,0 +1,157 @@
+CHECKS_OUT := build/checks
+SIGNOFF_OUT ?= build/signoff
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHECKS_THREADS := 2
+
+CHANNEL_SIGNOFF := $(SIGNOFF_OUT)/ddc_channel
+TOP_SIGNOFF := $(SIGNOFF_OUT)/ddc_top
+SLOW_SPEF := slow_1p08V_125C.spef
+FAST_SPEF := fast_1p32V_m40C.spef
+
+# stage report folders under build/LEVEL/, each with setup_paths.txt and hold_paths.txt
+MARGIN_STAGES ?= place=6_place cts=7_cts global_route=8_global_route detail_route=9_detail_route
+GLOBAL_ROUTE_DB ?= 8_global_route.odb
+
+CHECKS := flat-timing scan unknown-outputs latency topmetal2 clock-slew rc margins targets
+
+.PHONY: checks check-cases rc-table $(addprefix check-,$(CHECKS))
+
+checks:
+	@mkdir -p $(CHECKS_OUT); failed=0; \
+	for check in $(CHECKS); do \
+		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check > $(CHECKS_OUT)/$$check.log 2>&1; then \
+			echo "PASS  $$check"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL  $$check ($(CHECKS_OUT)/$$check.log)"; \
+		fi; \
+		grep -E '^(PASS|FAIL|note:) ' $(CHECKS_OUT)/$$check.log | sed 's/^/      /'; \
+	done; \
+	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
+	test $$failed -eq 0
+
+# flat timing, setup and hold at slow and hold at fast, in each mode
+check-flat-timing:
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			spef=$$(test $$corner = slow && echo $(SLOW_SPEF) || echo $(FAST_SPEF)); \
+			MODE=$$mode CORNER=$$corner SDC=flow/sdc/ddc_top_$$mode.sdc KIT=$(KIT) \
+			TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v CHANNEL_NETLIST=$(CHANNEL_SIGNOFF)/layout/final.v \
+			TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$spef CHANNEL_SPEF=$(CHANNEL_SIGNOFF)/parasitics/$$spef \
+			REPORTS=$(CHECKS_OUT)/flat_timing/$${mode}_$$corner \
+			timeout 1800 sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/flat_timing.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# scan shift through every chain of the final netlists
+check-scan:
+	python3 flow/checks/scan_chains.py --top ddc_channel --chains 4 --netlist $(CHANNEL_SIGNOFF)/layout/final.v \
+		--out $(CHECKS_OUT)/scan/ddc_channel
+	python3 flow/checks/scan_chains.py --top ddc_top --chains 18 --netlist $(TOP_SIGNOFF)/layout/final.v \
+		--channel-netlist $(CHANNEL_SIGNOFF)/layout/final.v --out $(CHECKS_OUT)/scan/ddc_top --timeout 2400
+
+# four-state simulation of the top's RTL
+check-unknown-outputs:
+	python3 flow/checks/unknown_outputs.py --out $(CHECKS_OUT)/unknown_outputs
+
+# command to mixer latency, RTL and final netlists
+check-latency:
+	python3 flow/checks/latency.py --out $(CHECKS_OUT)/latency/rtl
+	python3 flow/checks/latency.py --netlist $(TOP_SIGNOFF)/layout/final.v \
+		--channel-netlist $(CHANNEL_SIGNOFF)/layout/final.v --out $(CHECKS_OUT)/latency/netlist
+
+check-topmetal2:
+	mkdir -p $(CHECKS_OUT)
+	$(KLAYOUT_PYTHON) flow/checks/topmetal2_spacing.py --gds build/ddc_top/final.gds \
+		--report $(CHECKS_OUT)/topmetal2.lyrdb
+
+check-clock-slew:
+	LEVEL=ddc_channel KIT=$(KIT) SDCS="flow/sdc/ddc_channel_func.sdc flow/sdc/ddc_channel_shift.sdc" \
+		MODES="func flow/sdc/ddc_channel_func.sdc shift flow/sdc/ddc_channel_shift.sdc" \
+		ODB=$(CHANNEL_SIGNOFF)/layout/final.odb SPEF_DIR=$(CHANNEL_SIGNOFF)/parasitics \
+		REPORTS=$(CHECKS_OUT)/clock_slew/ddc_channel tclsh flow/checks/clock_slew.tcl
+	LEVEL=ddc_top KIT=$(KIT) SDCS="flow/sdc/ddc_top_func.sdc flow/sdc/ddc_top_shift.sdc" \
+		MODES="func flow/sdc/ddc_top_func.sdc shift flow/sdc/ddc_top_shift.sdc" \
+		ODB=$(TOP_SIGNOFF)/layout/final.odb SPEF_DIR=$(TOP_SIGNOFF)/parasitics \
+		REPORTS=$(CHECKS_OUT)/clock_slew/ddc_top tclsh flow/checks/clock_slew.tcl
+
+# 500 worst setup paths at global route against OpenRCX on the routed database
+check-rc:
+	@status=0; \
+	for level in ddc_channel ddc_top; do \
+		LEVEL=$$level KIT=$(KIT) SDC=flow/sdc/$${level}_func.sdc GLOBAL_ROUTE_ODB=build/$$level/$(GLOBAL_ROUTE_DB) \
+		ROUTED_ODB=build/$$level/final.odb REPORTS=$(CHECKS_OUT)/rc/$$level \
+		timeout 3600 tclsh flow/checks/rc_correlation.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-margins:
+	@status=0; \
+	for level in ddc_channel ddc_top; do \
+		python3 flow/checks/stage_margins.py --level $$level --final $(SIGNOFF_OUT)/$$level/timing \
+			$(foreach stage,$(MARGIN_STAGES),--stage $(word 1,$(subst =, ,$(stage)))=build/$$level/$(word 2,$(subst =, ,$(stage)))) \
+			|| status=1; \
+	done; \
+	exit $$status
+
+# utilization and floorplan targets, held by the flow's own checker
+check-targets:
+	$(OPENROAD) -python -no_init -no_splash -exit flow/check_targets.py --odb build/ddc_channel/final.odb
+
+# per-layer R and C fitted to OpenRCX on the routed channel, for the flow to read
+rc-table:
+	python3 flow/checks/fit_rc.py --odb build/ddc_channel/final.odb --kit $(KIT) --work $(CHECKS_OUT)/rc_fit \
+		--table flow/rc_table.tcl
+
+# each check on its bad inputs, which must fail, and on the good twin where the case has one
+CASES := tests/cases/checks
+CASES_OUT := $(CHECKS_OUT)/cases
+must_fail = if $(1); then echo "FAIL  case $(2) passed, but must fail"; exit 1; else echo "PASS  case $(2) failed, as it must"; fi
+must_pass = if $(1); then echo "PASS  case $(2) passed"; else echo "FAIL  case $(2) failed, but must pass"; exit 1; fi
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ddc_top.json"))["files"]))')
+
+check-cases:
+	mkdir -p $(CASES_OUT)
+	for stages in 4 120; do python3 $(CASES)/flat_timing_pair.py --out $(CASES_OUT)/flat_$$stages --stages $$stages; done
+	@$(call must_pass,MODE=case CORNER=slow SDC=$(CASES_OUT)/flat_4/case.sdc KIT=$(KIT) \
+		TOP_NETLIST=$(CASES_OUT)/flat_4/top.v CHANNEL_NETLIST=$(CASES_OUT)/flat_4/channel.v \
+		TOP_SPEF=$(CASES_OUT)/flat_4/top.spef CHANNEL_SPEF=$(CASES_OUT)/flat_4/channel.spef REPORTS=$(CASES_OUT)/flat_4/reports \
+		sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl,flat timing with 4 stages)
+	@$(call must_fail,MODE=case CORNER=slow SDC=$(CASES_OUT)/flat_120/case.sdc KIT=$(KIT) \
+		TOP_NETLIST=$(CASES_OUT)/flat_120/top.v CHANNEL_NETLIST=$(CASES_OUT)/flat_120/channel.v \
+		TOP_SPEF=$(CASES_OUT)/flat_120/top.spef CHANNEL_SPEF=$(CASES_OUT)/flat_120/channel.spef REPORTS=$(CASES_OUT)/flat_120/reports \
+		sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl,flat timing with 120 stages)
+	for fault in none sce cut; do python3 $(CASES)/scan_netlist.py --out $(CASES_OUT)/scan_$$fault.v --fault $$fault; done
+	@$(call must_pass,python3 flow/checks/scan_chains.py --netlist $(CASES_OUT)/scan_none.v --top ddc_channel --chains 4 \
+		--out $(CASES_OUT)/scan_none,scan whole)
+	@for fault in sce cut; do \
+		$(call must_fail,python3 flow/checks/scan_chains.py --netlist $(CASES_OUT)/scan_$$fault.v --top ddc_channel --chains 4 \
+			--out $(CASES_OUT)/scan_$$fault,scan $$fault); \
+	done
+	@for patch in acq_valid_without_reset command_two_edges_late; do \
+		rm -rf $(CASES_OUT)/$$patch && mkdir -p $(CASES_OUT)/$$patch && cp -r rtl $(CASES_OUT)/$$patch/ && \
+		patch -s -p1 -d $(CASES_OUT)/$$patch < $(CASES)/$$patch.patch || exit 1; \
+	done
+	@$(call must_fail,python3 flow/checks/unknown_outputs.py --cycles 300 --out $(CASES_OUT)/acq_valid_without_reset/out \
+		--rtl $(addprefix $(CASES_OUT)/acq_valid_without_reset/,$(RTL_FILES)),unknown outputs with acq_valid_without_reset.patch)
+	@$(call must_fail,python3 flow/checks/latency.py --out $(CASES_OUT)/command_two_edges_late/out \
+		--rtl $(addprefix $(CASES_OUT)/command_two_edges_late/,$(RTL_FILES)),latency with command_two_edges_late.patch)
+	for space in 4.5 5.0; do $(KLAYOUT_PYTHON) $(CASES)/topmetal2_pairs.py --out $(CASES_OUT)/topmetal2_$$space.gds --space $$space; done
+	@$(call must_pass,$(KLAYOUT_PYTHON) flow/checks/topmetal2_spacing.py --gds $(CASES_OUT)/topmetal2_5.0.gds \
+		--report $(CASES_OUT)/topmetal2_5.0.lyrdb,TopMetal2 at 5.0 um)
+	@$(call must_fail,$(KLAYOUT_PYTHON) flow/checks/topmetal2_spacing.py --gds $(CASES_OUT)/topmetal2_4.5.gds \
+		--report $(CASES_OUT)/topmetal2_4.5.lyrdb,TopMetal2 at 4.5 um)
+	mkdir -p $(CASES_OUT)/clock_slew
+	printf '%s\n' 'source $(KIT)/kit.tcl' 'define_corners slow fast' \
+		'foreach corner {slow fast} { foreach lib $$kit_libs($$corner) { read_liberty -corner $$corner $$lib } }' \
+		'read_db build/ddc_channel/6_place.odb' 'foreach corner {slow fast} { source $(KIT)/rc_$$corner.tcl }' \
+		'estimate_parasitics -placement -spef_file $(CASES_OUT)/clock_slew/placed.spef' \
+		| $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit -log $(CASES_OUT)/clock_slew.log
+	cd $(CASES_OUT)/clock_slew && ln -sf placed_slow.spef slow_1p08V_125C.spef && ln -sf placed_slow.spef typ_1p20V_25C.spef && \
+		ln -sf placed_fast.spef fast_1p32V_m40C.spef
+	@$(call must_fail,LEVEL=ddc_channel KIT=$(KIT) SDCS=$(CASES)/clock_path_limit.sdc MODES="func $(CASES)/clock_path_limit.sdc" \
+		ODB=build/ddc_channel/6_place.odb SPEF_DIR=$(CASES_OUT)/clock_slew REPORTS=$(CASES_OUT)/clock_slew/reports \
+		tclsh flow/checks/clock_slew.tcl,clock slew with clock_path_limit.sdc)
+	@$(call must_fail,python3 flow/checks/stage_margins.py --level case --stage place=$(CASES)/stage_margins/place \
+		--final $(CASES)/stage_margins/final,stage margins)

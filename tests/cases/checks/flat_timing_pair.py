@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+import argparse
+from pathlib import Path
+
+parser = argparse.ArgumentParser(description="a top with four copies of a small channel, its SPEF and SDC, for the flat timing check")
+parser.add_argument("--out", required=True)
+parser.add_argument("--stages", type=int, required=True, help="buffers between the channel's two flops")
+args = parser.parse_args()
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+
+# channel: a flop, a chain of buffers, a flop
+nets = {"clk_sample": [("P", "clk_sample", "I"), ("I", "launch:CLK", "I"), ("I", "capture:CLK", "I")],
+        "rst_n": [("P", "rst_n", "I"), ("I", "launch:RESET_B", "I"), ("I", "capture:RESET_B", "I")],
+        "d_in": [("P", "d_in", "I"), ("I", "launch:D", "I")],
+        "q_out": [("P", "q_out", "O"), ("I", "capture:Q", "O")]}
+cells = ["  sg13g2_dfrbpq_1 launch (.CLK(clk_sample), .D(d_in), .RESET_B(rst_n), .Q(n0));"]
+for index in range(args.stages):
+    cells.append(f"  sg13g2_buf_1 stage{index} (.A(n{index}), .X(n{index + 1}));")
+cells.append(f"  sg13g2_dfrbpq_1 capture (.CLK(clk_sample), .D(n{args.stages}), .RESET_B(rst_n), .Q(q_out));")
+for index in range(args.stages + 1):
+    driver = ("I", "launch:Q", "O") if index == 0 else ("I", f"stage{index - 1}:X", "O")
+    load = ("I", f"stage{index}:A", "I") if index < args.stages else ("I", "capture:D", "I")
+    nets[f"n{index}"] = [driver, load]
+wires = "".join(f"  wire n{index};\n" for index in range(args.stages + 1))
+(out / "channel.v").write_text("module ddc_channel (clk_sample, rst_n, d_in, q_out);\n  input clk_sample;\n  input rst_n;\n"
+                               f"  input d_in;\n  output q_out;\n{wires}" + "\n".join(cells) + "\nendmodule\n")
+
+# top: four copies fed from the top's ports
+top_nets = {"clk_sample": [("P", "clk_sample", "I")], "rst_n": [("P", "rst_n", "I")]}
+instances = []
+for k in range(4):
+    instances.append(f"  ddc_channel u_channel{k} (.clk_sample(clk_sample), .rst_n(rst_n), .d_in(d_in[{k}]), .q_out(q_out[{k}]));")
+    top_nets["clk_sample"].append(("I", f"u_channel{k}:clk_sample", "I"))
+    top_nets["rst_n"].append(("I", f"u_channel{k}:rst_n", "I"))
+    top_nets[f"d_in[{k}]"] = [("P", f"d_in[{k}]", "I"), ("I", f"u_channel{k}:d_in", "I")]
+    top_nets[f"q_out[{k}]"] = [("P", f"q_out[{k}]", "O"), ("I", f"u_channel{k}:q_out", "O")]
+(out / "top.v").write_text("module ddc_top (clk_sample, rst_n, d_in, q_out);\n  input clk_sample;\n  input rst_n;\n"
+                           "  input [3:0] d_in;\n  output [3:0] q_out;\n" + "\n".join(instances) + "\nendmodule\n")
+
+
+def spef(design, nets, ports):
+    lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{design}"', '*DATE "0"', '*VENDOR "case"', '*PROGRAM "case"',
+             '*VERSION "1.0"', '*DESIGN_FLOW "NAME_SCOPE LOCAL"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []",
+             "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", "", "*PORTS"]
+    lines += [f"{name} {direction}" for name, direction in ports] + [""]
+    for net, pins in nets.items():
+        lines += [f"*D_NET {net} 0.002", "*CONN"]
+        lines += [f"*{kind} {pin} {direction}" for kind, pin, direction in pins]
+        lines += ["*CAP", f"1 {net}:1 0.002", "*RES"]
+        lines += [f"{index} {net}:1 {pin} 0.01" for index, (_, pin, _) in enumerate(pins, 1)]
+        lines += ["*END", ""]
+    return "\n".join(lines) + "\n"
+
+
+(out / "channel.spef").write_text(spef("ddc_channel", nets, [("clk_sample", "I"), ("rst_n", "I"), ("d_in", "I"), ("q_out", "O")]))
+top_ports = [("clk_sample", "I"), ("rst_n", "I")] + [(f"d_in[{k}]", "I") for k in range(4)] + [(f"q_out[{k}]", "O") for k in range(4)]
+(out / "top.spef").write_text(spef("ddc_top", top_nets, top_ports))
+(out / "case.sdc").write_text("create_clock -name clk_sample -period 8.333 [get_ports clk_sample]\n"
+                              "set_clock_uncertainty -setup 0.25 [all_clocks]\nset_clock_uncertainty -hold 0.05 [all_clocks]\n"
+                              "set_timing_derate -early 0.95\nset_timing_derate -late 1.05\nset_propagated_clock [all_clocks]\n"
+                              "set_false_path -from [get_ports {rst_n d_in}]\nset_false_path -to [get_ports q_out]\n")
