@@ -5,7 +5,7 @@ CI_PLACED := build/ddc_channel/5_global_place.odb
 CI_TOOLS := python3 yosys openroad verilator signoff
 
 # Set CI_MUTANTS to 1 from the first landing whose bench passes, so that every later landing also runs the mutants.
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 comma := ,
 CI_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
