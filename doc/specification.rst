@@ -913,10 +913,10 @@ declared in the RTL, and the chains are stitched in the layout.
    * - 4 in channel ``k``
      - ``scan_in[4k]`` to ``scan_in[4k+3]`` and the same bits of
        ``scan_out``
-     - about 850 at LANES = 2
+     - about 1,100 at LANES = 2 (1,095 at most in the first placement)
    * - 2 in the top
      - ``scan_in[16]``, ``scan_in[17]`` and the same bits of ``scan_out``
-     - at most 1,150
+     - about 1,070 (1,069 in the first placement)
 
 No chain may be longer than 1,200 flip-flops. A top chain is ordered by
 clock domain, with its ``clk_reg`` flip-flops first and a lockup latch
@@ -932,20 +932,32 @@ Sizes
    :header-rows: 1
 
    * - level
-     - cells
-     - flip-flops
+     - cells, planned
+     - flip-flops, planned
+     - first synthesis
    * - ``ddc_channel``, LANES = 2
      - about 17,000
      - about 3,400
+     - 40,217 cells, 4,377 flip-flops
+   * - ``ddc_channel``, LANES = 4
+     -
+     -
+     - 53,769 cells, 5,111 flip-flops
    * - ``ddc_top``, own logic
      - about 9,000
      - at most 2,300
+     - 8,883 cells, 2,138 flip-flops
    * - whole design
      - about 77,000
      - about 15,900
+     - 169,751 cells, 19,646 flip-flops
 
 The limit on the top's flip-flops follows from its two scan chains (see
-`Scan`_). The cells are counted at the first synthesis, and LANES is then
-set to 2 or 4, whichever brings the channel nearest to its planned size.
-The cell areas in `Outlines`_ and the height of the lane channel are
-recomputed from the same synthesis.
+`Scan`_). The cells are counted at the first synthesis without the buffers
+that ABC adds, and LANES is then set to 2 or 4, whichever brings the
+channel nearest to its planned size. LANES is 2. The channel is 2.4 times
+its estimate: the two MAC lanes, the two CICs and the two mixers take
+about 5,700, 5,400 and 4,300 cells each. At LANES = 4 the channel's
+flip-flops would not fit four chains of 1,200. The cell areas in
+`Outlines`_ and the height of the lane channel are recomputed from the
+same synthesis.
