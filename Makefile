@@ -31,6 +31,7 @@ kit: $(KIT)/kit.tcl
 ddc_channel_KEEP := ddc_mac_lane
 ddc_channel_BLACKBOXES :=
 ddc_channel_DENSITY := 0.60
+LANE_DENSITY := 0.55
 ddc_top_KEEP := ddc_broadcast
 ddc_top_BLACKBOXES := ddc_channel
 ddc_top_DENSITY := 0.35
@@ -47,7 +48,7 @@ $(1)_RTL := $$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 $(1)_SDC := flow/sdc/$(1)_func.sdc
 $(1)_SHIFT_SDC := flow/sdc/$(1)_shift.sdc
 $(1)_ENV := LEVEL=$(1) BUILD=build/$(1) KIT=$(KIT) THREADS=$(THREADS) SDC=$$($(1)_SDC) \
-	DENSITY=$$($(1)_DENSITY) UTILIZATION=$(UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN)
+	DENSITY=$$($(1)_DENSITY) LANE_DENSITY=$(LANE_DENSITY) UTILIZATION=$(UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN)
 $(1)_OPENROAD := $$($(1)_ENV) $(OPENROAD) -no_init -threads $(THREADS) -exit
 
 build/$(1)/1_synth.sum: $(KIT)/kit.sum FORCE
@@ -62,7 +63,7 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.sum $(KIT)/kit.tcl
 build/$(1)/2_floorplan.sum: build/$(1)/1_synth.sum FORCE
 	@$(STAMP) $$@ build/$(1)/1_synth.sum build/ddc_channel/1_synth.sum build/ddc_top/1_synth.sum \
 		$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/outline.py $(SCRIPTS)/floorplan.py $$($(1)_SDC) $(2) -- \
-		UTILIZATION=$(UTILIZATION)
+		UTILIZATION=$(UTILIZATION) LANE_DENSITY=$(LANE_DENSITY)
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.sum build/ddc_channel/1_synth.v build/ddc_top/1_synth.v $(3)
 	$$($(1)_OPENROAD) -log build/$(1)/2_1_floorplan.log $(SCRIPTS)/floorplan.tcl
 	$$($(1)_ENV) $(OPENROAD) -python -no_init -exit -log build/$(1)/2_2_macros_pins.log $(SCRIPTS)/floorplan.py
