@@ -67,7 +67,8 @@
       "+test=reset_register",
       "+test=reset_sweep",
       "+test=reset_register +seed=5",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=measure"
     ]
   },
   "spec": "doc/specification.rst",

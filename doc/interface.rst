@@ -563,7 +563,10 @@ Resets
 
 ``rst_sample_n`` and ``rst_reg_n`` are asserted asynchronously and
 released through a reset synchronizer of their own domain. In test mode
-the synchronizers are bypassed. Each reset must be held low for at least
+the synchronizers are bypassed. With ``test_mode`` at 1 and ``scan_en`` at
+0 the design works as in the functional mode, except that each reset pin
+reaches its domain directly, so edge ``r`` is the first ``clk_sample``
+edge after ``rst_sample_n`` rises. Each reset must be held low for at least
 80 ns (four ``clk_reg`` periods), which every synchronizer, pipeline and
 handshake that it clears needs.
 
@@ -764,7 +767,8 @@ Channel bus
 ~~~~~~~~~~~
 
 ``bus_req`` is high for one cycle with ``bus_write``, ``bus_addr`` and
-``bus_wdata``. The channel answers with ``bus_ack`` high for one cycle and
+``bus_wdata``, which are read only in that cycle and may change at any
+other time. The channel answers with ``bus_ack`` high for one cycle and
 ``bus_rdata``, at the earliest one edge after the edge at which the
 channel's input register captures ``bus_req``. The top issues at most one
 access to a channel at a time. Bus addresses 0x000 to 0x1FF are the
@@ -798,4 +802,7 @@ the busy and total counters at the first 256-cycle boundary of the
 channel's time copy (its low 8 bits at 0) after the command reaches the
 channel, and freezes them after the given number of periods. ``TOTAL`` is
 then 256 times that number. ``MSTAT`` bit 0 is set from the command, the
-wait for the boundary included, until the counters freeze.
+wait for the boundary included, until the counters freeze. Bit 1 is set
+when the counters freeze and cleared by the next measure command. Until
+the boundary at which a new measure starts, ``BUSY`` and ``TOTAL`` keep
+the values of the last one.

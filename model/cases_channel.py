@@ -228,8 +228,14 @@ def workload():
     case.tone_mix(1600, case.n_samples,
                   [(2500, 0.00502, 0.3), (2000, 0.99493, 1.1), (900, 0.0312, 2.0)], 300, 4000)
     case.event(4000, model.OP_SET_FREQ, 0x01, 0x0147B000)
+    # MSTAT before the first measure, while it waits for its boundary, while
+    # it counts and after it has frozen
+    case.timed.append((7000, READ, 0x202, 0))
     case.event(8000, model.OP_MEASURE, 0, 16)
+    case.timed.append((8100, READ, 0x202, 1))
+    case.timed.append((10000, READ, 0x202, 1))
     case.timed.append((8000 + 18 * 256, MEASURE_READ, 0x202, 16))
+    case.timed.append((8000 + 19 * 256, READ, 0x202, 2))
     case.check_grants()
     return case
 
@@ -349,6 +355,45 @@ def starve():
     return case
 
 
+def overload1():
+    # band 1 at R = 8 against band 0 at R = 64, with overrange samples that
+    # the flags of both bands must report exactly
+    case = Case("overload1", 13000, 18)
+    for band in (0, 1):
+        case.load_sets(band, [1, 2])
+    case.shadow(0, "freq", 0x0313F2A5)
+    case.shadow(0, "set", 2)
+    case.shadow(0, "shift", 1)
+    case.shadow(1, "freq", 3 << 29)
+    case.shadow(1, "rate", 7)
+    case.shadow(1, "set", 1)
+    case.shadow(1, "shift", 11)
+    case.gate(1, 0x03)
+    apply = 2500
+    case.event(apply, model.OP_APPLY, 0x03)
+    case.pattern(apply + 100, case.n_samples, [-6500, 2000, 7500, -500, -3000, 5500, -7000, 1500])
+    for n in range(apply + 100, case.n_samples):
+        if case.random.randrange(70) == 0:
+            case.samples[n] = (case.samples[n][0], 1)
+
+    # coefficient accesses while band 1 keeps the bank full
+    t = 6000
+    case.timed += [
+        (t, WRITE, 0x100 + 90, 0x0F0F7070),
+        (t + 1, READ, 0x100 + 90, 0x0F0F7070),
+        (t + 2, WRITE_REFUSED, 0x100 + 50, 0x11112222),
+        (t + 3, READ, 0x100 + 50, case.coef[1][50]),
+        (t + 4, WRITE, 0x000 + 20, 0x00030004),
+        (t + 5, WRITE_REFUSED, 0x000 + 75, 0x7FFF8001),
+        (t + 6, READ, 0x000 + 75, case.coef[0][75]),
+    ]
+
+    outputs = case.run()
+    case.window(outputs, 1, 0, apply + 3, 8)
+    case.check_grants()
+    return case
+
+
 def stall():
     case = Case("stall", 14000, 14)
     case.load_sets(0, [2])
@@ -427,7 +472,7 @@ def wrapping_mixer_differs(case, outputs):
 
 def main():
     os.makedirs(OUT_DIR, exist_ok=True)
-    cases = [workload(), datapath(), starve(), stall(), *reset_cases(), fullscale()]
+    cases = [workload(), datapath(), starve(), overload1(), stall(), *reset_cases(), fullscale()]
     for case in cases:
         outputs = case.run()
         if case.name == "fullscale" and not wrapping_mixer_differs(case, outputs):

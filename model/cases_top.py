@@ -24,6 +24,7 @@ EDGES_PER_COEF_WRITE = 48
 CHECK_REFUSAL = 1 << 32
 REFUSED = 1 << 33
 READ_COMPARE = 1 << 34
+RACE = 1 << 35
 NO_DEADLINE = 0xFFFF
 
 # edges after the first apply; the bench holds acq_ready low from
@@ -54,6 +55,7 @@ class Case:
         self.coef = {band: [0] * 256 for band in range(8)}
         self.accesses = []
         self.loaded = set()
+        self.bench_events = []
 
     # set-up through the register port, before the first command
     def configure(self, band8, freq=0, phase=0, rate=64, coef_set=1, shift=0, in_memory=False):
@@ -94,7 +96,7 @@ class Case:
 
     # run-time register accesses
     def access(self, t, address, data, slack=NO_DEADLINE, flags=0):
-        self.accesses.append((t, slack, address, flags, data & 0xFFFFFFFF))
+        self.accesses.append((t, slack, address, flags, data & 0xFFFFFFFF, 0))
 
     def shadow_write(self, t, band8, field, value, slack):
         self.access(t, ADDR_FREQ + 8 * band8 + FIELD_OFFSET[field], value, slack=slack)
@@ -102,6 +104,16 @@ class Case:
 
     def read_compare(self, t, address, expected):
         self.access(t, address, expected, flags=READ_COMPARE)
+
+    # The bench launches a FREQ write and sends a set-frequency command for
+    # the same band two edges ahead of the edge that performs the write, at
+    # some edge in [t, t + slack). The model places both at t, so the ADC must
+    # be zero from t until a load of the phase accumulator ends the window.
+    def race(self, t, slack, band8, register_value, command_value):
+        self.accesses.append((t, slack, ADDR_FREQ + 8 * band8, RACE, register_value & 0xFFFFFFFF,
+                              command_value & 0xFFFFFFFF))
+        self.bench_events.append((t, model.OP_SET_FREQ, 1 << band8, command_value & 0xFFFFFFFF))
+        self.shadow.append((t + 2, band8, "freq", register_value))
 
     # sequencer
     def event(self, t, opcode, mask, value, reserved=0):
@@ -111,6 +123,7 @@ class Case:
         # first edge from which a command that changes the coefficient set or
         # the shift lands outside the grant window of every job in flight
         events = [(t, op, mask, value) for t, op, mask, value, reserved in self.events if reserved == 0]
+        events += self.bench_events
         windows = {1: model.GRANT_WINDOW[1], 2: model.GRANT_WINDOW[2]}
         for c in range(earliest, earliest + 4096):
             change = c + 4
@@ -140,7 +153,7 @@ class Case:
     def build(self, quiet_until=0):
         n_samples = len(self.samples)
         taken = [e for e in self.events if e[4] == 0]
-        events = [(t, op, mask, value) for t, op, mask, value, _ in taken]
+        events = [(t, op, mask, value) for t, op, mask, value, _ in taken] + self.bench_events
         gates = sorted(self.gate_changes)
         last_gate = gates[-1] if gates else (0, 0)
         assert last_gate[1] == 0 and last_gate[0] < n_samples - 4, "a case must end with every gate closed"
@@ -148,8 +161,8 @@ class Case:
         assert len({t for t, _, _, _, _ in self.events}) == len(self.events), "one event per edge"
         # a register write lands somewhere before its deadline, so no apply
         # may read the shadow inside that window
-        for t, slack, address, flags, data in self.accesses:
-            if slack == NO_DEADLINE or flags & READ_COMPARE:
+        for t, slack, address, flags, data, _ in self.accesses:
+            if slack == NO_DEADLINE or flags & (READ_COMPARE | RACE):
                 continue
             for a, op, mask, _ in events:
                 if op == model.OP_APPLY and t <= a + 2 < t + slack:
@@ -210,10 +223,10 @@ class Case:
 
         with open(prefix + "_writes.hex", "w") as handle:
             handle.write(HEADER)
-            for t, slack, address, flags, data in sorted(self.accesses, key=lambda a: a[0]):
-                word = (t << 64) | (slack << 48) | (address << 36) | flags | data
-                handle.write(f"{word:024x}\n")
-            handle.write("f" * 24 + "\n")
+            for t, slack, address, flags, data, command in sorted(self.accesses, key=lambda a: a[0]):
+                word = (command << 96) | (t << 64) | (slack << 48) | (address << 36) | flags | data
+                handle.write(f"{word:032x}\n")
+            handle.write("f" * 32 + "\n")
 
         with open(prefix + "_out.hex", "w") as handle:
             handle.write(HEADER)
@@ -294,6 +307,16 @@ def case_timing():
     for n in range(start + HOLD_START + 300, start + HOLD_START + 1600, 50):
         for k in (0, 1):
             case.samples[n][k] = (case.samples[n][k][0], 1)
+    # every word held while the FIFO is full carries the overrange flag, and
+    # none of them may set a sticky bit before it enters the FIFO
+    for n in range(start + HOLD_START - 800, start + HOLD_START + 1000, 50):
+        for k in (2, 3):
+            case.samples[n][k] = (case.samples[n][k][0], 1)
+    for n in range(start + HOLD_START - 800, start + HOLD_START + 300, 50):
+        for k in (0, 1):
+            case.samples[n][k] = (case.samples[n][k][0], 1)
+    case.access(start + HOLD_START + 1000, ADDR_STATUS, 0x50)
+    case.read_compare(start + HOLD_START + 1100, ADDR_STATUS, 0x20)
     case.build(quiet_until=start + 3)
 
 
@@ -380,10 +403,12 @@ def case_command():
     bands = (0, 2, 4, 6)
     for band8 in bands:
         case.configure(band8, freq=0, phase=0, coef_set=1, shift=0)
+    for band8 in (1, 3, 5, 7):
+        case.configure(band8, freq=nco_word(0.0052 + 0.0011 * band8), phase=0x2000_0000, coef_set=1, shift=1)
     case.event(1, model.OP_SET_FREQ, 0x55, nco_word(0.0071))
     start = case.setup_edges()
-    case.event(start, model.OP_APPLY, 0x55, 0)
-    case.gate(start, 0x55)
+    case.event(start, model.OP_APPLY, 0xFF, 0)
+    case.gate(start, 0xFF)
 
     case.event(start + 1000, model.OP_SET_FREQ, 0x55, nco_word(0.0113))
     case.event(start + 1600, model.OP_SET_PHASE, 0x55, 0x4000_0000)
@@ -412,11 +437,21 @@ def case_command():
     for k in range(4):
         case.read_compare(start + 5400 + 100 * k, k * 0x400 + 0x201, 256)
     case.read_compare(start + 5800, 0x202, 2)
-    length = start + 6200
+
+    # each band 1 keeps the command's frequency though the shadow then holds
+    # the register's; the ADC is zero until the load ends the window
+    race_start = start + 6200
+    race_slack = 400
+    for j, band8 in enumerate((1, 3, 5, 7)):
+        case.race(race_start + j * race_slack, race_slack, band8, nco_word(0.0205 + 0.001 * j),
+                  nco_word(0.0041 + 0.0013 * j))
+    load_edge = race_start + 4 * race_slack + 100
+    case.event(load_edge, model.OP_LOAD_ACC, 0xAA, 0x0F00_0000)
+    length = load_edge + 1800
     case.gate(length - 300, 0x00)
 
     def source(k, n):
-        if n < start + 3:
+        if n < start + 3 or race_start <= n < load_edge + 3:
             return (0, 0)
         value = 5000 + 1500 * math.cos(2 * math.pi * 0.0009 * n + k) + case.random.randint(-100, 100)
         return (int(round(value)), 0)
@@ -509,6 +544,37 @@ def case_regtraffic():
     case.build(quiet_until=start + 3)
 
 
+def case_cold():
+    # Played after each rst_sample_n of the cold sweep, from the state that
+    # reset leaves: R = 64, set 0, no apply. Its set-up writes load set 0 of
+    # every band and are played once beforehand, while the bands run on set 1.
+    case = Case("top_cold", 20)
+    tones = [0.0123, 0.0411, 0.0772, 0.1093]
+    for band8 in range(8):
+        case.load_set(band8, 0)
+        offset = 0.0004 if band8 % 2 == 0 else -0.0007
+        case.event(1 + band8, model.OP_SET_FREQ, 1 << band8, nco_word(tones[band8 // 2] + offset))
+    case.gate(1, 0xFF)
+    length = 1700
+    case.gate(length - 300, 0x00)
+    channel_tones(case, length)
+    case.build()
+
+
+def case_measure():
+    # every band at R = 8 keeps the bank busy in every cycle; the gates stay
+    # closed because set 0 is not loaded
+    case = Case("top_measure", 21)
+    for band8 in range(8):
+        case.configure(band8, rate=8, coef_set=0)
+    start = case.setup_edges()
+    case.event(start, model.OP_APPLY, 0xFF, 0)
+    length = start + 400
+    case.gate(length - 100, 0x00)
+    channel_tones(case, length, zero_until=start + 3)
+    case.build(quiet_until=length)
+
+
 CASES = {
     "workload": case_workload,
     "timing": case_timing,
@@ -519,6 +585,8 @@ CASES = {
     "restart": case_restart,
     "warm": case_warm,
     "regtraffic": case_regtraffic,
+    "cold": case_cold,
+    "measure": case_measure,
 }
 
 

@@ -96,9 +96,12 @@ module ddc_channel_tb;
   string case_dir = "tests/cases";
   int errors = 0;
 
+  bit clock_stopped = 1'b0;
+
   always begin
     #(period_ns / 2.0);
-    clk_sample = ~clk_sample;
+    if (!clock_stopped || clk_sample)
+      clk_sample = ~clk_sample;
   end
 
   // case data
@@ -160,6 +163,7 @@ module ddc_channel_tb;
   int skipped_total [2];
   int accepted [2];
   logic [31:0] lfsr = 32'h1;
+  logic [31:0] bus_noise = 32'h2545f491;
 
   int edge_now;
   int cmd_drive;
@@ -408,6 +412,11 @@ module ddc_channel_tb;
       fail($sformatf("band %0d sample %0d at R = %0d: lost flag clear", band, n, rate));
     if (!overrange_between(last_n[band], n) && flags[1] !== 1'b0)
       fail($sformatf("band %0d sample %0d: overrange flag without overrange", band, n));
+    // without held outputs the previous output is the last one sent
+    if (!skip_allowed && last_n[band] >= 0 && gate_open_throughout(band, last_n[band], n)
+        && overrange_between(last_n[band], n) && flags[1] !== 1'b1)
+      fail($sformatf("band %0d sample %0d: overrange after sample %0d not flagged", band, n,
+                     last_n[band]));
     if (last_n[band] >= 0 && gate_open_throughout(band, last_n[band], n) && flags[0] !== 1'b0)
       fail($sformatf("band %0d sample %0d: first flag with the gate open", band, n));
   endfunction
@@ -577,9 +586,19 @@ module ddc_channel_tb;
     queue_head++;
   endfunction
 
+  function automatic void scramble_bus();
+    bus_noise = bus_noise ^ (bus_noise << 13);
+    bus_noise = bus_noise ^ (bus_noise >> 17);
+    bus_noise = bus_noise ^ (bus_noise << 5);
+    bus_write = bus_noise[31];
+    bus_addr = bus_noise[25:16];
+    bus_wdata = {bus_noise[15:0], bus_noise[31:16]};
+  endfunction
+
   function automatic void drive_bus(int next);
     logic [11:0] address;
     bus_req = 1'b0;
+    scramble_bus();
     while (bus_next < n_bus && int'(bus_mem[bus_next][79:48]) <= next) begin
       case (int'(bus_mem[bus_next][47:44]))
         SHADOW: shadow_write(bus_mem[bus_next][43:32], bus_mem[bus_next][31:0]);
@@ -672,6 +691,7 @@ module ddc_channel_tb;
     edge_now = -1;
     rst_sample_n = 1'b1;
     drive_inputs(0);
+    clock_stopped = 1'b0;
     reset_taken = 1'b0;
     while (edge_now < n_adc + DRAIN_CYCLES) begin
       @(posedge clk_sample);
@@ -680,6 +700,9 @@ module ddc_channel_tb;
       observe_bus();
       observe_streams();
       if (reset_edge >= 0 && edge_now + 1 >= reset_edge) begin
+        // clk_sample is held low through the reset, as a closed clock gate
+        // would hold it, so a register without its reset keeps its value
+        clock_stopped = 1'b1;
         #(period_ns / 4.0);
         rst_sample_n = 1'b0;
         bus_req = 1'b0;
@@ -687,7 +710,10 @@ module ddc_channel_tb;
         out_ready = '{1'b0, 1'b0};
         $display("%s: reset at edge %0d after %0d and %0d outputs", name, edge_now + 1,
                  sent_count[0], sent_count[1]);
-        hold_reset(reset_length);
+        #1;
+        if (out_valid[0] || out_valid[1] || bus_ack)
+          fail("outputs not cleared by the reset");
+        #(period_ns * real'(reset_length));
         reset_taken = 1'b1;
         return;
       end

@@ -130,6 +130,7 @@ module ddc_top_tb;
 
   real sample_period = 8.333;
   real sample_high = 4.166;
+  bit  sample_clock_stopped = 0;
   real reg_period = 20.0;
   real reg_offset = 0.0;
   longint reg_edge_count = 0;
@@ -139,7 +140,7 @@ module ddc_top_tb;
     #(0.5);
     forever begin
       #(sample_high);
-      clk_sample = 1'b1;
+      if (!sample_clock_stopped) clk_sample = 1'b1;
       #(sample_period - sample_high);
       clk_sample = 1'b0;
     end
@@ -166,7 +167,7 @@ module ddc_top_tb;
   logic [63:0]  adc_mem [ADC_DEPTH];
   logic [127:0] cmd_mem [CMD_DEPTH];
   logic [47:0]  reg_mem [REG_DEPTH];
-  logic [95:0]  write_mem [REG_DEPTH];
+  logic [127:0] write_mem [REG_DEPTH];
   logic [63:0]  out_mem [OUT_DEPTH];
 
   string  case_name = "";
@@ -779,11 +780,12 @@ module ddc_top_tb;
     end
   endtask
 
-  // run accesses: [95:64] start edge, [63:48] edges allowed until the
-  // acknowledge, [47:36] address, [32] check the refusal bit, [33] refusal
-  // expected, [34] read and compare, [31:0] data
+  // run accesses: [127:96] command value of a race, [95:64] start edge,
+  // [63:48] edges allowed until the acknowledge, [47:36] address, [32] check
+  // the refusal bit, [33] refusal expected, [34] read and compare, [35] race,
+  // [31:0] data
   task automatic play_run_accesses();
-    logic [95:0] entry;
+    logic [127:0] entry;
     logic [31:0] data;
     logic [31:0] mask;
     longint deadline;
@@ -791,13 +793,15 @@ module ddc_top_tb;
       entry = write_mem[i];
       wait_case_edge(longint'(entry[95:64]));
       deadline = longint'(entry[95:64]) + longint'(entry[63:48]);
-      if (entry[34]) begin
+      if (entry[35]) begin
+        race_write(entry[47:36], entry[31:0], entry[127:96], deadline);
+      end else if (entry[34]) begin
         mask = (entry[47:36] == ADDR_STATUS) ? 32'hffff_fff8 : 32'hffff_ffff;
         expect_read(entry[47:36], entry[31:0], mask, $sformatf("case %s access %0d", case_name, i));
       end else begin
         reg_write_word(entry[47:36], entry[31:0]);
       end
-      if (entry[63:48] != 16'hffff && case_edge() > deadline) begin
+      if (entry[63:48] != 16'hffff && !entry[35] && case_edge() > deadline) begin
         fail($sformatf("case %s access %0d to %03h acknowledged at edge r+%0d, after r+%0d", case_name, i,
                        entry[47:36], case_edge(), deadline));
       end
@@ -1048,6 +1052,31 @@ module ddc_top_tb;
     end
   endtask
 
+  // A FREQ write performed at edge 2 of a set-frequency command for the same
+  // band: the shadow keeps the register's value and the band runs at the
+  // command's. The case's model puts the command at the start of the window.
+  task automatic race_write(input logic [11:0] address, input logic [31:0] register_value,
+                            input logic [31:0] command_value, input longint window_end);
+    logic [31:0] data;
+    longint write_edge;
+    calibrate_write_edge();
+    launch_on_grid(1'b1, address, register_value);
+    write_edge = launch_edge + write_offset;
+    if (write_offset < 0 || write_edge - 2 < edge_count + 2) begin
+      fail($sformatf("register write edge %0d cycles after launch leaves no room for the command", write_offset));
+    end
+    direct_event = {21'h0, 3'd1, 8'(1 << address[5:3]), command_value};
+    direct_edge = write_edge - 2;
+    direct_pending = 1;
+    finish_launched(1'b1, address, data);
+    if (direct_pending) fail($sformatf("set frequency for %03h was not sent", address));
+    if (direct_edge - r_edge >= window_end) begin
+      fail($sformatf("set frequency for %03h at edge r+%0d, after its window ends at r+%0d", address,
+                     direct_edge - r_edge, window_end));
+    end
+    expect_read(address, register_value, 32'hffff_ffff, "FREQ written two edges after a set frequency");
+  endtask
+
   task automatic test_command();
     set_modes(MODE_STRICT);
     wait_ready(200);
@@ -1225,7 +1254,8 @@ module ddc_top_tb;
     play_setup_writes();
 
     // mid-traffic, with a read held through the reset
-    cut = longint'(first_apply_edge) + 600 + longint'(random_below(1800));
+    // late enough that the stage-2 delay lines have wrapped with signal
+    cut = longint'(first_apply_edge) + 8800 + longint'(random_below(1800));
     wait_case_edge(cut);
     $display("rst_sample_n at edge r+%0d, %0d words of band 0 received", cut, received_band[0]);
     reset_delay = reg_period * real'(random_below(3)) + 3.0;
@@ -1251,12 +1281,59 @@ module ddc_top_tb;
     play_setup_writes();
     wait_case_end();
 
+    // set 0 of every band for the cold sweep, while the bands run on set 1
+    load_case("top_cold");
+    play_setup_writes();
+
     // alone again, and an access in the first cycle after it
     wait_edges(random_below(40));
     reset_pulse(1, 0, 80.0);
     first_access_after_reset("rst_sample_n alone");
     wait_ready(400);
     expect_read(ADDR_STATUS, 32'h01, 32'hff, "STATUS after rst_sample_n");
+    cold_sweep();
+  endtask
+
+  // clk_sample is held low from before rst_sample_n until after it, as a
+  // closed clock gate would hold it, so a register that lacks its reset keeps
+  // its mid-traffic value into the next run
+  localparam int COLD_FIRST = 560;
+  localparam int COLD_POINTS = 256;
+
+  task automatic cold_restart();
+    sample_clock_stopped = 1;
+    #(1.0);
+    assert_resets(1, 0);
+    arm_case("top_cold");
+    // no step runs before edge r while the clock is held
+    drive_adc(adc_mem[0]);
+    seq_valid = 1'b0;
+    #(80.0);
+    release_resets();
+    #(sample_period);
+    sample_clock_stopped = 0;
+  endtask
+
+  // One reset in each cycle of a 256-cycle period of the filter schedule,
+  // each after the first output of every band has been checked. The sweep
+  // runs in test mode, because the two synchronizer edges at the end of a
+  // reset would otherwise clock the pipeline before it starts.
+  task automatic cold_sweep();
+    set_modes(MODE_STRICT);
+    test_mode = 1'b1;
+    for (int k = 0; k < COLD_POINTS; k++) begin
+      cold_restart();
+      wait_ready(200);
+      wait_case_edge(COLD_FIRST + k);
+      for (int b = 0; b < 8; b++) begin
+        if (received_band[b] == 0) fail($sformatf("cold restart %0d: no output of band %0d by edge r+%0d", k, b, case_edge()));
+      end
+    end
+    cold_restart();
+    wait_ready(200);
+    wait_case_end();
+    test_mode = 1'b0;
+    $display("cold sweep: %0d resets with clk_sample held, from edge r+%0d", COLD_POINTS, COLD_FIRST);
   endtask
 
 
@@ -1300,6 +1377,65 @@ module ddc_top_tb;
     wait_ready(200);
     play_setup_writes();
     wait_case_end();
+  endtask
+
+  // BUSY and TOTAL reach bit 19, and a new measure leaves them unchanged up
+  // to its boundary
+  localparam int LONG_PERIODS = 2049;
+
+  task automatic test_measure();
+    logic [31:0] busy [4];
+    logic [31:0] total [4];
+    logic [31:0] data;
+    longint command;
+    longint boundary;
+    int polls;
+    set_modes(MODE_STRICT);
+    wait_ready(200);
+    play_setup_writes();
+    wait_case_end();
+    reg_write_word(ADDR_MEASURE, LONG_PERIODS);
+    wait_edges(256 * LONG_PERIODS);
+    for (int k = 0; k < 4; k++) begin
+      polls = 0;
+      data = '0;
+      while (!data[1] && polls < 100) begin
+        reg_read_word(12'(k * 12'h400) + ADDR_MSTAT, data);
+        polls++;
+      end
+      if (data[1:0] != 2'b10) fail($sformatf("channel %0d MSTAT %0h after the measure", k, data));
+      reg_read_word(12'(k * 12'h400) + ADDR_BUSY, busy[k]);
+      reg_read_word(12'(k * 12'h400) + ADDR_TOTAL, total[k]);
+      $display("channel %0d: BUSY %0d TOTAL %0d", k, busy[k], total[k]);
+      if (total[k] != 256 * LONG_PERIODS) fail($sformatf("channel %0d TOTAL %0d, expected %0d", k, total[k], 256 * LONG_PERIODS));
+      if (busy[k] > total[k] || busy[k] < 32'h8_0000) begin
+        fail($sformatf("channel %0d BUSY %0d, expected from 2^19 to TOTAL with every band at R = 8", k, busy[k]));
+      end
+    end
+
+    // the command reaches the channels two edges after a boundary, so that
+    // eight reads fit before the next one
+    command = 256 * ((case_edge() + 300) / 256) - 1;
+    boundary = command + 3 + 254;
+    direct_event = {21'h0, 3'd7, 8'h00, 32'd1};
+    direct_edge = r_edge + command;
+    direct_pending = 1;
+    wait_case_edge(command + 4);
+    for (int j = 0; j < 8; j++) begin
+      string name;
+      logic [31:0] frozen;
+      name = (j < 4) ? "BUSY" : "TOTAL";
+      frozen = (j < 4) ? busy[j % 4] : total[j % 4];
+      reg_read_word(12'((j % 4) * 12'h400) + (j < 4 ? ADDR_BUSY : ADDR_TOTAL), data);
+      if (case_edge() >= boundary) begin
+        fail($sformatf("read %0d ended at edge r+%0d, after the boundary at r+%0d", j, case_edge(), boundary));
+      end else if (data != frozen) begin
+        fail($sformatf("channel %0d %s %0d before the next measure starts, %0d when it froze", j % 4, name,
+                       data, frozen));
+      end
+    end
+    $display("BUSY and TOTAL unchanged until edge r+%0d, %0d edges before the boundary", case_edge(),
+             boundary - case_edge());
   endtask
 
   initial begin
@@ -1363,6 +1499,9 @@ module ddc_top_tb;
     end else if (test_name == "reset_sweep") begin
       start_case_after_reset("", 1, 1, 80.0);
       test_reset_sweep();
+    end else if (test_name == "measure") begin
+      start_case_after_reset("top_measure", 1, 1, 80.0);
+      test_measure();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
@@ -1370,8 +1509,13 @@ module ddc_top_tb;
   end
 
   initial begin
-    #(1_000_000.0);
-    fail("watchdog: run did not finish within 1 ms");
+    real limit;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit = (name == "measure") ? 6_000_000.0 : (name == "reset_sample") ? 3_000_000.0 : 1_000_000.0;
+    #(limit);
+    fail($sformatf("watchdog: run did not finish within %0.0f us", limit / 1000.0));
     finish_run();
   end
 
