@@ -71,3 +71,41 @@ session outside the flow (6 threads), gave +0.62 ns of setup slack and
 global route, with the congestion passes on, still ended with an overflow
 of 3,109 (Metal4 2,250, Metal2 749) and ``[ERROR GRT-0116] Global routing
 finished with congestion``, which confirms the floorplan as the cause.
+
+Placement again at commit d527a25
+---------------------------------
+
+The floorplan was changed to keep the full 20 um halo between ``u_coef0``
+and ``u_coef1`` (snapping had left 19.68 um), and the buffers that
+timing-driven global placement inserts are joined to the grid at once. The
+placement was then repeated from the same synthesis (``make
+LEVEL=ddc_channel THREADS=6 place``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 78257de
+     - commit d527a25
+   * - setup WNS, slow (ns)
+     - -0.020
+     - +0.144
+   * - setup TNS, slow (ns)
+     - -0.054
+     - 0.000
+   * - hold WNS, fast (ns)
+     - +0.050
+     - +0.050
+   * - hold buffers
+     - 267
+     - 260
+   * - trial global route overflow
+     - 9,316
+     - 8,572
+   * - lane channel density
+     - 34.6%
+     - 34.6%
+
+The routability fault is unchanged, as expected, since row C still faces
+south and the lane cells still spread into the southern part. The picture
+above is of this placement.

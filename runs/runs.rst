@@ -61,3 +61,13 @@ detailed routing.
      - 21,611
      - not run
      - 7,404,480 um2, 52%
+   * - `placement at the landing <channel_place.rst>`_
+     - ``ddc_channel``
+     - d527a25
+     - detailed placement
+     - +0.144
+     - 0.000
+     - +0.050
+     - 8,572
+     - not run
+     - 945,809 um2, 55%
