@@ -71,3 +71,13 @@ detailed routing.
      - 8,572
      - not run
      - 945,809 um2, 55%
+   * - `placement at the landing <top_place.rst>`_
+     - ``ddc_top``
+     - cd0d035
+     - detailed placement
+     - -0.183
+     - -0.359
+     - +0.050
+     - 20,791
+     - not run
+     - 7,405,823 um2, 52%

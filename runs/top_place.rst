@@ -21,3 +21,49 @@ the sample reset logic are also open.
 
 The timing here rests on an abstract of an unrouted channel and is an
 estimate. Not run: clock tree, routing, DRC.
+
+Placement again at commit cd0d035
+---------------------------------
+
+The top was placed again on the channel's early abstract of commit
+d527a25 (``make LEVEL=ddc_channel abstract``, then ``make LEVEL=ddc_top
+place``, 6 threads). The picture above is of this placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 78257de
+     - commit cd0d035
+   * - setup WNS, slow (ns)
+     - -0.018
+     - -0.183
+   * - setup TNS, slow (ns)
+     - -0.046
+     - -0.359
+   * - hold WNS, fast (ns)
+     - +0.050
+     - +0.050
+   * - hold buffers
+     - 1,508
+     - 1,532
+   * - trial global route overflow
+     - 21,611
+     - 20,791
+
+The worst path runs from a stream input register to the packer's word
+register, through the round-robin grant and the word multiplexer, across
+the die from the channel's pin window to the packer above channels 1 and
+2. Timing repair strung 14 ``rebuffer`` buffers in series on one side
+branch of it::
+
+    Startpoint: u_stream_arbiter.valid_in[0]$_DFF_PN0_
+    Endpoint: packed_word[4]$_DFFE_PN0P_
+       ...
+     1    0.003    0.031    0.097    3.506 v rebuffer12533/X (sg13g2_buf_1)
+       ...
+                                    -0.183   slack (VIOLATED)
+
+It is within the target of -0.42 ns for this stage. A register between the
+arbiter's grant and the packer's multiplexer would remove the path, and is
+a candidate for the last RTL changes before freeze.

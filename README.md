@@ -25,7 +25,7 @@ has not changed since commit 4d1ecf1.
 | target | limit | result | run |
 |---|---|---|---|
 | sample clock, slow corner with 5% OCV, channel | 8.333 ns, slack >= 0 | +0.144 ns after placement (ideal clock), commit d527a25 | `runs/channel_place.rst` |
-| sample clock, slow corner, top | 8.333 ns, slack >= 0 | -0.018 ns after placement (ideal clock, estimated channel views), commit 78257de | `runs/top_place.rst` |
+| sample clock, slow corner, top | 8.333 ns, slack >= 0 | -0.183 ns after placement (ideal clock, estimated channel views), commit cd0d035 | `runs/top_place.rst` |
 | register clock, top | 20 ns, slack >= 0 | not yet reported | |
 | 120 MHz and 50 MHz met flat | slack >= 0 | not run | |
 | sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands for set frequency, set phase, apply and load accumulator on the RTL (`make check-latency`, commit 87703f9); outputs bit-exact against the model after each command (top testbench, `+test=command`, commit d527a25) | `doc/checks.rst` |
@@ -36,7 +36,7 @@ has not changed since commit 4d1ecf1.
 | channel cells (estimate) | about 17,000 | 40,217 logic cells, 4,377 flip-flops at LANES = 2 (53,769 at LANES = 4), commit 78257de | `runs/synthesis_lanes.rst` |
 | top cells (estimate) and flip-flops | about 9,000, at most 2,300 flip-flops | 8,883 logic cells, 2,138 flip-flops, commit 78257de | `runs/synthesis_lanes.rst` |
 | channel macro area | at least 285,000 um2 | 285,338 um2 (four SRAMs, from their LEF) | |
-| scan chains | 4 per channel, 2 at the top, at most 1,200 flops | 1,095 at most in the channel (commit d527a25), 1,069 at the top (commit 78257de) | `runs/channel_place.rst` |
+| scan chains | 4 per channel, 2 at the top, at most 1,200 flops | 1,095 at most in the channel (commit d527a25), 1,069 at the top (commit cd0d035) | `runs/channel_place.rst` |
 | outlines at 52% (fixed at RTL freeze) | top 2:1 | channel 1286.88 x 1357.02 um, top 5329.44 x 2680.02 um (dies), commit d527a25 | `runs/synthesis_lanes.rst` |
 
 ## Status
@@ -60,18 +60,18 @@ Closed:
   (`signoff/`), and the flow through detailed placement at both levels.
 - The channel placed on its floorplan within the stage's target
   (+0.144 ns at commit d527a25, against -0.42 ns), and the top at
-  -0.018 ns (commit 78257de).
+  -0.183 ns (commit cd0d035).
 - CI (`.ci/run`, `make test`): 11 passed, 0 failed in 10 minutes, from a
   fresh clone of commit d527a25.
 
 Open:
 
 - Routability. Trial global routes overflow on both levels (channel
-  8,572, top 21,611). Over an SRAM no vertical track is free, so every
+  8,572, top 20,791). Over an SRAM no vertical track is free, so every
   north-south net must take the east spine. Row C faces away from the
   lanes and the channel bus that use it, the lane cells spread into the
   southern part, and the top's cells crowd against the channels' north
-  pins. A floorplan with row C facing north, placement groups for the
+  pins (top overflow 20,791 at commit cd0d035). A floorplan with row C facing north, placement groups for the
   lane channel and a coefficient band, and spine buffers cut the channel's
   trial overflow to about 2,100 in development runs, but its placed slack
   was not yet within the target, so it has not been adopted.
