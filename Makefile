@@ -12,7 +12,7 @@ STAMP := $(PYTHON) $(SCRIPTS)/stamp.py
 LEVELS := ddc_channel ddc_top
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE kit synth floorplan scan pdn global_place place cts global_route detail_route final picture abstract ci-place clean-level signoff
+.PHONY: FORCE kit synth floorplan scan pdn global_place place cts global_route detail_route eco final picture abstract ci-place clean-level signoff
 
 # kit set-up
 KIT_MACROS := $(filter RM_IHPSG13_%,$(sort $(foreach level,$(LEVELS),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(level).json"))["macros"]))'))))
@@ -33,11 +33,17 @@ ddc_channel_BLACKBOXES :=
 ddc_channel_DENSITY := 0.60
 ddc_top_KEEP := ddc_broadcast
 ddc_top_BLACKBOXES := ddc_channel
-ddc_top_DENSITY := 0.35
+# The top's logic gathers at the channels' north pins. At 0.35 its registers filled the first rows there and the
+# global route overflowed in that gcell row (15 with every track on Metal2 and Metal3); at 0.25 it had no
+# overflow and took 52 s in place of 9.5 minutes (top of commit b4f73fa).
+ddc_top_DENSITY := 0.25
 UTILIZATION := 0.52
 ABC_PERIOD_PS := 8333
 HOLD_MARGIN := 0.05
 SETUP_MARGIN := 0.0
+# the ECO's setup margin on the routed layout's nominal extraction: sign-off's worst channel path read 0.59 ns
+# more than the final stage's estimate of the same routes (channel of commit ecdf2f3)
+ECO_SETUP_MARGIN := 0.15
 CONGESTION_ITERATIONS := 0
 CTS_BUFFER_DISTANCE := 100
 ROUTE_CONGESTION_ITERATIONS := 50
@@ -54,7 +60,8 @@ $(1)_SDC := flow/sdc/$(1)_func.sdc
 $(1)_SHIFT_SDC := flow/sdc/$(1)_shift.sdc
 $(1)_ENV := LEVEL=$(1) BUILD=build/$(1) KIT=$(KIT) THREADS=$(THREADS) SDC=$$($(1)_SDC) ABSTRACT=$(ABSTRACT) \
 	DENSITY=$$($(1)_DENSITY) UTILIZATION=$(UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) \
-	CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS)
+	CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 $(1)_OPENROAD := $$($(1)_ENV) $(OPENROAD) -no_init -threads $(THREADS) -exit
 # steps of the top alone, which the channel's stages do not read
 $(1)_OWN := $(if $(filter ddc_top,$(1)),$(SCRIPTS)/top.tcl)
@@ -131,9 +138,18 @@ build/$(1)/9_detail_route.odb: build/$(1)/9_detail_route.sum build/$(1)/8_global
 	$$($(1)_OPENROAD) -log build/$(1)/9_detail_route.log $(SCRIPTS)/detail_route.tcl
 	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/9_detail_route.log
 
-build/$(1)/10_final.sum: build/$(1)/9_detail_route.sum FORCE
-	@$(STAMP) $$@ build/$(1)/9_detail_route.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/gds.py $$($(1)_OWN) $(4)
-build/$(1)/final.gds: build/$(1)/10_final.sum build/$(1)/9_detail_route.odb $(5)
+build/$(1)/9_eco.sum: build/$(1)/9_detail_route.sum FORCE
+	@$(STAMP) $$@ build/$(1)/9_detail_route.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/eco_extract.tcl \
+		$(SCRIPTS)/eco.tcl -- HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+build/$(1)/9_eco.odb: build/$(1)/9_eco.sum build/$(1)/9_detail_route.odb
+	$$($(1)_OPENROAD) -log build/$(1)/9_eco_extract.log $(SCRIPTS)/eco_extract.tcl
+	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/9_eco_extract.log
+	$$($(1)_OPENROAD) -log build/$(1)/9_eco.log $(SCRIPTS)/eco.tcl
+	$(PYTHON) $(SCRIPTS)/check_log.py --allow DRT-1010 build/$(1)/9_eco.log
+
+build/$(1)/10_final.sum: build/$(1)/9_eco.sum FORCE
+	@$(STAMP) $$@ build/$(1)/9_eco.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/gds.py $$($(1)_OWN) $(4)
+build/$(1)/final.gds: build/$(1)/10_final.sum build/$(1)/9_eco.odb $(5)
 	$$($(1)_OPENROAD) -log build/$(1)/10_final.log $(SCRIPTS)/final.tcl
 	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/10_final.log
 	klayout -zz -r $(SCRIPTS)/gds.py -rd build=build/$(1) $(6) > build/$(1)/10_gds.log 2>&1 || { cat build/$(1)/10_gds.log; exit 1; }
@@ -176,6 +192,7 @@ place: build/$(LEVEL)/6_place.odb build/$(LEVEL)/6_congestion.log
 cts: build/$(LEVEL)/7_cts.odb
 global_route: build/$(LEVEL)/8_global_route.odb
 detail_route: build/$(LEVEL)/9_detail_route.odb
+eco: build/$(LEVEL)/9_eco.odb
 final: build/$(LEVEL)/final.gds
 picture: build/$(LEVEL)/final.png
 abstract: $(ABSTRACT).lef
