@@ -54,6 +54,10 @@ writes its own under ``build/LEVEL/``, with its log and short reports.
      - ``detail_route``
      - ``detail_route.tcl``
      - ``9_detail_route.odb``, ``9_detail_route/``
+   * - ECO on the routed database
+     - ``eco``
+     - ``eco_extract.tcl``, ``eco.tcl``
+     - ``9_eco.odb``, ``9_eco/``
    * - final database and GDS
      - ``final``
      - ``final.tcl``, ``gds.py``
@@ -514,14 +518,25 @@ router except 3 um bands along the channel's north and south edges, where
 its pins are, so that top nets cross a channel on TopMetal1 only. The
 obstructions are removed before the final database is written.
 
+The top replaces the channel's adjustments on Metal2 and Metal3 with none
+(``top.tcl``), and places at a target density of 0.25 (``ddc_top_DENSITY``)
+in place of 0.35. Its logic gathers at the channels' north pins: at 0.35 the
+registers that take the channel outputs filled the first rows there and the
+global route overflowed in that gcell row (43 with the channel's
+adjustments, 26 with 0.2 and 0.15, 15 with none); with the diode rule below
+and no adjustments, 3. At 0.25 it had no overflow and took 52 s in place of
+9.5 minutes, and its setup estimate went from -1.303 ns to -0.343 ns (top
+of commit b4f73fa on the channel abstract of commit ecdf2f3, 4 threads).
+
 ``ROUTE_OVERFLOW=1`` in the environment lets an overflow through to the
 detailed router, for a trial only. At the channel ``spine.tcl`` runs first
 once more. At the channel the route is followed by a round of
 ``repair_design``, setup and hold repair between ``global_route
 -start_incremental`` and ``-end_incremental``. At the top each repeater
 would reroute its net incrementally over the whole die (``repair_design``
-had not finished its first group of nets after 35 minutes), so the top
-keeps the repairs of its clock-tree stage. ``repair_antennas`` (5
+had not finished its first group of nets after 35 minutes, on a route
+that still overflowed), so the top's next repair is the ECO after detailed
+routing. ``repair_antennas`` (5
 iterations, 20% ratio margin) comes last, on the repaired routes, because
 diodes change the parasitics that repair reads. Timing is reported from
 ``estimate_parasitics -global_routing`` before repair and at the end.
@@ -529,7 +544,11 @@ diodes change the parasitics that repair reads. Timing is reported from
 The channel abstract has no antenna values, so at the top the router's
 check cannot see a long net across a channel's edge. Before global routing
 an ``sg13g2_antennanp`` is therefore placed beside each channel input and
-beside each gate that a channel output drives (``clk_sample`` aside).
+beside each gate that a channel output drives (``clk_sample`` aside),
+unless that gate stands within 50 um of the output pin: 50 um of Metal2
+(10 um2) on the kit's smallest flip-flop input (0.2262 um2) makes a ratio
+of 44 against the limit of 200. Those diodes stood among the registers at
+the channels' north pins and took that gcell row over its capacity.
 
 Detailed route and fill
 -----------------------
@@ -543,10 +562,45 @@ writes its violations to ``9_detail_route/drc.rpt``. While
 add diodes (``repair_antennas``, 20% ratio margin), place the fill again
 and route again. The stage fails if a net is left unrouted.
 
+ECO on the routed database
+--------------------------
+
+Repair at global route times an estimate, and after detailed routing a few
+long nets come out slower than it said: on the channel of commit ecdf2f3 a
+one-drive ``o21ai_1`` drove a 0.232 pF spine net with a 3.4 ns slew, which
+sign-off read as -1.654 ns of setup. The ECO repairs on the routed layout's
+own parasitics and routes only what it touches.
+
+``eco_extract.tcl`` extracts the detailed-route database at nominal with the
+kit's OpenRCX rules and writes ``9_eco/routed.spef``, in a session of its
+own: extraction drops the router's patches from the database it reads, and
+an ECO router that read such a database found 433,891 violations.
+``eco.tcl`` reads that SPEF into both corners, removes the fill, and runs
+``repair_design``, setup repair (``ECO_SETUP_MARGIN``, 0.15 ns, since
+sign-off read the channel's worst path 0.59 ns slower than the final
+stage's nominal estimate) without buffer removal, and hold repair
+(``HOLD_MARGIN``) between ``global_route -start_incremental`` and
+``-end_incremental``. Cells that kept their master are locked around
+legalisation, so only new and resized cells move, and get their status
+back after it. The wires of every net on a new or resized cell, of every
+new net, and of every net on an SRAM pin or a port are taken up: the
+router cannot read back some of its own wires at off-grid pins (DRT-1010, a
+non-orthogonal wire, on 21 untouched nets of the channel, each at an SRAM
+pin or a port). Should it still reject a net, the net named in the
+session's log loses its wires and the router starts again, up to three
+times (``check_log.py --allow DRT-1010`` lets those messages through). Fill
+goes back, the router runs, and the antenna rounds of the detailed-route
+stage follow. The stage fails if a net is left unrouted. Its slack is
+reported by the final stage, on a fresh extraction.
+
+On the channel of commit ecdf2f3 (trial, 6 threads) the round added 12
+buffers and 50 hold buffers and resized 10 cells; 1,846 nets were routed
+again, with 0 violations after 6 minutes of routing.
+
 Final database and GDS
 ----------------------
 
-``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before
+``final.tcl`` reads ``9_eco.odb`` and writes ``final.odb``, ``final.def`` and ``final.v`` before
 any extraction, because ``extract_parasitics`` drops the router's patches.
 It then extracts with the kit's OpenRCX rules at nominal and reports both
 corners from those parasitics, so its slack is an estimate ahead of
