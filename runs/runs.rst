@@ -133,3 +133,23 @@ own global route from the first full pass on.
      -
      - 0 markers, lvs passes
      - 736,108 um2 cells, 59.3%
+   * - `ECO on the second pass <channel_eco.rst>`_
+     - ``ddc_channel``
+     - 50ee8b9
+     - ECO, final, GDS, routed abstract
+     - -0.244
+     - -0.279
+     - +0.031
+     - 0
+     - 0 router violations
+     -
+   * - `sign-off after the ECO <signoff.rst>`_
+     - ``ddc_channel``
+     - 50ee8b9
+     - complete ``signoff run``: OPEN (slack, clocks, electrical)
+     - -0.468
+     - -1.237
+     - +0.066
+     -
+     - 0 markers, lvs passes
+     - 739,187 um2 cells

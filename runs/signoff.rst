@@ -1,6 +1,43 @@
 Sign-off runs
 =============
 
+Complete ``signoff run`` of the channel after the ECO (commit 50ee8b9)
+----------------------------------------------------------------------
+
+``signoff run signoff/ddc_channel.toml --out build/signoff/ddc_channel
+--record`` from the project's root on the channel of `channel_eco.rst
+<channel_eco.rst>`_ (detailed route of commit ecdf2f3, ECO, final stage,
+GDS and abstract of commit 50ee8b9), with the pending rows of commit
+df0522b. Verdict::
+
+    SIGNOFF OPEN ddc_channel (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+Against the run below (before the ECO): setup -1.654 -> -0.468 ns, hold
+-0.069 -> +0.066 ns (the worst hold figure of the run), 7 -> 9 setup
+endpoints over, slew 47 -> 30 pins over at slow, capacitance 9 -> 8;
+drc (0 markers), lvs (11 of 11), antenna, routing and IR drop pass as
+before. ``record`` rewrote 13 figures in ``runs/signoff.csv``.
+
+- ``slack``: setup -0.46773 ns at slow,
+  ``u_cic0.integrator_q[120]$_DFF_PN0_/Q`` to
+  ``u_cic0.partial_q[75]$_DFF_PN0_/D``, 9 of 8,995 endpoints, 1.237 ns in
+  all; recovery -0.03818 ns at slow, ``rst_sample_n`` to
+  ``u_bank.g_pair[0].u_lane_q/operand_valid$_DFF_PN0_/RESET_B``.
+- ``electrical``: slow, 30 pins over the slew limit (worst
+  ``u_coef0.u_macro/A_DIN[5]`` 1.47 ns and ``A_ADDR[2]`` 1.07 ns, limit
+  0.5952 ns) and 8 over the capacitance limit (``place8886/X`` 394 fF,
+  limit 300 fF); typ 2 and 5, fast 1 and 3, on the same pins.
+- ``clocks``: port skew 0.95433 ns at slow and 0.65701 ns at typ
+  (``u_cic0.partial_q[86]`` at 3.332 ns against a mean of 2.377 ns),
+  clock-pin slew 219.01 ps at ``coef_word[15]$_DFF_P_/CLK`` (typ).
+- Power 61.91 mW (workload, typ); IR drop 0.118% on VSS and 0.082% on
+  VDD, supplies ideal on the TopMetal1 pins.
+- The note of ``corners``: the kit's OpenRCX rules are nominal, and
+  sign-off takes capacitance 1.12 times at slow and 0.88 times at fast.
+  The ECO and the final stage read the nominal extraction, which is why
+  their worst setup (-0.244 ns) reads better than sign-off's.
+
 Complete ``signoff run`` of the channel with its rows cut (commit ecdf2f3)
 --------------------------------------------------------------------------
 
