@@ -34,16 +34,16 @@ Figures come from the runs in `runs/`, and each row names its commit.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sample clock, channel, sign-off (slow, 5% OCV) | 8.333 ns, slack >= 0 | -1.654 ns setup (7 of 8,995 endpoints), -0.069 ns hold and -0.092 ns removal at fast: complete sign-off run of the channel routed at commit ecdf2f3 | `runs/signoff.rst` |
+| sample clock, channel, sign-off (slow, 5% OCV) | 8.333 ns, slack >= 0 | -0.468 ns setup (9 of 8,995 endpoints), -0.038 ns recovery, hold met (+0.066 ns): complete sign-off run of the channel after one ECO round, commit 50ee8b9 (before the ECO, ecdf2f3: -1.654 ns, hold -0.092 ns) | `runs/signoff.rst` |
 | sample clock, top | 8.333 ns, slack >= 0 | -0.177 ns after the clock tree (flow estimate, on the routed channel abstract of ff409f5) | `runs/top_route.rst` |
 | register clock, top | 20 ns, slack >= 0 | +6.957 ns after the clock tree (flow estimate) | `runs/top_route.rst` |
 | 120 MHz and 50 MHz met flat | slack >= 0 | not run: the top has no sign-off outputs yet | `runs/checks.rst` |
 | sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands on the RTL (`make check-latency`, commit 87703f9); not yet run on the final netlists | `doc/checks.rst` |
 | filter bank busy (bench figure) | at most 54 of 64 | 48.00 in both testbenches (sign-off, commit ecdf2f3) | `runs/signoff.rst` |
-| static IR drop | 1.5% per level, 3% in all | channel 0.117% (sign-off, supplies ideal on its TopMetal1 pins, commit ecdf2f3); top not run | `runs/signoff.rst` |
+| static IR drop | 1.5% per level, 3% in all | channel 0.118% (sign-off, supplies ideal on its TopMetal1 pins, commit 50ee8b9); top not run | `runs/signoff.rst` |
 | RC correlation, 500 worst paths | within 5% | channel: fails, the global-route estimate reads a median of 39.7% above OpenRCX (commit ecdf2f3); top not run | `runs/checks.rst` |
 | stage margins | no group worse than a stage's slack less its margin | channel: fails for setup at every stage and for the asynchronous group's hold up to global route (commit ecdf2f3) | `runs/checks.rst` |
-| channel layout rules and LVS | no marker, every pin matched | drc 0 markers, lvs 11 of 11 (commit ecdf2f3; the first pass, ff409f5, failed both) | `runs/signoff.rst` |
+| channel layout rules and LVS | no marker, every pin matched | drc 0 markers, lvs 11 of 11 (commits ecdf2f3 and 50ee8b9; the first pass, ff409f5, failed both) | `runs/signoff.rst` |
 | coverage | 90% of lines and branches | channel 100% lines, 99.6% branches (sign-off, ecdf2f3); top 100% and 100% (`signoff --only`, commit d527a25); in CI from commit b7f93dd | `runs/signoff.rst` |
 | channel cells (estimate) | about 17,000 | 40,213 logic cells, 4,377 flip-flops at LANES = 2 (sign-off, ecdf2f3); 53,769 at LANES = 4 (78257de) | `runs/synthesis_lanes.rst` |
 | top cells (estimate) and flip-flops | about 9,000, at most 2,300 flip-flops | 8,883 logic cells, 2,138 flip-flops, commit 78257de | `runs/synthesis_lanes.rst` |
@@ -53,11 +53,12 @@ Figures come from the runs in `runs/`, and each row names its commit.
 
 ## Status
 
-No level is signed off. The channel has been taken to GDS twice and
-through complete `signoff run`s; the second layout (commit ecdf2f3) passes
-drc and lvs and fails slack, clocks and electrical, which stand in
-`signoff/pending` with their figures (SIGNOFF OPEN). The top has reached its clock tree
-on the routed channel's abstract.
+No level is signed off. The channel has been taken to GDS three times
+and through complete `signoff run`s; its latest layout (detailed route of
+commit ecdf2f3, one ECO round of commit 50ee8b9) passes drc and lvs and
+fails slack, clocks and electrical, which stand in `signoff/pending` with
+their figures (SIGNOFF OPEN). The top's route at commit 50ee8b9 is in
+progress on that channel's abstract; figures below name their commits.
 
 Closed:
 
@@ -75,8 +76,8 @@ Closed:
   (`doc/flow.rst`): rows cut at the macros, clock tree with the SRAMs'
   clocks joined above their registers' leaves, the output FIFO clocked
   ahead of its read registers (checked at every timing report of the top),
-  global route without overflow at the channel, detailed route with
-  antenna rounds, final database, GDS, abstract views one corner a
+  global route without overflow at both levels, detailed route with
+  antenna rounds, an ECO round on the routed database, final database, GDS, abstract views one corner a
   session, and `make signoff`.
 - The channel of commit ecdf2f3: routed with no router or antenna
   violation; sign-off's drc, lvs, equivalence, RTL match, gate-level
@@ -86,29 +87,27 @@ Closed:
 
 Open:
 
-- Channel timing and electrical rules (`signoff/pending`): setup -1.654
-  ns on the channel bus write data registers, where a one-drive gate
-  drives a spine net that was added after the repair that would have sized
-  it; hold -0.069 ns and removal -0.092 ns; 47 slew and 9 capacitance
-  misses on the long nets round the SRAM rows; the port registers' clock
-  arrivals spread 0.95 ns against 0.5 ns (the gated CIC registers come
-  last). No ECO stage on the routed database exists yet.
+- Channel timing and electrical rules (`signoff/pending`), after one ECO
+  round (`runs/channel_eco.rst`): setup -0.468 ns and recovery -0.038 ns at
+  slow, on nets that the round routed again after its repair (it reroutes
+  every net on an SRAM pin or a port, which the router cannot read back);
+  30 slew and 8 capacitance misses at the SRAM pins and coefficient
+  drivers; the port registers' clock arrivals spread 0.95 ns against 0.5
+  ns (the gated CIC registers come last) and one clock pin's slew is 219 ps
+  against 150 ps. The ECO repairs on nominal parasitics, where sign-off
+  takes capacitance 1.12 times at slow; a second round, and the corner
+  scaling, are the next steps.
 - The flow's global-route estimate reads a median of 39.7% above OpenRCX
   (RC correlation fails); the fitted per-layer table
   (`flow/rc_table.tcl`) is committed but the flow does not read it yet.
-- The top (`runs/top_route.rst`): its global route overflows at 29 places
-  in the gcell row of the channels' north pins, which stand 1.1 um apart
-  (spreading them over row A made the channel's route overflow, and was
-  taken back). At its global route, `repair_design` and then
-  `repair_antennas` reroute each repaired net over the whole die and did
-  not finish in 35 and 25 minutes; commits ecdf2f3 and c7ecfe3 leave the
-  first to the clock-tree stage and the second to the rounds after
-  detailed routing. A trial on the channel of the second pass
-  (`ROUTE_OVERFLOW=1`) routed the top in detail with 0 violations and
-  stopped at the first antenna round (281 nets). The top has no final
-  database, GDS or sign-off run, so flat
+- The top: at commit 50ee8b9 (placement density 0.25, no diode at a
+  channel output's load within 50 um of its pin, every Metal2 and Metal3
+  track at global route) its global route has no overflow (43 before) and
+  reads -0.599 ns setup and -0.316 ns hold before any repair after the
+  clock tree; its repair is the ECO after detailed routing. Detailed
+  route, ECO, final database, GDS and sign-off of the top are running; flat
   timing, latency on the netlists, TopMetal2 spacing and the top's IR
-  drop, RC correlation and stage margins have not run.
+  drop, RC correlation and stage margins wait for them.
 - The channel is 2.4 times its cell estimate, so the outlines are larger
   than the plan's.
 - The locked planned sizes (`cells`) are 34,000 for the channel and 18,000
