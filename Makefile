@@ -34,8 +34,8 @@ ddc_channel_DENSITY := 0.60
 ddc_top_KEEP := ddc_broadcast
 ddc_top_BLACKBOXES := ddc_channel
 # The top's logic gathers at the channels' north pins. At 0.35 its registers filled the first rows there and the
-# global route overflowed in that gcell row (15 with every track on Metal2 and Metal3); at 0.25 it had no
-# overflow and took 52 s in place of 9.5 minutes (top of commit b4f73fa).
+# global route overflowed in that gcell row (43; 15 with every track on Metal2 and Metal3); at 0.25 it had none
+# with the channel's adjustments (top of commit b4f73fa).
 ddc_top_DENSITY := 0.25
 UTILIZATION := 0.52
 ABC_PERIOD_PS := 8333

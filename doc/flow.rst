@@ -518,15 +518,18 @@ router except 3 um bands along the channel's north and south edges, where
 its pins are, so that top nets cross a channel on TopMetal1 only. The
 obstructions are removed before the final database is written.
 
-The top replaces the channel's adjustments on Metal2 and Metal3 with none
-(``top.tcl``), and places at a target density of 0.25 (``ddc_top_DENSITY``)
-in place of 0.35. Its logic gathers at the channels' north pins: at 0.35 the
+The top places at a target density of 0.25 (``ddc_top_DENSITY``) in place
+of 0.35. Its logic gathers at the channels' north pins: at 0.35 the
 registers that take the channel outputs filled the first rows there and the
-global route overflowed in that gcell row (43 with the channel's
-adjustments, 26 with 0.2 and 0.15, 15 with none); with the diode rule below
-and no adjustments, 3. At 0.25 it had no overflow and took 52 s in place of
-9.5 minutes, and its setup estimate went from -1.303 ns to -0.343 ns (top
-of commit b4f73fa on the channel abstract of commit ecdf2f3, 4 threads).
+global route overflowed in that gcell row (43; 26 with 0.2 and 0.15 on
+Metal2 and Metal3, 15 with none; with the diode rule below and none, 3).
+At 0.25, with the diode rule and the channel's adjustments, it had no
+overflow and read -0.360 ns setup before repair (-1.303 ns at 0.35), top
+of commit b4f73fa on the channel abstract of commit ecdf2f3. With no
+adjustment on Metal2 and Metal3 it had no overflow either, but the
+detailed router crowded Metal2 and still had 65 violations after an hour,
+its later iterations taking 31 minutes each on one thread; commit 50ee8b9
+ran so and was stopped.
 
 ``ROUTE_OVERFLOW=1`` in the environment lets an overflow through to the
 detailed router, for a trial only. At the channel ``spine.tcl`` runs first
