@@ -156,5 +156,11 @@ check-cases:
 	@$(call must_fail,LEVEL=ddc_top BUILD=build/ddc_top KIT=$(KIT) SDC=flow/sdc/ddc_top_func.sdc ABSTRACT=$(ABSTRACT) \
 		$(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit -log $(CASES_OUT)/fifo_clock_late.log \
 		$(CASES)/fifo_clock_late.tcl,FIFO clocked after its read registers)
+	@for case in outside over_limit; do $(call must_fail,LEVEL=ddc_top BUILD=build/ddc_top KIT=$(KIT) SDC=flow/sdc/ddc_top_func.sdc \
+		ABSTRACT=$(ABSTRACT) REPORT=$(CASES)/pin_row_overflow/$$case.rpt $(OPENROAD) -no_init -no_splash -exit \
+		-log $(CASES_OUT)/pin_row_overflow_$$case.log $(CASES)/pin_row_overflow.tcl,top route overflow $$case.rpt); done
+	@$(call must_pass,LEVEL=ddc_top BUILD=build/ddc_top KIT=$(KIT) SDC=flow/sdc/ddc_top_func.sdc \
+		ABSTRACT=$(ABSTRACT) REPORT=$(CASES)/pin_row_overflow/in_rows.rpt $(OPENROAD) -no_init -no_splash -exit \
+		-log $(CASES_OUT)/pin_row_overflow_in_rows.log $(CASES)/pin_row_overflow.tcl,top route overflow in_rows.rpt)
 	@$(call must_fail,python3 flow/checks/stage_margins.py --level case --stage place=$(CASES)/stage_margins/place \
 		--final $(CASES)/stage_margins/final,stage margins)
