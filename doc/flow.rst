@@ -531,6 +531,23 @@ detailed router crowded Metal2 and still had 65 violations after an hour,
 its later iterations taking 31 minutes each on one thread; commit 50ee8b9
 ran so and was stopped.
 
+The channels' north pins stand 1.1 um apart on Metal2 and Metal4, closer
+than the global router's vertical capacity in the gcell row that holds
+them. On the channel of commit 50ee8b9 the top kept 4 overflow there after
+50 extra iterations, each edge over by one, whether with 0.3 on Metal2, with
+fewer diodes (a load-side rule for the channel inputs too: 5) or with the
+channel's band obstructed to the gcell row (4). The detailed router has
+routed such a row (top of commit b4f73fa, 43 overflow, 0 violations), so
+at the top ``global_route`` lets an overflow through
+(``-allow_congestion``) and ``check_pin_row_overflow`` (``top.tcl``) then
+fails the stage unless every overflowing edge of the congestion report lies
+in the gcell row of a channel's north or south edge and the overflow adds
+up to at most 10. Its bad inputs are in
+``tests/cases/checks/pin_row_overflow`` (``make check-cases``). This breaks
+the rule that detailed routing starts with no overflow, and is listed as
+open: spreading the channel's north pins over more of its edge is the
+lasting fix, and needs the channel routed again.
+
 ``ROUTE_OVERFLOW=1`` in the environment lets an overflow through to the
 detailed router, for a trial only. At the channel ``spine.tcl`` runs first
 once more. At the channel the route is followed by a round of
