@@ -1,3 +1,38 @@
+Own checks on the channel after the ECO
+=======================================
+
+The same command lines as below, from the project's root, on the channel
+of `channel_eco.rst <channel_eco.rst>`_ (detailed route of commit ecdf2f3,
+ECO and final stage of commit 50ee8b9) and its sign-off outputs
+(``build/signoff/ddc_channel``, `signoff.rst <signoff.rst>`_).
+
+- scan shift on the final netlist: PASS, 4 chains of up to 1,095 flops
+  shifted 1,159 cycles, every bit came out.
+- clock-pin slew: PASS with nothing to measure (no clock-path limit in the
+  channel's SDCs; sign-off's own limit fails, ``clocks``).
+- RC correlation: FAIL, 1,000 of 1,000 paths outside 5%, median +39.7%
+  (25.7% to 227.8%): the global-route database is that of commit ecdf2f3,
+  and the flow still reads the kit's per-layer values.
+- stage margins: FAIL (placement now passes; the detailed-route row is the
+  final stage after the ECO)::
+
+    PASS  place asynchronous hold: stage 0.372 ns, margin 0.300 ns, sign-off 0.101 ns (floor 0.072 ns)
+    PASS  place asynchronous setup: stage 0.015 ns, margin 0.500 ns, sign-off -0.038 ns (floor -0.485 ns)
+    PASS  place clk_sample hold: stage 0.054 ns, margin 0.300 ns, sign-off 0.066 ns (floor -0.246 ns)
+    PASS  place clk_sample setup: stage -0.034 ns, margin 0.500 ns, sign-off -0.468 ns (floor -0.534 ns)
+    FAIL  cts asynchronous hold: stage 0.235 ns, margin 0.100 ns, sign-off 0.101 ns (floor 0.135 ns)
+    PASS  cts asynchronous setup: stage 0.004 ns, margin 0.300 ns, sign-off -0.038 ns (floor -0.296 ns)
+    PASS  cts clk_sample hold: stage 0.047 ns, margin 0.100 ns, sign-off 0.066 ns (floor -0.053 ns)
+    FAIL  cts clk_sample setup: stage -0.144 ns, margin 0.300 ns, sign-off -0.468 ns (floor -0.444 ns)
+    FAIL  global_route asynchronous hold: stage 0.218 ns, margin 0.050 ns, sign-off 0.101 ns (floor 0.168 ns)
+    PASS  global_route asynchronous setup: stage 0.020 ns, margin 0.200 ns, sign-off -0.038 ns (floor -0.180 ns)
+    PASS  global_route clk_sample hold: stage -0.051 ns, margin 0.050 ns, sign-off 0.066 ns (floor -0.101 ns)
+    FAIL  global_route clk_sample setup: stage -0.237 ns, margin 0.200 ns, sign-off -0.468 ns (floor -0.437 ns)
+    FAIL  detail_route asynchronous hold: stage 0.152 ns, margin 0.030 ns, sign-off 0.101 ns (floor 0.122 ns)
+    PASS  detail_route asynchronous setup: stage -0.035 ns, margin 0.100 ns, sign-off -0.038 ns (floor -0.135 ns)
+    PASS  detail_route clk_sample hold: stage 0.031 ns, margin 0.030 ns, sign-off 0.066 ns (floor 0.001 ns)
+    FAIL  detail_route clk_sample setup: stage -0.244 ns, margin 0.100 ns, sign-off -0.468 ns (floor -0.344 ns)
+
 Own checks on the first full pass
 =================================
 
