@@ -91,6 +91,13 @@ scheme = "qualified"
 from = ["u_reg_port.rdata_held"]
 reason = "loaded in clk_sample before ack_sample rises, and taken into reg_rdata only when u_ack_sync shows the acknowledge"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in the functional mode, so a channel's scan_in pin reaches only the unselected input of the multiplexer of its chain's first scan flop; the channel's timing view keeps that flop's setup arc, and the top's SDC bounds the port by set_max_delay 8.333. In shift mode the ports are timed against the test clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
