@@ -94,8 +94,10 @@ def gap(a, b):
 # checks
 
 def check_utilization():
+    # filler cells (CORE_SPACER) fill the free rows of a routed database and are not part of the netlist
     cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                for inst in block.getInsts() if not inst.getMaster().isBlock())
+                for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER")
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
     value = 100.0 * (cells + macro_area) / (core.dx() * core.dy())
     low, high = UTILIZATION_RANGE
