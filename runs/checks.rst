@@ -1,3 +1,85 @@
+Own checks on both levels (top of commit 6320a3b, channel of 50ee8b9)
+======================================================================
+
+The targets of ``flow/checks.mk`` (``make check-NAME``, each into
+``build/checks/NAME.log``, side by side rather than through ``make
+checks``) on the top of `top_route.rst <top_route.rst>`_ and the channel
+of `channel_eco.rst <channel_eco.rst>`_, with both levels' sign-off
+outputs (`signoff.rst <signoff.rst>`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, final netlists (``check-scan``)
+     - PASS: the channel's 4 chains, and all 18 of the top (its own 2 and
+       the channels' 16 through it), up to 1,095 flops, shifted 1,159
+       cycles, every bit came out
+   * - latency (``check-latency``)
+     - PASS: set frequency, set phase, apply and load phase accumulator,
+       10 edges in all four channels and both bands, on the RTL and on the
+       final netlists
+   * - TopMetal2 spacing (``check-topmetal2``)
+     - PASS: 54 TopMetal2 polygons, each with parts wider than 5.0 um, no
+       space under 5.0 um beside them over more than 50.0 um
+   * - four-state outputs (``check-unknown-outputs``)
+     - PASS: seq_status, acq_valid and reg_ack known at every clock edge
+       over 3,000 cycles after reset
+   * - clock-pin slew (``check-clock-slew``)
+     - PASS at both levels with nothing to measure: no SDC sets a
+       clock-path limit of the project's own (sign-off's own limit fails
+       at both levels, ``clocks``)
+   * - flat timing (``check-flat-timing``)
+     - FAIL: func setup -2.788 ns, hold -3.512 ns at slow, hold -1.568 ns
+       at fast; shift setup -2.439 ns, hold -3.457 ns at slow, hold
+       -1.589 ns at fast; in each run 1,660 drivers without parasitics,
+       all of them the clock trees' dummy loads (``clkload*``, 108 at the
+       top and 388 in each channel), whose outputs drive no net
+   * - stage margins (``check-margins``)
+     - FAIL at both levels: channel 6 of 16 rows (above), top 15 of 28
+       (below)
+   * - RC correlation (``check-rc``)
+     - channel FAIL (above); top TOPRC
+   * - targets (``check-targets``, on the final channel)
+     - FAIL: utilization 59.44% of the core (739,187 um2 cells, 285,338
+       um2 macros) against 51% to 56%, a range set for the placed
+       netlist; macros, pins, orientation, chains, layers and supplies
+       pass. A first run counted the fill (92.07%); the checker leaves
+       filler cells out from commit 7dfc22d.
+
+Stage margins of the top (``func`` mode; sign-off's worst over its
+corners)::
+
+    PASS  place asynchronous hold: stage 0.305 ns, margin 0.300 ns, sign-off 0.245 ns (floor 0.005 ns)
+    FAIL  place asynchronous setup: stage 1.103 ns, margin 0.500 ns, sign-off 0.189 ns (floor 0.603 ns)
+    PASS  place clk_reg hold: stage 0.170 ns, margin 0.300 ns, sign-off 0.119 ns (floor -0.130 ns)
+    PASS  place clk_reg setup: stage 6.413 ns, margin 0.500 ns, sign-off 7.185 ns (floor 5.913 ns)
+    FAIL  place clk_sample hold: stage 0.050 ns, margin 0.300 ns, sign-off -3.451 ns (floor -0.250 ns)
+    FAIL  place clk_sample setup: stage -0.007 ns, margin 0.500 ns, sign-off -2.676 ns (floor -0.507 ns)
+    FAIL  place path setup: stage 1.689 ns, margin 0.500 ns, sign-off -0.154 ns (floor 1.189 ns)
+    PASS  cts asynchronous hold: stage 0.224 ns, margin 0.100 ns, sign-off 0.245 ns (floor 0.124 ns)
+    FAIL  cts asynchronous setup: stage 0.568 ns, margin 0.300 ns, sign-off 0.189 ns (floor 0.268 ns)
+    PASS  cts clk_reg hold: stage 0.091 ns, margin 0.100 ns, sign-off 0.119 ns (floor -0.009 ns)
+    PASS  cts clk_reg setup: stage 6.223 ns, margin 0.300 ns, sign-off 7.185 ns (floor 5.923 ns)
+    FAIL  cts clk_sample hold: stage 0.050 ns, margin 0.100 ns, sign-off -3.451 ns (floor -0.050 ns)
+    FAIL  cts clk_sample setup: stage -0.054 ns, margin 0.300 ns, sign-off -2.676 ns (floor -0.354 ns)
+    PASS  cts path setup: stage -0.251 ns, margin 0.300 ns, sign-off -0.154 ns (floor -0.551 ns)
+    PASS  global_route asynchronous hold: stage -0.123 ns, margin 0.050 ns, sign-off 0.245 ns (floor -0.173 ns)
+    FAIL  global_route asynchronous setup: stage 0.964 ns, margin 0.200 ns, sign-off 0.189 ns (floor 0.764 ns)
+    PASS  global_route clk_reg hold: stage 0.100 ns, margin 0.050 ns, sign-off 0.119 ns (floor 0.050 ns)
+    PASS  global_route clk_reg setup: stage 5.856 ns, margin 0.200 ns, sign-off 7.185 ns (floor 5.656 ns)
+    FAIL  global_route clk_sample hold: stage -0.411 ns, margin 0.050 ns, sign-off -3.451 ns (floor -0.461 ns)
+    FAIL  global_route clk_sample setup: stage -0.708 ns, margin 0.200 ns, sign-off -2.676 ns (floor -0.908 ns)
+    FAIL  global_route path setup: stage 0.375 ns, margin 0.200 ns, sign-off -0.154 ns (floor 0.175 ns)
+    PASS  detail_route asynchronous hold: stage 0.238 ns, margin 0.030 ns, sign-off 0.245 ns (floor 0.208 ns)
+    FAIL  detail_route asynchronous setup: stage 0.557 ns, margin 0.100 ns, sign-off 0.189 ns (floor 0.457 ns)
+    PASS  detail_route clk_reg hold: stage 0.104 ns, margin 0.030 ns, sign-off 0.119 ns (floor 0.074 ns)
+    PASS  detail_route clk_reg setup: stage 7.110 ns, margin 0.100 ns, sign-off 7.185 ns (floor 7.010 ns)
+    FAIL  detail_route clk_sample hold: stage -0.161 ns, margin 0.030 ns, sign-off -3.451 ns (floor -0.191 ns)
+    FAIL  detail_route clk_sample setup: stage -2.009 ns, margin 0.100 ns, sign-off -2.676 ns (floor -2.109 ns)
+    FAIL  detail_route path setup: stage 0.138 ns, margin 0.100 ns, sign-off -0.154 ns (floor 0.038 ns)
+
 Own checks on the channel after the ECO
 =======================================
 

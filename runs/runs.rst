@@ -153,3 +153,23 @@ own global route from the first full pass on.
      -
      - 0 markers, lvs passes
      - 739,187 um2 cells
+   * - `top to GDS <top_route.rst>`_
+     - ``ddc_top``
+     - 6320a3b
+     - ECO, final, GDS
+     - -2.009
+     - -48.678
+     - -0.161
+     - 4 (let through)
+     - 0 router violations
+     - 7,449,581 um2, 53%
+   * - `sign-off of the top <signoff.rst>`_
+     - ``ddc_top``
+     - 6320a3b
+     - complete ``signoff run``: FAIL (gatesim, ir, slack, clocks, electrical; levels open)
+     - -2.677
+     - -94.53
+     - -3.452
+     -
+     - 0 markers, lvs passes
+     - 314,190 um2 cells

@@ -1,6 +1,61 @@
 Sign-off runs
 =============
 
+Complete ``signoff run`` of the top (commit 6320a3b)
+----------------------------------------------------
+
+``signoff run signoff/ddc_top.toml --out build/signoff/ddc_top --record``
+from the project's root on the top of `top_route.rst <top_route.rst>`_
+(flow of commit 6320a3b, on the channel of commit 50ee8b9 and its sign-off
+run below), with the configuration of commit d88f8ae (the crossing entry for
+the channels' scan_in pins; a first run had failed ``crossings`` on 16
+unlisted crossings from the ``scan_in`` ports, and was stopped). The first
+complete run ran before the top's pending rows were written. Verdict::
+
+    SIGNOFF FAIL ddc_top (not signed off): 24 passed; failed: gatesim, ir, slack, clocks,
+    electrical; open: levels; not applicable: frozen, rebuilt, faults, record
+
+RERUN
+
+- ``drc``: 0 markers (3 of 3, 30 minutes; the channels and the FIFO's SRAM
+  as black boxes, the channels passed in their own run; the kit's extra
+  rules not run). ``lvs``: 11 of 11. ``antenna`` passes, with the note
+  that the channels' inputs are not checked, for want of antenna values
+  in their LEF (the flow's diodes stand beside them). Lock, structure,
+  equivalence, crossings, bench (16 of 16), coverage, macros, power
+  (271.13 mW, each channel counted with its own run), mutants, routing,
+  grid, parasitics, SDC, exceptions and constraints pass.
+- ``slack``: func setup -2.6765 ns at slow (``access_addr[4]`` to
+  ``access_rdata[1]``, 177 of 5,413 endpoints, 94.53 ns in all), func
+  hold -3.4515 ns at slow, -2.1647 ns at typ and -1.5298 ns at fast
+  (``scan_lockup1/Q`` to ``acq_data[2]/SCD``), func output setup
+  -0.15427 ns (``u_channel3/scan_out[2]`` to ``scan_out[14]``); shift
+  recovery -2.3597 ns (``rst_sample_n``, 520 of 1,407 endpoints), setup
+  -0.97787 ns, hold -3.3838 ns (``u_reg_port.req_held`` to
+  ``u_req_sync.stage1``, 46 endpoints) and output hold -2.6983 ns
+  (``reg_ack``).
+- ``electrical``: slow, 48 pins over the slew limit (worst
+  ``u_fifo.u_macro/A_ADDR[0]`` 2.754 ns, limit 0.5952 ns) and 62 over the
+  capacitance limit (``wire15013/X`` 640.9 fF, limit 300 fF); typ 9 and
+  36; fast 7 and 14.
+- ``clocks``: clock-pin slew 262.76 ps at ``scan_lockup1/GATE_N`` (typ);
+  shift-mode port skew of ``scan_clk`` 3.7529 ns at slow, 2.3742 ns at
+  typ and 1.6477 ns at fast (limit 1.2 ns; ``reg_rdata[27]`` at 1.521 ns
+  against a mean of 5.274 ns).
+- ``ir``: VDD 1.7077% (limit 1.5%), 20.5 mV at
+  ``clkbuf_leaf_2_clk_sample`` (3066.48, 1406.67), with the supplies at
+  the 54 strap ends of ``[power]``; VSS passes.
+- ``gatesim``: 8 of 24 pass. With Verilator's random initial values, seed
+  2 fails 8 of the 12 tests on both the synthesis and the final netlist:
+  the set-up read-back of 424, 447, 524 and 547 returns data that was
+  never written, and bands 2 and 3 then go wrong. All ones, seed 1 and
+  seed 3 pass, as do measure, saturate and both reset_sweep runs with
+  seed 2. The RTL bench binary of the same run, with seed 2, fails at 18
+  ns on ``reg_ack`` high during ``rst_reg_n``, before the first clk_reg
+  edge. Not traced further.
+- ``levels``: open, since the channel's run is OPEN.
+- ``record`` wrote 14 figures to ``runs/signoff.csv``.
+
 Complete ``signoff run`` of the channel after the ECO (commit 50ee8b9)
 ----------------------------------------------------------------------
 

@@ -1,3 +1,47 @@
+The top to GDS on the channel after the ECO (commit 6320a3b)
+============================================================
+
+``make THREADS=8 LEVEL=ddc_top final`` from the floorplan on, at commit
+6320a3b, on the routed abstract of the channel of `channel_eco.rst
+<channel_eco.rst>`_. Figures are the flow's own, from
+``build/ddc_top/*.log``; sign-off's are in `signoff.rst <signoff.rst>`_.
+
+::
+
+    placement (density 0.25)     setup -0.007 ns, hold +0.050 ns, 7,397,529 um2 (52%)
+    clock tree                   setup -0.251 ns, hold +0.050 ns
+    global route                 overflow 4, all in the channels' north pin row (at most 10 let
+                                 through), 7 min 48 s; setup -0.708 ns, hold -0.411 ns before
+                                 any repair; FIFO clocked 0.33 ns (late) and 0.12 ns (early)
+                                 ahead of its first read register
+    detailed route               0 violations after the first run; antenna rounds 193, 17 and
+                                 1 nets, then none; 3,550,587 um, 152,695 vias
+    ECO extraction               setup -0.428 ns, hold -0.274 ns (nominal OpenRCX)
+    ECO                          repair_design 58 buffers in 75 nets, setup repair 65 cells
+                                 sized up, 121 hold buffers (RSZ-0064: hold left at -0.157 ns
+                                 within margin at shadow_value[5]); 240 cells new or resized,
+                                 2,620 nets routed again, 0 violations, antenna 28 nets then
+                                 none; 3,583,117 um
+    final (nominal OpenRCX)      setup -2.009 ns, hold -0.161 ns; FIFO clocked 0.30 ns (late)
+                                 and 0.12 ns (early) ahead of its first read register
+    GDS                          848 cells from 5 libraries, the channels from their GDS
+
+The final stage's worst path (``access_addr[4]`` to ``access_rdata[1]``)
+runs through ``fanout14998``, a ``buf_1`` that the ECO's ``repair_design``
+inserted for a fanout violation and that drives 0.383 pF at a 2.4 ns slew
+once routed, then a ``nand3_1`` driving 0.161 pF at 2.2 ns. The ECO sizes
+new cells with no parasitics for their nets (EST-0027: wire-load models,
+that is no wire), so a cell it adds can come out far too small. The ECO
+round made the top's setup worse (-0.428 to -2.009 ns) and its hold
+better (-0.274 to -0.161 ns). The channel's round did not show this,
+since its worst paths ran through cells that it resized, not added.
+
+.. image:: ddc_top_final.png
+   :width: 400
+
+The routed top (``make LEVEL=ddc_top picture``): the channels as their
+abstracts, the output FIFO's SRAM in the middle, fill over the empty core.
+
 The top on the routed channel, first pass
 =========================================
 
