@@ -43,7 +43,7 @@ Figures come from the runs in `runs/`, and each row names its commit.
 | static IR drop | 1.5% per level, 3% in all | channel 0.118% (sign-off, supplies ideal on its TopMetal1 pins, commit 50ee8b9); top VDD 1.708%, fails (supplies at the ends of the TopMetal2 straps, commit 6320a3b) | `runs/signoff.rst` |
 | RC correlation, 500 worst paths | within 5% | channel: fails, the global-route estimate reads a median of 39.7% above OpenRCX (channel of 50ee8b9); top: TOPRC | `runs/checks.rst` |
 | stage margins | no group worse than a stage's slack less its margin | fails at both levels: channel 6 of 16 rows (50ee8b9), top 15 of 28 (6320a3b) | `runs/checks.rst` |
-| layout rules and LVS | no marker, every pin matched | channel: drc 0 markers, lvs 11 of 11 (commits ecdf2f3 and 50ee8b9; the first pass, ff409f5, failed both); top: TOPDRC (6320a3b) | `runs/signoff.rst` |
+| layout rules and LVS | no marker, every pin matched | channel: drc 0 markers, lvs 11 of 11 (commits ecdf2f3 and 50ee8b9; the first pass, ff409f5, failed both); top: drc 0 markers, lvs 11 of 11, the channels and the FIFO's SRAM as black boxes (6320a3b) | `runs/signoff.rst` |
 | coverage | 90% of lines and branches | channel 100% lines, 99.6% branches (sign-off, ecdf2f3); top 100% and 100% (`signoff --only`, commit d527a25); in CI from commit b7f93dd | `runs/signoff.rst` |
 | channel cells (estimate) | about 17,000 | 40,213 logic cells, 4,377 flip-flops at LANES = 2 (sign-off, ecdf2f3); 53,769 at LANES = 4 (78257de) | `runs/synthesis_lanes.rst` |
 | top cells (estimate) and flip-flops | about 9,000, at most 2,300 flip-flops | 8,883 logic cells, 2,138 flip-flops, commit 78257de | `runs/synthesis_lanes.rst` |
@@ -121,7 +121,7 @@ Open:
   the lockup latch's clock-pin slew (263 ps); static VDD drop 1.708%
   against 1.5%; gate-level simulation fails 16 of 24 runs, with one of
   Verilator's random initial states (seed 2) on both netlists, not yet
-  traced. TOPDRCOPEN
+  traced. The top passes drc (0 markers) and lvs (11 of 11).
 - The ECO sizes the cells it adds with no parasitics for their nets
   (wire-load models), so an added cell can come out far too small: at
   the top it made setup worse (-0.428 to -2.009 ns at the final stage). It
