@@ -272,3 +272,13 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
      - fails: SRAM at 4.979 ns against 4.498 ns at the earliest read
        register (slow, top on the placed channel abstract, commit b7f93dd
        with this case)
+   * - the top's global-route overflow (the flow's
+       ``check_pin_row_overflow``, at the top's global route)
+     - ``pin_row_overflow.tcl`` with ``pin_row_overflow/outside.rpt`` (an
+       overflowing edge at y 1800 um, away from the channels' pin rows)
+       and ``over_limit.rpt`` (11 edges over by one in the north pin row,
+       limit 10); ``in_rows.rpt`` (4 such edges) is the good twin
+     - fails on both bad inputs ("outside the channels' pin rows", "over
+       10"), passes on the twin (top clock-tree database of commit
+       6320a3b, run by hand with the command line of ``make
+       check-cases``)
