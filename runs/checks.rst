@@ -40,7 +40,7 @@ outputs (`signoff.rst <signoff.rst>`_).
      - FAIL at both levels: channel 6 of 16 rows (above), top 15 of 28
        (below)
    * - RC correlation (``check-rc``)
-     - channel FAIL (above); top TOPRC
+     - channel FAIL (above); top FAIL, 1,331 of 1,331 paths outside 5%, median +94.7% (12.9% to 4,868.6%; the worst ``scan_in[9]`` to ``u_channel2/scan_in[1]``, 5.788 ns against 0.117 ns). The top's global-route database is from before the ECO, and the check reads no timing view of the channels
    * - targets (``check-targets``, on the final channel)
      - FAIL: utilization 59.44% of the core (739,187 um2 cells, 285,338
        um2 macros) against 51% to 56%, a range set for the placed

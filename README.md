@@ -41,7 +41,7 @@ Figures come from the runs in `runs/`, and each row names its commit.
 | sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, for every command, on the RTL and on the final netlists (`make check-latency`, channel 50ee8b9, top 6320a3b) | `runs/checks.rst` |
 | filter bank busy (bench figure) | at most 54 of 64 | 48.00 in both testbenches (sign-off, commit ecdf2f3) | `runs/signoff.rst` |
 | static IR drop | 1.5% per level, 3% in all | channel 0.118% (sign-off, supplies ideal on its TopMetal1 pins, commit 50ee8b9); top VDD 1.708%, fails (supplies at the ends of the TopMetal2 straps, commit 6320a3b) | `runs/signoff.rst` |
-| RC correlation, 500 worst paths | within 5% | channel: fails, the global-route estimate reads a median of 39.7% above OpenRCX (channel of 50ee8b9); top: TOPRC | `runs/checks.rst` |
+| RC correlation, 500 worst paths | within 5% | channel: fails, the global-route estimate reads a median of 39.7% above OpenRCX (channel of 50ee8b9); top: fails, median 94.7% above OpenRCX, from the global route before the ECO (6320a3b) | `runs/checks.rst` |
 | stage margins | no group worse than a stage's slack less its margin | fails at both levels: channel 6 of 16 rows (50ee8b9), top 15 of 28 (6320a3b) | `runs/checks.rst` |
 | layout rules and LVS | no marker, every pin matched | channel: drc 0 markers, lvs 11 of 11 (commits ecdf2f3 and 50ee8b9; the first pass, ff409f5, failed both); top: drc 0 markers, lvs 11 of 11, the channels and the FIFO's SRAM as black boxes (6320a3b) | `runs/signoff.rst` |
 | coverage | 90% of lines and branches | channel 100% lines, 99.6% branches (sign-off, ecdf2f3); top 100% and 100% (`signoff --only`, commit d527a25); in CI from commit b7f93dd | `runs/signoff.rst` |
