@@ -166,7 +166,7 @@ own global route from the first full pass on.
    * - `sign-off of the top <signoff.rst>`_
      - ``ddc_top``
      - 6320a3b
-     - complete ``signoff run``: FAIL (gatesim, ir, slack, clocks, electrical; levels open)
+     - complete ``signoff run``: OPEN (gatesim, ir, slack, clocks, electrical, levels)
      - -2.677
      - -94.53
      - -3.452

@@ -15,7 +15,11 @@ complete run ran before the top's pending rows were written. Verdict::
     SIGNOFF FAIL ddc_top (not signed off): 24 passed; failed: gatesim, ir, slack, clocks,
     electrical; open: levels; not applicable: frozen, rebuilt, faults, record
 
-RERUN
+The same command again once the rows were in ``signoff/pending``, with
+the same build and configuration, gave the same 14 figures and::
+
+    SIGNOFF OPEN ddc_top (not signed off): 24 passed; open: gatesim, ir, slack, clocks,
+    electrical, levels; not applicable: frozen, rebuilt, faults, record
 
 - ``drc``: 0 markers (3 of 3, 30 minutes; the channels and the FIFO's SRAM
   as black boxes, the channels passed in their own run; the kit's extra

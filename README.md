@@ -57,7 +57,8 @@ No level is signed off. Both levels have been taken to GDS and through a
 complete `signoff run`, and the project's own checks have run on that
 build: the channel (detailed route of commit ecdf2f3, one ECO round of
 commit 50ee8b9) is SIGNOFF OPEN, failing slack, clocks and electrical;
-the top (commit 6320a3b, on that channel) is TOPVERDICT. Every miss stands in
+the top (commit 6320a3b, on that channel) is SIGNOFF OPEN, failing gatesim,
+ir, slack, clocks and electrical, with levels open. Every miss stands in
 `signoff/pending` with its figure. The RTL is frozen (above). Figures name
 their commits.
 
