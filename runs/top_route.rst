@@ -1,9 +1,10 @@
 The top to GDS on the channel after the ECO (commit 6320a3b)
 ============================================================
 
-``make THREADS=8 LEVEL=ddc_top final`` from the floorplan on, at commit
-6320a3b, on the routed abstract of the channel of `channel_eco.rst
-<channel_eco.rst>`_. Figures are the flow's own, from
+``make THREADS=8 LEVEL=ddc_top final`` at commit 6320a3b, on the routed
+abstract of the channel of `channel_eco.rst <channel_eco.rst>`_. The
+stamps kept floorplan, scan, power grid and placement from the run of
+commit 50ee8b9 (the same inputs) and ran the clock tree onward. Figures are the flow's own, from
 ``build/ddc_top/*.log``; sign-off's are in `signoff.rst <signoff.rst>`_.
 
 ::
