@@ -139,6 +139,13 @@ Open:
   drivers without parasitics. Stage margins fail at both levels.
 - The final channel fills 59.44% of its core against the target checker's
   range of 51% to 56%, which is set for the placed netlist.
+- `make signoff` has not run end to end from a clean checkout in one go:
+  the figures come from one build whose stamps kept the channel's stages
+  up to detailed route from commit ecdf2f3 (the same scripts), with the
+  channel's ECO onward at commit 50ee8b9 and the top's clock tree onward
+  at commit 6320a3b.
+- The own RC check at the top reads no timing view of the channels, and
+  the top's global-route database it reads comes before the ECO.
 - The channel is 2.4 times its cell estimate, so the outlines are larger
   than the plan's.
 - The locked planned sizes (`cells`) are 34,000 for the channel and 18,000
