@@ -75,7 +75,8 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.sum $(KIT)/kit.tcl
 		$(YOSYS) -q -l build/$(1)/1_synth.log -c $(SCRIPTS)/synth.tcl
 	$(PYTHON) $(SCRIPTS)/synth_report.py build/$(1)/1_synth_stat.json $(KIT)/kit.tcl build/$(1)/1_synth.json build/$(1)/1_synth_report.txt $$($(1)_KEEP)
 
-build/$(1)/2_floorplan.sum: build/$(1)/1_synth.sum $(2) FORCE
+# the outlines read both levels' synthesis, so both stamps come first (a clean checkout has neither)
+build/$(1)/2_floorplan.sum: build/ddc_channel/1_synth.sum build/ddc_top/1_synth.sum $(2) FORCE
 	@$(STAMP) $$@ build/$(1)/1_synth.sum build/ddc_channel/1_synth.sum build/ddc_top/1_synth.sum \
 		$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/outline.py $(SCRIPTS)/floorplan.py $$($(1)_SDC) $(2) -- \
 		UTILIZATION=$(UTILIZATION)
