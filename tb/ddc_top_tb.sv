@@ -717,9 +717,20 @@ module ddc_top_tb;
   int   sample_reset_reg_edges = 0;
   int   reg_edges_since_reset = 1000;
 
+  // The first clk_reg edge of a run is the first at which the resets act on
+  // the register half: a simulator that starts the flops at random values sees
+  // no reset edge at time zero, so what this edge samples is from before the
+  // reset and is not judged.
+  bit monitor_armed = 0;
+
   initial begin
     forever begin
       @(posedge clk_reg);
+      if (!monitor_armed) begin
+        monitor_armed = 1;
+        monitor_req_previous = reg_req;
+        continue;
+      end
       if (!rst_sample_n) sample_reset_reg_edges++;
       else sample_reset_reg_edges = 0;
       if (!rst_sample_n || !rst_reg_n) reg_edges_since_reset = 0;
