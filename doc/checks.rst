@@ -76,8 +76,11 @@ SPEF once for each of ``u_channel0`` to ``u_channel3`` (``read_spef
 therefore propagated, and the uncertainty, derates and port budgets are
 the SDC's. Each mode and corner runs in a session of its own, as in
 sign-off. Setup and hold are read at the slow corner and hold at the fast
-corner, in both modes. The check also fails when any driver has no
-parasitics, which shows a wrong ``-path`` or a missing SPEF. The worst paths
+corner, in both modes. The check also fails when any driver of a net has
+no parasitics, which shows a wrong ``-path`` or a missing SPEF. A driver
+whose output the netlist leaves unconnected, such as the clock tree's dummy
+loads (``clkload*``), has no net to annotate: those are counted apart and
+printed as a note. The worst paths
 are written to ``build/checks/flat_timing/MODE_CORNER/``.
 
 Scan shift
@@ -243,8 +246,10 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
      - result
    * - flat timing
      - ``flat_timing_pair.py``, a two-level design whose channel path is
-       longer than the period
-     - negative setup slack
+       longer than the period; and ``--drop n2``, a channel net left out of
+       the channel's SPEF (its good twin, with a dummy load whose output is
+       unconnected, must pass)
+     - negative setup slack; four drivers without parasitics
    * - scan
      - ``scan_netlist.py --fault sce``, one flop's ``SCE`` tied low, and
        ``--fault cut``, one chain cut

@@ -113,7 +113,9 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 check-cases:
 	mkdir -p $(CASES_OUT)
-	for stages in 4 120; do python3 $(CASES)/flat_timing_pair.py --out $(CASES_OUT)/flat_$$stages --stages $$stages; done
+	python3 $(CASES)/flat_timing_pair.py --out $(CASES_OUT)/flat_4 --stages 4 --dummy
+	python3 $(CASES)/flat_timing_pair.py --out $(CASES_OUT)/flat_120 --stages 120
+	python3 $(CASES)/flat_timing_pair.py --out $(CASES_OUT)/flat_drop --stages 4 --dummy --drop n2
 	@$(call must_pass,MODE=case CORNER=slow SDC=$(CASES_OUT)/flat_4/case.sdc KIT=$(KIT) \
 		TOP_NETLIST=$(CASES_OUT)/flat_4/top.v CHANNEL_NETLIST=$(CASES_OUT)/flat_4/channel.v \
 		TOP_SPEF=$(CASES_OUT)/flat_4/top.spef CHANNEL_SPEF=$(CASES_OUT)/flat_4/channel.spef REPORTS=$(CASES_OUT)/flat_4/reports \
@@ -122,6 +124,10 @@ check-cases:
 		TOP_NETLIST=$(CASES_OUT)/flat_120/top.v CHANNEL_NETLIST=$(CASES_OUT)/flat_120/channel.v \
 		TOP_SPEF=$(CASES_OUT)/flat_120/top.spef CHANNEL_SPEF=$(CASES_OUT)/flat_120/channel.spef REPORTS=$(CASES_OUT)/flat_120/reports \
 		sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl,flat timing with 120 stages)
+	@$(call must_fail,MODE=case CORNER=slow SDC=$(CASES_OUT)/flat_drop/case.sdc KIT=$(KIT) \
+		TOP_NETLIST=$(CASES_OUT)/flat_drop/top.v CHANNEL_NETLIST=$(CASES_OUT)/flat_drop/channel.v \
+		TOP_SPEF=$(CASES_OUT)/flat_drop/top.spef CHANNEL_SPEF=$(CASES_OUT)/flat_drop/channel.spef REPORTS=$(CASES_OUT)/flat_drop/reports \
+		sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl,flat timing with a net left out of the SPEF)
 	for fault in none sce cut; do python3 $(CASES)/scan_netlist.py --out $(CASES_OUT)/scan_$$fault.v --fault $$fault; done
 	@$(call must_pass,python3 flow/checks/scan_chains.py --netlist $(CASES_OUT)/scan_none.v --top ddc_channel --chains 4 \
 		--out $(CASES_OUT)/scan_none,scan whole)

@@ -64,6 +64,33 @@ set annotation_file [open $reports/annotation.txt w]
 puts $annotation_file $annotation
 close $annotation_file
 
+# A driver whose output joins no net, such as a clock tree's dummy load, has no parasitics to read and counts
+# apart; every other unannotated driver fails the check.
+set listed [regexp -inline -all -line {^ (\S+)$} [lindex [split [string map {"partially unannotated" "\x01"} $annotation] "\x01"] 0]]
+set dangling 0
+set loaded {}
+foreach {line name} $listed {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "FAIL  flat timing $mode $corner: cannot find the unannotated driver $name"
+    exit 1
+  }
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    incr dangling
+  } else {
+    lappend loaded $name
+  }
+}
+if {[llength $loaded] + $dangling != $unannotated} {
+  puts "FAIL  flat timing $mode $corner: read [expr {[llength $loaded] + $dangling}] of $unannotated unannotated drivers"
+  exit 1
+}
+set unannotated [llength $loaded]
+if {$dangling > 0} {
+  puts "note: flat timing $mode $corner: $dangling drivers join no net (dummy loads), left out of the annotation count"
+}
+
 # slack and paths
 set failed 0
 set sides {max min}
@@ -90,8 +117,8 @@ foreach side $sides {
 }
 
 if {$unannotated > 0 || $partial > 0} {
-  puts "FAIL  flat timing $mode $corner: $unannotated drivers without parasitics and $partial partly annotated\
-    (list in $reports/annotation.txt)"
+  puts "FAIL  flat timing $mode $corner: $unannotated drivers on nets without parasitics\
+    ([lrange $loaded 0 4]) and $partial partly annotated (list in $reports/annotation.txt)"
   set failed 1
 }
 exit $failed

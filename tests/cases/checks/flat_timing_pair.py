@@ -5,6 +5,8 @@ from pathlib import Path
 parser = argparse.ArgumentParser(description="a top with four copies of a small channel, its SPEF and SDC, for the flat timing check")
 parser.add_argument("--out", required=True)
 parser.add_argument("--stages", type=int, required=True, help="buffers between the channel's two flops")
+parser.add_argument("--dummy", action="store_true", help="a dummy load in the channel, a buffer whose output the netlist leaves out")
+parser.add_argument("--drop", default="", help="a channel net that the channel's SPEF leaves out")
 args = parser.parse_args()
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
@@ -22,6 +24,9 @@ for index in range(args.stages + 1):
     driver = ("I", "launch:Q", "O") if index == 0 else ("I", f"stage{index - 1}:X", "O")
     load = ("I", f"stage{index}:A", "I") if index < args.stages else ("I", "capture:D", "I")
     nets[f"n{index}"] = [driver, load]
+if args.dummy:
+    cells.append("  sg13g2_buf_1 clkload0 (.A(n0));")
+    nets["n0"].append(("I", "clkload0:A", "I"))
 wires = "".join(f"  wire n{index};\n" for index in range(args.stages + 1))
 (out / "channel.v").write_text("module ddc_channel (clk_sample, rst_n, d_in, q_out);\n  input clk_sample;\n  input rst_n;\n"
                                f"  input d_in;\n  output q_out;\n{wires}" + "\n".join(cells) + "\nendmodule\n")
@@ -53,6 +58,7 @@ def spef(design, nets, ports):
     return "\n".join(lines) + "\n"
 
 
+nets.pop(args.drop, None)
 (out / "channel.spef").write_text(spef("ddc_channel", nets, [("clk_sample", "I"), ("rst_n", "I"), ("d_in", "I"), ("q_out", "O")]))
 top_ports = [("clk_sample", "I"), ("rst_n", "I")] + [(f"d_in[{k}]", "I") for k in range(4)] + [(f"q_out[{k}]", "O") for k in range(4)]
 (out / "top.spef").write_text(spef("ddc_top", top_nets, top_ports))
