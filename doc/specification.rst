@@ -186,7 +186,12 @@ and CICs. A data register without reset, such as a boundary input register
 or an SRAM address, is used only under a valid bit that is reset.
 Assertion therefore clears the design without a clock edge. No register
 relies on being clocked during reset, because the clock gates may be
-closed then. The SRAM contents are
+closed then. The gates of registers with a reset (the configuration
+registers of the top and the channel, and the CIC combs) are also open
+while reset is asserted: a simulator that starts the registers at random
+values sees no asserting edge of a reset that is low from time zero, and
+these registers then take their reset values at the first clock edge. The
+SRAM contents are
 not cleared. ``u_fifo`` is never read while its pointers are equal, and a
 delay-line entry that has not been written since reset reads as zero (see
 `Memory layout`_).
