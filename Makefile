@@ -141,7 +141,7 @@ build/$(1)/9_detail_route.odb: build/$(1)/9_detail_route.sum build/$(1)/8_global
 
 build/$(1)/9_eco.sum: build/$(1)/9_detail_route.sum FORCE
 	@$(STAMP) $$@ build/$(1)/9_detail_route.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/eco_extract.tcl \
-		$(SCRIPTS)/eco.tcl -- HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+		$(SCRIPTS)/eco.tcl $(SCRIPTS)/corner_spef.tcl -- HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 build/$(1)/9_eco.odb: build/$(1)/9_eco.sum build/$(1)/9_detail_route.odb
 	$$($(1)_OPENROAD) -log build/$(1)/9_eco_extract.log $(SCRIPTS)/eco_extract.tcl
 	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/9_eco_extract.log
@@ -149,7 +149,7 @@ build/$(1)/9_eco.odb: build/$(1)/9_eco.sum build/$(1)/9_detail_route.odb
 	$(PYTHON) $(SCRIPTS)/check_log.py --allow DRT-1010 build/$(1)/9_eco.log
 
 build/$(1)/10_final.sum: build/$(1)/9_eco.sum FORCE
-	@$(STAMP) $$@ build/$(1)/9_eco.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/gds.py $$($(1)_OWN) $(4)
+	@$(STAMP) $$@ build/$(1)/9_eco.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/corner_spef.tcl $(SCRIPTS)/gds.py $$($(1)_OWN) $(4)
 build/$(1)/final.gds: build/$(1)/10_final.sum build/$(1)/9_eco.odb $(5)
 	$$($(1)_OPENROAD) -log build/$(1)/10_final.log $(SCRIPTS)/final.tcl
 	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/10_final.log
