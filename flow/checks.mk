@@ -168,5 +168,13 @@ check-cases:
 	@$(call must_pass,LEVEL=ddc_top BUILD=build/ddc_top KIT=$(KIT) SDC=flow/sdc/ddc_top_func.sdc \
 		ABSTRACT=$(ABSTRACT) REPORT=$(CASES)/pin_row_overflow/in_rows.rpt $(OPENROAD) -no_init -no_splash -exit \
 		-log $(CASES_OUT)/pin_row_overflow_in_rows.log $(CASES)/pin_row_overflow.tcl,top route overflow in_rows.rpt)
+	@for log in total_two.log ""; do $(call must_fail,LEVEL=ddc_top BUILD=build/ddc_top KIT=$(KIT) SDC=flow/sdc/ddc_top_func.sdc \
+		ABSTRACT=$(ABSTRACT) REPORT=$(CASES_OUT)/no_congestion.rpt LOG=$${log:+$(CASES)/pin_row_overflow/$$log} \
+		$(OPENROAD) -no_init -no_splash -exit -log $(CASES_OUT)/pin_row_overflow_log_$${log:-none}.log \
+		$(CASES)/pin_row_overflow.tcl,top route with no congestion report and log '$$log'); done
+	@$(call must_pass,LEVEL=ddc_top BUILD=build/ddc_top KIT=$(KIT) SDC=flow/sdc/ddc_top_func.sdc \
+		ABSTRACT=$(ABSTRACT) REPORT=$(CASES_OUT)/no_congestion.rpt LOG=$(CASES)/pin_row_overflow/total_zero.log \
+		$(OPENROAD) -no_init -no_splash -exit -log $(CASES_OUT)/pin_row_overflow_log_zero.log \
+		$(CASES)/pin_row_overflow.tcl,top route with no congestion report and total_zero.log)
 	@$(call must_fail,python3 flow/checks/stage_margins.py --level case --stage place=$(CASES)/stage_margins/place \
 		--final $(CASES)/stage_margins/final,stage margins)
