@@ -59,6 +59,13 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# In shift the tester drives both reset pins like scan_in, against scan_clk (test_mode bypasses the reset
+# synchronizers).
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_sample_n", "rst_reg_n"]
