@@ -491,8 +491,21 @@ times that crossing. The flow times one functional session with
 ``scan_en`` free, where the two clocks are 20 ns and 8.333 ns apart and
 the crossing would ask for about 2.6 ns of hold delay cells, so
 ``load.tcl`` sets a false path through the lockup latches' outputs between
-the two clocks. The exception is the flow's alone; sign-off's SDCs have
-none.
+the two clocks. The func SDC treats the same paths as a crossing between
+the two clocks, bounded by one ``clk_sample`` period with no hold check,
+since func mode deselects the scan data inputs that the latches drive.
+
+At the top, ``balance_register_clock`` (``top.tcl``) then puts a chain of
+``sg13g2_buf_16`` ahead of the ``clk_reg`` tree, one at a time, until its
+mean register arrival at the slow corner is within half a buffer's delay
+of ``clk_sample``'s. The tree builder delays ``clk_sample``'s registers to
+the channels' insertion delay, so in shift, where one test clock drives
+both trees, the ``clk_reg`` registers came 3.75 ns earlier and hold
+between the trees failed by 3.38 ns (top of commit 6320a3b). On the
+placed top of that commit the chain took 39 buffers, from 1.739 to 5.398
+ns against 5.442 ns; after global routing the two trees differed by up to
+0.9 ns on the register crossing's paths, which the shift SDC, like the
+func one, treats as a crossing with no hold check.
 
 Port budgets count from the mean arrival of the built tree, so the SDC is
 read again with ``::clock_tree_built`` set to 1 before repair, which gives
@@ -542,7 +555,9 @@ at the top ``global_route`` lets an overflow through
 (``-allow_congestion``) and ``check_pin_row_overflow`` (``top.tcl``) then
 fails the stage unless every overflowing edge of the congestion report lies
 in the gcell row of a channel's north or south edge and the overflow adds
-up to at most 10. Its bad inputs are in
+up to at most 10. The router writes no report when nothing overflows; the
+check then reads the final congestion table of the stage's log and passes
+only on a total overflow of 0. Its bad inputs are in
 ``tests/cases/checks/pin_row_overflow`` (``make check-cases``). This breaks
 the rule that detailed routing starts with no overflow, and is listed as
 open: spreading the channel's north pins over more of its edge is the
@@ -594,8 +609,11 @@ own parasitics and routes only what it touches.
 ``eco_extract.tcl`` extracts the detailed-route database at nominal with the
 kit's OpenRCX rules and writes ``9_eco/routed.spef``, in a session of its
 own: extraction drops the router's patches from the database it reads, and
-an ECO router that read such a database found 433,891 violations.
-``eco.tcl`` reads that SPEF into both corners, removes the fill, and runs
+an ECO router that read such a database found 433,891 violations. For each
+corner it writes a copy whose capacitance unit carries the corner's factor
+(``corner_spef.tcl``: 1.12 at slow, 0.88 at fast), as sign-off scales its
+one extraction. ``eco.tcl`` reads each copy into its corner, removes the
+fill, and runs
 ``repair_design``, setup repair (``ECO_SETUP_MARGIN``, 0.15 ns, since
 sign-off read the channel's worst path 0.59 ns slower than the final
 stage's nominal estimate) without buffer removal, and hold repair
@@ -623,8 +641,8 @@ Final database and GDS
 ``final.tcl`` reads ``9_eco.odb`` and writes ``final.odb``, ``final.def`` and ``final.v`` before
 any extraction, because ``extract_parasitics`` drops the router's patches.
 It then extracts with the kit's OpenRCX rules at nominal and reports both
-corners from those parasitics, so its slack is an estimate ahead of
-sign-off.
+corners from copies scaled as sign-off scales them (``corner_spef.tcl``),
+so its slack is an estimate ahead of sign-off.
 
 ``gds.py`` streams ``final.def`` with KLayout through the platform's layer
 map. Pins go to datatype 2 and their labels to datatype 25. The DEF reader

@@ -52,7 +52,9 @@ the mean clock arrival at the port registers.
 Every input is driven by sg13g2_buf_4. In shift the other ports keep their
 func budgets against ``scan_clk``, so that no endpoint is left untimed
 there. In func the top bounds its scan pins and both reset pins by one
-``clk_sample`` period (8.333 ns) against no clock.
+``clk_sample`` period (8.333 ns) against no clock. In shift, where
+``test_mode`` bypasses the reset synchronizers, the tester drives both
+reset pins like ``scan_in``: 8.0 ns against ``scan_clk``.
 
 Wires across the top
 ~~~~~~~~~~~~~~~~~~~~

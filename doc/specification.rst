@@ -840,9 +840,12 @@ mean clock arrival. ``clk_reg`` enters at the east edge beside the register
 port and drives a small tree for the register half of the crossing alone.
 ``u_fifo`` is clocked from the leaf of its read registers or earlier.
 
-In shift mode ``scan_clk`` drives both trees. The two trees are not
-balanced against each other, so a top chain passes from the ``clk_reg``
-tree to the ``clk_sample`` tree through a lockup latch.
+In shift mode ``scan_clk`` drives both trees. A chain of clock buffers
+ahead of the ``clk_reg`` tree brings its mean register arrival to that of
+the ``clk_sample`` tree, which the channels' insertion delay sets; the two
+still differ by up to about a nanosecond after routing, so a top chain
+passes from the ``clk_reg`` tree to the ``clk_sample`` tree through a
+lockup latch.
 
 .. include:: port_budgets.rst
 
