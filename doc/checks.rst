@@ -284,11 +284,12 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
        and ``over_limit.rpt`` (11 edges over by one in the north pin row,
        limit 10); ``in_rows.rpt`` (4 such edges) is the good twin. With no
        report, as the router leaves it when nothing overflows:
-       ``total_two.log`` (a final congestion table with a total overflow
-       of 2) and no log; ``total_zero.log`` is the good twin
+       ``total_two.log`` (router output whose final congestion table has
+       a total overflow of 2) and no output; ``total_zero.log`` is the good
+       twin
      - fails on both bad inputs ("outside the channels' pin rows", "over
        10"), passes on the twin (top clock-tree database of commit
        6320a3b, run by hand with the command line of ``make
        check-cases``); with no report, fails on ``total_two.log`` ("a total
-       overflow of 2") and with no log, passes on ``total_zero.log`` (the
-       same database, by hand)
+       overflow of 2") and with no output, passes on ``total_zero.log``
+       (the same database, by hand)

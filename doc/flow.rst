@@ -556,8 +556,9 @@ at the top ``global_route`` lets an overflow through
 fails the stage unless every overflowing edge of the congestion report lies
 in the gcell row of a channel's north or south edge and the overflow adds
 up to at most 10. The router writes no report when nothing overflows; the
-check then reads the final congestion table of the stage's log and passes
-only on a total overflow of 0. Its bad inputs are in
+check then reads the final congestion table of the router's printed
+output, captured in the session, and passes only on a total overflow of 0
+(the session's log file is written out later). Its bad inputs are in
 ``tests/cases/checks/pin_row_overflow`` (``make check-cases``). This breaks
 the rule that detailed routing starts with no overflow, and is listed as
 open: spreading the channel's north pins over more of its edge is the
