@@ -1,3 +1,62 @@
+Own checks on the first full pass from a clean checkout
+=======================================================
+
+``make checks SIGNOFF_OUT=build/so`` in the checkout of the first full
+pass (`signoff.rst <signoff.rst>`_; checks of commit 00c1033), in groups
+side by side to save time: ``targets
+unknown-outputs`` while the top was routed, ``rc topmetal2`` beside the
+top's sign-off run, then ``scan latency margins`` and ``flat-timing
+clock-slew`` once the sign-off outputs were written. The flat timing
+check of commit 295bea8 ran again by hand on the same outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, final netlists (``check-scan``)
+     - PASS: the channel's 4 chains, and all 18 of the top (its own 2 and
+       the channels' 16 through it), up to 1,095 flops, shifted 1,159
+       cycles, every bit came out
+   * - latency (``check-latency``)
+     - PASS: set frequency, set phase, apply and load phase accumulator,
+       10 edges in all four channels and both bands, on the RTL and on the
+       final netlists
+   * - four-state outputs (``check-unknown-outputs``)
+     - PASS: seq_status, acq_valid and reg_ack known at every clock edge
+       over 3,000 cycles after reset, with 99 words sent
+   * - clock-pin slew (``check-clock-slew``)
+     - PASS at both levels with nothing to measure: no SDC sets a
+       clock-path limit of the project's own (sign-off's own limit fails
+       at both levels, ``clocks``)
+   * - TopMetal2 spacing (``check-topmetal2``)
+     - PASS: 54 TopMetal2 polygons on the top's GDS, each with parts wider
+       than 5.0 um, no space under 5.0 um beside them over more than 50.0
+       um
+   * - flat timing (``check-flat-timing``)
+     - FAIL: func setup -1.546 ns and hold -3.020 ns at slow, hold -1.299
+       ns at fast; shift setup -2.574 ns and hold -3.016 ns at slow, hold
+       -1.375 ns at fast. The check of 00c1033 also counted 1,671 drivers
+       without parasitics; the check of 295bea8 on the same outputs finds
+       all 1,671 to be dummy loads whose outputs join no net, leaves them
+       out, and gives the same slacks
+   * - stage margins (``check-margins``)
+     - FAIL at both levels: channel 6 of 16 rows, top 10 of 28
+       (``build/checks/margins.log``; the rows in ``signoff/pending``)
+   * - RC correlation (``check-rc``)
+     - channel FAIL: 1,000 of 1,000 paths outside 5%, the global-route
+       estimate a median of 44.8% above OpenRCX (31.5% to 233.2%); top
+       FAIL: 1,331 of 1,331 paths outside 5%, median 66.7% above
+       OpenRCX (11.6% to 3,511%; the worst ``scan_in[8]`` to a diode beside
+       a channel input, 4.207 ns against 0.117 ns). The top's global-route
+       database is from before the ECO, and the check reads no timing view
+       of the channels
+   * - targets (``check-targets``, on the final channel)
+     - FAIL: utilization 59.16% of the core (734,721 um2 cells, 285,338
+       um2 macros) against 51% to 56%, a range set for the placed
+       netlist; macros, pins, orientation, chains (1,095, 1,095, 1,095 and
+       1,092 flops), layers and supplies pass
+
 Own checks on both levels (top of commit 6320a3b, channel of 50ee8b9)
 ======================================================================
 

@@ -173,3 +173,43 @@ own global route from the first full pass on.
      -
      - 0 markers, lvs passes
      - 314,190 um2 cells
+   * - `channel ECO, corner-scaled (trial) <trials_eco_clock.rst>`_
+     - ``ddc_channel``
+     - a0238c1, on the detailed route of ecdf2f3
+     - ECO, final; sign-off timing groups only
+     - -0.159
+     -
+     - +0.065
+     -
+     -
+     -
+   * - `top clock balance (trial) <trials_eco_clock.rst>`_
+     - ``ddc_top``
+     - 4d9e9b6, on the placement of 6320a3b
+     - clock tree to final; sign-off timing groups only
+     - -1.882
+     -
+     - -0.083
+     - 4 (let through)
+     -
+     -
+   * - `first full pass, clean checkout <signoff.rst>`_
+     - ``ddc_channel``
+     - d72c338 (stages), 00c1033 (configuration)
+     - complete ``signoff run``: FAIL (record); open slack, clocks, electrical
+     - -1.220
+     - -3.54
+     - +0.071
+     - 0
+     - 0 markers, lvs passes
+     - 734,721 um2 cells, 59.2%
+   * - `first full pass, clean checkout <signoff.rst>`_
+     - ``ddc_top``
+     - 00c1033 (stages from the clock tree, configuration)
+     - complete ``signoff run``: FAIL (gatesim and ir on stale rows, levels, record); open slack, clocks, electrical
+     - -0.721 (func), -2.537 (shift recovery)
+     - -5.28
+     - -2.963
+     - 0
+     - 0 markers, lvs passes
+     - 315,339 um2 cells, 52.8%

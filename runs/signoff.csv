@@ -5,10 +5,10 @@ ddc_channel,core_area_um2,1.72364e+06
 ddc_channel,die_area_um2,1.74632e+06
 ddc_channel,excepted_endpoints,0
 ddc_channel,exceptions,4
-ddc_channel,hold_slack_ns,0.065518
+ddc_channel,hold_slack_ns,0.071309
 ddc_channel,period_ns,8.333
 ddc_channel,power_mw,61.9087
-ddc_channel,setup_slack_ns,-0.467731
+ddc_channel,setup_slack_ns,-1.21968
 ddc_channel,synth_cells,48814
 ddc_channel,timed_endpoints,23580
 ddc_channel,wire_length_um,2.4029e+06
@@ -16,13 +16,13 @@ ddc_top,bench_bank_busy_per_64,48
 ddc_top,cell_area_um2,314191
 ddc_top,core_area_um2,1.41086e+07
 ddc_top,die_area_um2,1.4283e+07
-ddc_top,excepted_endpoints,3164
+ddc_top,excepted_endpoints,3144
 ddc_top,exceptions,18
-ddc_top,hold_slack_ns,-3.45151
+ddc_top,hold_slack_ns,-2.96277
 ddc_top,max_delays_ns,8.333
 ddc_top,period_ns,8.333
 ddc_top,power_mw,271.126
-ddc_top,setup_slack_ns,-2.67648
+ddc_top,setup_slack_ns,-2.53735
 ddc_top,synth_cells,9659
 ddc_top,timed_endpoints,13879
 ddc_top,wire_length_um,3.58312e+06

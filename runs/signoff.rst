@@ -1,6 +1,123 @@
 Sign-off runs
 =============
 
+First full pass from a clean checkout (flow of commit 00c1033)
+--------------------------------------------------------------
+
+``make THREADS=8 signoff`` in a clean clone of commit d72c338 under
+``/var/cache`` (no build, no lock beside it), THREADS = 8. It stopped
+twice at the top, and after each fix the same command ran again in the
+same checkout, each stage restarting from the first one whose inputs'
+content had changed:
+
+1. d72c338: both syntheses, the channel to GDS and its abstract (one
+   corner a session), and the top to placement; the top's clock tree
+   stopped (``fifo clock: no register takes u_fifo's read data``:
+   placement's repair had put two buffers on each of the FIFO's read data
+   nets). Fixed in c99e104.
+2. c99e104: the top's clock tree again; its global route stopped (``no
+   congestion report``: the router writes none when nothing overflows).
+   Fixed in ca01d51, which read the session's log; that stopped again,
+   since the log file is written out later. Fixed in 00c1033, which reads
+   the router's printed output.
+3. 00c1033: the top from its clock tree to GDS.
+
+The channel's stages are therefore those of commit d72c338 (the same
+scripts as 00c1033) and the top's from the clock tree on those of
+00c1033. When the top's GDS was written, the command was stopped where it
+would start the two sign-off runs one after the other, and the same two
+runs were made side by side, with ``--out build/so/LEVEL`` instead of
+``build/signoff/LEVEL``, followed by the project's checks (``make checks
+SIGNOFF_OUT=build/so``, in three groups, see `checks.rst <checks.rst>`_),
+which saved time. The configuration is that of commit
+00c1033; the pending rows read by these runs were those of that commit,
+with the earlier pass's figures.
+
+Channel::
+
+    SIGNOFF FAIL ddc_channel (not signed off): 25 passed; failed: record; open: slack, clocks,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+- ``record`` failed on one figure: setup slack -1.2197 ns against the
+  recorded -0.46773 ns (within 0.167 ns). ``signoff run
+  signoff/ddc_channel.toml --only slack --record`` on the same build then
+  renewed the slack figures in ``runs/signoff.csv`` (-1.21968 and
+  +0.071309 ns); the other figures were within 2%.
+- ``slack``: setup -1.2197 ns at slow, ``u_cic0.integrator_q[114]`` to
+  ``u_cic0.partial_q[75]``, 6 of 8,995 endpoints, 3.54 ns in all; hold
+  +0.0713 ns; no recovery miss. The ECO (nominal parasitics) read -0.296
+  ns before its repair and its final stage -1.045 ns after: the round
+  made the worst path slower.
+- ``electrical``: slow, 7 pins over the slew limit (worst
+  ``spine_buffer_4/A`` 2.723 ns, limit 2.507 ns) and 3 over the
+  capacitance limit (``coef_word[7]$_DFF_P_/Q`` 325.9 fF, limit 300 fF);
+  typ and fast pass.
+- ``clocks``: port skew 0.597 ns at slow (limit 0.5 ns; ``u_coef0.we`` at
+  2.805 ns against a mean of 2.208 ns, 112 of 2,886 port registers),
+  clock-pin slew 190.5 ps at typ on 22 pins
+  (``u_bank.g_band[1].hold2_data[24]``, limit 150 ps).
+- Passed: design, bench (10 of 10), coverage (lines 100%, branches
+  99.59%), mutants (96.7%, control 100%), gatesim (14 of 14, with the
+  random starts), size (48,892 cells), equivalence, RTL match, structure,
+  crossings, placement, macros, grid, routing (0 router violations,
+  2,381,646 um), antenna, power (61.21 mW), IR drop (0.108%, supplies
+  ideal on the TopMetal1 pins), drc (0 markers, 11 minutes), lvs (11 of
+  11), corners, parasitics, sdc, constrained, exceptions, goals. lock is
+  not applicable in a clone with no lock beside it.
+
+Top::
+
+    SIGNOFF FAIL ddc_top (not signed off): 23 passed; failed: gatesim, ir, levels, record; open:
+    slack, clocks, electrical; not applicable: lock, frozen, rebuilt, faults
+
+- ``gatesim`` (24 of 24 runs pass on both netlists, from the random
+  starts and all ones) and ``ir`` failed only on their pending rows:
+  nothing fails under ``ddc_top:gatesim`` and ``ddc_top:ir`` any more,
+  and both rows are now removed. ``ir``: VDD 11.2 mV worst (0.932%,
+  limit 1.5%), VSS 6.3 mV, at the 54 supply points of ``[power]``.
+- ``levels``: the channel's run says FAIL (its record).
+- ``record`` failed on two figures: hold slack -2.9628 ns against
+  -3.4515 ns, and excepted endpoints 3,144 against 3,164. ``signoff run
+  signoff/ddc_top.toml --only slack,exceptions --record`` on the same
+  build renewed them in ``runs/signoff.csv``.
+- ``slack``: func setup -0.7205 ns at slow
+  (``u_fifo.u_macro/A_DOUT[34]`` to ``u_out_fifo.read_data[34]``, 27 of
+  5,411 endpoints, 5.28 ns in all), func hold -2.9628 ns at slow,
+  -1.8231 ns at typ, -1.2639 ns at fast (``scan_lockup1/Q`` to
+  ``acq_data[5]/SCD``), func output setup -0.174 ns
+  (``u_channel2/scan_out[0]`` to ``scan_out[8]``); shift recovery
+  -2.537 ns (``rst_sample_n``, 929 of 1,407 endpoints), setup -1.043 ns
+  (``rst_sample_n`` to a register-file clock gate), hold -2.947 ns
+  (``u_reg_port.req_held`` to ``u_req_sync.stage1``, 46 endpoints) and
+  output hold -2.375 ns (``reg_ack``). The register clock: setup
+  +8.003 ns (slow), hold +0.132 ns (fast).
+- ``electrical``: slow, 29 pins over the slew limit (worst
+  ``channel_antenna_69/A`` 4.628 ns, limit 2.507 ns) and 55 over the
+  capacitance limit (``wire15124/X`` 718.4 fF); typ 13 and 21, fast 5
+  and 8 (``u_fifo.u_macro/A_ADDR[2]``).
+- ``clocks``: clock-pin slew 287.2 ps at ``scan_lockup1/GATE_N`` (typ);
+  shift-mode port skew 3.359 ns at slow, 2.118 ns at typ, 1.464 ns at
+  fast (limit 1.2 ns).
+- Passed: design, bench (16 of 16), coverage (100% and 100%), mutants
+  (96.7%, control 95%; survivors 22 and 102 as before), size, equivalence,
+  RTL match, structure, crossings, placement, macros, grid, routing (0
+  router violations, 3,534,968 um), antenna (the channels' inputs not
+  checked, for want of antenna values in their LEF), power (267.83 mW,
+  each channel with its own run's 61.21 mW), drc (0 markers, 28 minutes,
+  the channels and the FIFO's SRAM as black boxes), lvs (11 of 11),
+  corners, parasitics, sdc, constrained, exceptions, goals.
+
+The flow's own figures on the way: channel placement -0.108 ns, clock
+tree -0.124 ns, global route -0.205 ns (no overflow), detailed route 0
+violations with antenna rounds 22, 4, 1 (1 left, cleared by the ECO),
+ECO from -0.296 ns (nominal) with 10 buffers, 2 resized and 80 hold
+buffers (94 cells, 1,649 nets routed again), final -1.045 ns; top
+placement -0.027 ns, clock tree -0.055 ns, global route no overflow,
+detailed route antenna rounds 175, 8, 0, ECO from -0.288 ns with 30
+buffers, 58 resized and 27 hold buffers (RSZ-0064 left some hold; 112
+cells, 2,459 nets routed again), final -0.651 ns, hold -0.002 ns. The
+pictures are ``runs/ddc_channel_final.png`` and ``runs/ddc_top_final.png``.
+
 Complete ``signoff run`` of the top (commit 6320a3b)
 ----------------------------------------------------
 

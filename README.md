@@ -13,54 +13,70 @@ partition placed four times, and `ddc_top`. The sample clock is 120 MHz.
 
 <img src="runs/ddc_channel_final.png" width="300" alt="routed ddc_channel">
 
-The routed channel (second pass, commit ecdf2f3): SRAM rows A, B and C in
-the west part, the lane channel between rows A and B, the east spine and
-the southern part; Metal2 to Metal5 signal wires and the Metal5 and
-TopMetal1 grid.
+The routed channel of the first full pass from a clean checkout (stages
+of commit d72c338): SRAM rows A, B and C in the west part, the lane
+channel between rows A and B, the east spine and the southern part;
+Metal2 to Metal5 signal wires and the Metal5 and TopMetal1 grid.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4d1ecf1 (`rtl/`, unchanged since), declared
-with the first full pass. The full pass called for no RTL change: its
-misses are in the flow (below). The outlines are fixed from 52%
-utilization at the first synthesis (commit 78257de): `ddc_channel` die
-1286.88 x 1357.02 um (core 1277.28 x 1349.46 um), `ddc_top` die
-5329.44 x 2680.02 um (1.99:1). A later RTL change needs a reason from a
-report, a review finding or a failing test.
+The RTL was frozen at commit 4d1ecf1 with the first full pass and has
+changed once since, at commit d72c338, for a failing gate-level
+simulation of sign-off: from one of Verilator's random starts (seed 2) the
+top's bench failed on both netlists, because the channel's configuration
+registers and CIC combs, behind clock gates, saw no asserting edge of a
+reset that was low from time zero and kept random values. Their gates are
+now open while reset is asserted, as the register file's were
+(Specification, Resets). The outlines are fixed from 52% utilization at the
+first synthesis (commit 78257de): `ddc_channel` die 1286.88 x 1357.02 um
+(core 1277.28 x 1349.46 um), `ddc_top` die 5329.44 x 2680.02 um (1.99:1).
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, and each row names its commit.
+Figures come from the runs in `runs/`, and each row names its commit. The
+first full pass from a clean checkout ran `make signoff` on commit d72c338,
+resumed twice in the same checkout after fixes to the top's stages (its
+figures: channel stages of d72c338, top stages from the clock tree and the
+configuration of 00c1033; `runs/signoff.rst` gives the sequence).
 
 | target | limit | result | run |
 |---|---|---|---|
-| sample clock, channel, sign-off (slow, 5% OCV) | 8.333 ns, slack >= 0 | -0.468 ns setup (9 of 8,995 endpoints), -0.038 ns recovery, hold met (+0.066 ns): complete sign-off run of the channel after one ECO round, commit 50ee8b9 (before the ECO, ecdf2f3: -1.654 ns, hold -0.092 ns) | `runs/signoff.rst` |
-| sample clock, top | 8.333 ns, slack >= 0 | -2.677 ns setup (177 of 5,413 endpoints) and -3.452 ns hold (a lockup latch's scan path into clk_sample) at slow: complete sign-off run of the top, commit 6320a3b on the channel of 50ee8b9 | `runs/signoff.rst` |
-| register clock, top | 20 ns, slack >= 0 | +7.185 ns setup, +0.119 ns hold (sign-off, commit 6320a3b) | `runs/signoff.rst` |
-| 120 MHz and 50 MHz met flat | slack >= 0 | fails: func setup -2.788 ns, hold -3.512 ns at slow (`make check-flat-timing` on the sign-off outputs of 50ee8b9 and 6320a3b) | `runs/checks.rst` |
-| sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, for every command, on the RTL and on the final netlists (`make check-latency`, channel 50ee8b9, top 6320a3b) | `runs/checks.rst` |
-| filter bank busy (bench figure) | at most 54 of 64 | 48.00 in both testbenches (sign-off, commit ecdf2f3) | `runs/signoff.rst` |
-| static IR drop | 1.5% per level, 3% in all | channel 0.118% (sign-off, supplies ideal on its TopMetal1 pins, commit 50ee8b9); top VDD 1.708%, fails (supplies at the ends of the TopMetal2 straps, commit 6320a3b) | `runs/signoff.rst` |
-| RC correlation, 500 worst paths | within 5% | channel: fails, the global-route estimate reads a median of 39.7% above OpenRCX (channel of 50ee8b9); top: fails, median 94.7% above OpenRCX, from the global route before the ECO (6320a3b) | `runs/checks.rst` |
-| stage margins | no group worse than a stage's slack less its margin | fails at both levels: channel 6 of 16 rows (50ee8b9), top 15 of 28 (6320a3b) | `runs/checks.rst` |
-| layout rules and LVS | no marker, every pin matched | channel: drc 0 markers, lvs 11 of 11 (commits ecdf2f3 and 50ee8b9; the first pass, ff409f5, failed both); top: drc 0 markers, lvs 11 of 11, the channels and the FIFO's SRAM as black boxes (6320a3b) | `runs/signoff.rst` |
-| coverage | 90% of lines and branches | channel 100% lines, 99.6% branches (sign-off, ecdf2f3); top 100% and 100% (`signoff --only`, commit d527a25); in CI from commit b7f93dd | `runs/signoff.rst` |
-| channel cells (estimate) | about 17,000 | 40,213 logic cells, 4,377 flip-flops at LANES = 2 (sign-off, ecdf2f3); 53,769 at LANES = 4 (78257de) | `runs/synthesis_lanes.rst` |
-| top cells (estimate) and flip-flops | about 9,000, at most 2,300 flip-flops | 8,883 logic cells, 2,138 flip-flops, commit 78257de | `runs/synthesis_lanes.rst` |
+| sample clock, channel, sign-off (slow, 5% OCV) | 8.333 ns, slack >= 0 | fails: -1.220 ns setup (6 of 8,995 endpoints), hold met (+0.071 ns), no recovery miss: first full pass (channel stages of d72c338). A trial of the corner-scaled ECO (a0238c1) on the earlier channel of ecdf2f3 read -0.159 ns | `runs/signoff.rst`, `runs/trials_eco_clock.rst` |
+| sample clock, top | 8.333 ns, slack >= 0 | fails: -0.721 ns setup (27 of 5,411 endpoints, the FIFO's read data) and -2.963 ns hold (a lockup latch's scan path into clk_sample) at slow, shift-mode hold -2.947 ns: first full pass (00c1033). A trial of the register clock balance (4d9e9b6) read hold -0.083 ns in both modes | `runs/signoff.rst`, `runs/trials_eco_clock.rst` |
+| register clock, top | 20 ns, slack >= 0 | +8.003 ns setup (slow), +0.132 ns hold (fast), first full pass | `runs/signoff.rst` |
+| 120 MHz and 50 MHz met flat | slack >= 0 | fails: func setup -1.546 ns, hold -3.020 ns at slow; shift setup -2.574 ns, hold -3.016 ns (`make check-flat-timing` on the sign-off outputs of the first full pass) | `runs/checks.rst` |
+| sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, for every command, on the RTL and on the final netlists (`make check-latency`, first full pass) | `runs/checks.rst` |
+| filter bank busy (bench figure) | at most 54 of 64 | 48.00 in both testbenches (first full pass) | `runs/signoff.rst` |
+| static IR drop | 1.5% per level, 3% in all | channel 0.108% (supplies ideal on its TopMetal1 pins); top VDD 0.932% (11.2 mV) at the 54 supply points at the ends of the TopMetal2 straps; 1.04% in all, passes (first full pass) | `runs/signoff.rst` |
+| RC correlation, 500 worst paths | within 5% | channel: fails, the global-route estimate reads a median of 44.8% above OpenRCX (first full pass); top: fails, 1,331 of 1,331 paths outside 5%, median 66.7% above OpenRCX (11.6% to 3,511%; the worst `scan_in[8]` to a diode beside a channel input, 4.207 ns against 0.117 ns), from the global route before the ECO, with no timing view of the channels (first full pass) | `runs/checks.rst` |
+| stage margins | no group worse than a stage's slack less its margin | fails at both levels: channel 6 of 16 rows, top 10 of 28 (first full pass) | `runs/checks.rst` |
+| layout rules and LVS | no marker, every pin matched | channel: drc 0 markers, lvs 11 of 11; top: drc 0 markers, lvs 11 of 11, the channels and the FIFO's SRAM as black boxes (first full pass) | `runs/signoff.rst` |
+| gate-level simulation | every run, random starts and all ones | every run on the synthesis and final netlists (items: channel 14 of 14, top 24 of 24; first full pass; the top failed 16 of 24 before the RTL change of d72c338) | `runs/signoff.rst` |
+| coverage | 90% of lines and branches | channel 100% lines, 99.6% branches; top 100% and 100% (first full pass); in CI from commit b7f93dd | `runs/signoff.rst` |
+| channel cells (estimate) | about 17,000 | 40,283 logic cells, 4,377 flip-flops at LANES = 2 (first full pass); 53,769 at LANES = 4 (78257de) | `runs/synthesis_lanes.rst` |
+| top cells (estimate) and flip-flops | about 9,000, at most 2,300 flip-flops | 8,881 logic cells, 2,138 flip-flops (first full pass) | `runs/signoff.rst` |
 | channel macro area | at least 285,000 um2 | 285,338 um2 (four SRAMs, from their LEF) | |
-| scan chains | 4 per channel, 2 at the top, at most 1,200 flops | every one of the top's 18 chains (its 2 and the channels' 16) shifted on the final netlists, up to 1,095 flops (`make check-scan`, channel 50ee8b9, top 6320a3b) | `runs/checks.rst` |
+| scan chains | 4 per channel, 2 at the top, at most 1,200 flops | every one of the top's 18 chains (its 2 and the channels' 16) shifted on the final netlists, up to 1,095 flops (`make check-scan`, first full pass) | `runs/checks.rst` |
 | outlines at 52% | top 2:1 | fixed at RTL freeze (above) | `runs/synthesis_lanes.rst` |
 
 ## Status
 
-No level is signed off. Both levels have been taken to GDS and through a
-complete `signoff run`, and the project's own checks have run on that
-build: the channel (detailed route of commit ecdf2f3, one ECO round of
-commit 50ee8b9) is SIGNOFF OPEN, failing slack, clocks and electrical;
-the top (commit 6320a3b, on that channel) is SIGNOFF OPEN, failing gatesim,
-ir, slack, clocks and electrical, with levels open. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen (above). Figures name
-their commits.
+No level is signed off. The first full pass from a clean checkout took
+both levels to GDS and through a complete `signoff run` with the
+project's checks on that build (`runs/signoff.rst`, `runs/checks.rst`):
+`make signoff` on commit d72c338 stopped twice at the top's stages and
+was resumed in the same checkout after each fix (flow of commit 00c1033).
+Channel: SIGNOFF FAIL, 25 passed, failed record (its setup figure moved,
+since renewed), open slack, clocks and electrical. Top: SIGNOFF FAIL, 23
+passed, failed gatesim and ir on pending rows that nothing failed under
+any more (both rows removed since), levels (the channel's FAIL) and
+record (renewed since), open slack, clocks and electrical. Every miss
+stands in `signoff/pending` with its figure. Later commits (a0238c1,
+4d9e9b6) change the ECO and the top's clocks and constraints, tried on
+copies of earlier databases (`runs/trials_eco_clock.rst`) and not yet in
+a full run.
 
 Closed:
 
@@ -68,84 +84,70 @@ Closed:
   (`doc/interface.rst`) and design review table (`doc/design_review.rst`).
 - Bit-accurate reference model (`model/`) and the test cases it writes
   (`tests/cases/`).
-- Full RTL of both levels (`rtl/`), LANES = 2, frozen (above).
+- Full RTL of both levels (`rtl/`), LANES = 2, frozen (above; changed
+  once since, at d72c338, for a failing gate-level simulation).
 - Channel (7 runs) and top (12 runs) testbenches: bench, coverage and
-  mutants pass at both levels (lines 100%, branches 99.6% and 100%,
-  mutants 29 of 30 and 20 of 20 (channel), 29 of 30 and 19 of 20 (top)).
-  The three survivors change no output by analysis, which no proof has
-  confirmed.
+  mutants pass at both levels in the first full pass (lines 100%,
+  branches 99.6% and 100%, mutants 96.7% at both levels, control
+  mutants 100% and 95%). Survivors: 15 in the channel run
+  (`u_lane_q.sum_first` is never reset) and 22 and 102 in the top run,
+  which change no output by analysis; no proof has confirmed that.
+- Gate-level simulation from Verilator's random starts and all ones:
+  every run passes on both netlists (sign-off items: channel 14 of 14, top
+  24 of 24).
 - Flow stages from synthesis to GDS and the routed abstract
-  (`doc/flow.rst`): rows cut at the macros, clock tree with the SRAMs'
-  clocks joined above their registers' leaves, the output FIFO clocked
-  ahead of its read registers (checked at every timing report of the top),
-  global route without overflow at the channel (at the top, at most 10
-  in the channels' pin rows), detailed route with antenna rounds, an ECO
+  (`doc/flow.rst`), run from a clean checkout by `make signoff`: rows cut
+  at the macros, clock tree with the SRAMs' clocks joined above their
+  registers' leaves, the output FIFO clocked ahead of its read registers
+  (checked at every timing report of the top), global route without
+  overflow at both levels in that pass (the top lets up to 10 through in
+  the channels' pin rows), detailed route with antenna rounds, an ECO
   round on the routed database, final database, GDS, abstract views one
-  corner a session, and `make signoff`.
-- The channel of commit ecdf2f3: routed with no router or antenna
-  violation; sign-off's drc, lvs, equivalence, RTL match, gate-level
-  simulation, crossings, IR drop, power and routing checks pass; its scan
-  chains shift on the final netlist.
-- The top of commit 6320a3b on the channel of commit 50ee8b9: routed
-  with no router or antenna violation (`runs/top_route.rst`), GDS, and a
-  complete sign-off run (`runs/signoff.rst`): lock, equivalence, RTL
-  match, crossings, bench, coverage, mutants, power and routing pass.
-- Own checks on that build (`runs/checks.rst`): scan shift through all
-  18 top chains and the channel's 4 on the final netlists, latency of
-  every command (10 edges in all channels and bands) on the final
-  netlists, TopMetal2 spacing (TM2.bR) on the top's GDS, four-state
-  outputs after reset, clock-pin slew (no limit of the project's own)
-  pass.
-- CI (`.ci/run`, `make test`), now with coverage.
+  corner a session.
+- In the first full pass: drc 0 markers and lvs 11 of 11 at both levels,
+  routing with 0 router violations, antenna, equivalence, RTL match,
+  structure, crossings, power (channel 61.21 mW, top 267.83 mW), IR drop
+  (channel 0.108%, top 0.932% at the straps' ends), sdc, constrained and
+  exceptions pass at both levels.
+- Own checks on that build (`runs/checks.rst`): scan shift through all 18 top chains and the channel's 4 on the final netlists, latency of every command (10 edges in all channels and bands) on the RTL and the final netlists, TopMetal2 spacing (TM2.bR) on the top's GDS, four-state outputs after reset, and clock-pin slew (no limit of the project's own) pass.
+- CI (`.ci/run`, `make test`): 11 passed, 0 failed in a fresh clone with
+  an empty HOME at commit d706fdc.
 
 Open:
 
-- Channel timing and electrical rules (`signoff/pending`), after one ECO
-  round (`runs/channel_eco.rst`): setup -0.468 ns and recovery -0.038 ns at
-  slow, on nets that the round routed again after its repair (it reroutes
-  every net on an SRAM pin or a port, which the router cannot read back);
-  30 slew and 8 capacitance misses at the SRAM pins and coefficient
-  drivers; the port registers' clock arrivals spread 0.95 ns against 0.5
-  ns (the gated CIC registers come last) and one clock pin's slew is 219 ps
-  against 150 ps.
-- The flow's global-route estimate reads a median of 39.7% above OpenRCX
-  (RC correlation fails); the fitted per-layer table
-  (`flow/rc_table.tcl`) is committed but the flow does not read it yet.
-- The top's sign-off misses (`signoff/pending`, `runs/signoff.rst`):
-  setup -2.677 ns at slow (177 endpoints; the worst through a `buf_1` that
-  the ECO added, see below), hold -3.452 ns on the lockup latch's clk_reg
-  to clk_sample scan path in the functional mode (the flow's functional
-  session leaves that path out; sign-off times it), and in shift mode
-  hold, recovery and output-hold misses with the clk_reg and clk_sample
-  trees 3.75 ns apart under the one test clock; 48 slew and 62
-  capacitance misses at slow (the output FIFO's address pins, 2.75 ns);
-  the lockup latch's clock-pin slew (263 ps); static VDD drop 1.708%
-  against 1.5%; gate-level simulation fails 16 of 24 runs, with one of
-  Verilator's random initial states (seed 2) on both netlists, not yet
-  traced. The top passes drc (0 markers) and lvs (11 of 11).
-- The ECO sizes the cells it adds with no parasitics for their nets
-  (wire-load models), so an added cell can come out far too small: at
-  the top it made setup worse (-0.428 to -2.009 ns at the final stage). It
-  runs one round on nominal parasitics, where sign-off takes capacitance
-  1.12 times at slow. Estimating the new nets, a second round and the
-  corner scaling are the next steps.
-- The top's global route lets through up to 10 overflow in the channels'
-  pin rows (4 at commit 6320a3b), against the rule that detailed routing
-  starts without overflow: the channels' north pins stand 1.1 um apart,
-  closer than the global router's vertical capacity there. Spreading them
-  needs the channel routed again.
-- Flat timing fails (setup -2.788 ns, hold -3.512 ns at slow) and also
-  counts 1,660 clock-tree dummy loads, whose outputs drive no net, as
-  drivers without parasitics. Stage margins fail at both levels.
-- The final channel fills 59.44% of its core against the target checker's
-  range of 51% to 56%, which is set for the placed netlist.
-- `make signoff` has not run end to end from a clean checkout in one go:
-  the figures come from one build whose stamps kept the channel's stages
-  up to detailed route from commit ecdf2f3 (the same scripts), with the
-  channel's ECO onward at commit 50ee8b9 and the top's clock tree onward
-  at commit 6320a3b.
-- The own RC check at the top reads no timing view of the channels, and
-  the top's global-route database it reads comes before the ECO.
+- Channel sign-off (`signoff/pending`): setup -1.220 ns at slow (6
+  endpoints, the CIC comb's partial sums), after an ECO round on nominal
+  parasitics that made the worst path slower (-0.296 to -1.045 ns at the
+  flow's final stage); 7 slew and 3 capacitance misses at slow; port
+  skew 0.597 ns against 0.5 ns and clock-pin slew 190.5 ps against 150
+  ps on 22 pins. The corner-scaled ECO (a0238c1) read -0.159 ns in a
+  trial on the earlier channel; a second round -0.099 ns.
+- Top sign-off (`signoff/pending`): setup -0.721 ns at slow (the FIFO's
+  read data, 27 endpoints), func hold -2.963 ns on the lockup latch's
+  scan path, and in shift recovery, hold and output-hold misses with the
+  clk_reg and clk_sample trees 3.36 ns apart under one test clock; 29
+  slew and 55 capacitance misses at slow (long top nets, diodes beside
+  the channels' inputs, the FIFO's address pins); the lockup latch's
+  clock-pin slew (287 ps). The register clock balance and crossing
+  constraints of 4d9e9b6 cleared the hold, recovery, output-hold and
+  shift skew misses in a trial; not yet in a full run.
+- The ECO times the nets that it makes with no parasitics, so the
+  buffers it adds can come out too small (the top's electrical misses
+  and its setup in the trial). Estimating those nets is the next step;
+  OpenSTA drops every estimate when a SPEF is read after it, so the
+  estimate has to go into the SPEF.
+- Own checks that fail in the first full pass (`runs/checks.rst`, rows in
+  `signoff/pending`): flat timing (func setup -1.546 ns, hold -3.020 ns at
+  slow), stage margins (channel 6 of 16 rows, top 10 of 28), RC
+  correlation (channel median +44.8%; top median +66.7%) and targets
+  (utilization, below).
+- The final channel fills 59.16% of its core against the target
+  checker's range of 51% to 56%, which is set for the placed netlist.
+- `make signoff` has not yet run end to end in one go: in the first full
+  pass it was resumed twice after fixes, and the two sign-off runs and
+  the checks ran side by side by the same commands, with `--out
+  build/so/LEVEL`, which saved time.
+- The own RC check at the top reads no timing view of the channels.
 - The channel is 2.4 times its cell estimate, so the outlines are larger
   than the plan's.
 - The locked planned sizes (`cells`) are 34,000 for the channel and 18,000
