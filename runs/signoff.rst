@@ -28,7 +28,7 @@ scripts as 00c1033) and the top's from the clock tree on those of
 would start the two sign-off runs one after the other, and the same two
 runs were made side by side, with ``--out build/so/LEVEL`` instead of
 ``build/signoff/LEVEL``, followed by the project's checks (``make checks
-SIGNOFF_OUT=build/so``, in three groups, see `checks.rst <checks.rst>`_),
+SIGNOFF_OUT=build/so``, in four groups, see `checks.rst <checks.rst>`_),
 which saved time. The configuration is that of commit
 00c1033; the pending rows read by these runs were those of that commit,
 with the earlier pass's figures.
