@@ -80,3 +80,18 @@ the final stage (-1.975 ns, hold -0.206 ns). Sign-off's
   is ``make check-scan``. sdc failed once for want of a port entry for the
   reset pins in shift, which ``signoff/ddc_top.toml`` now has; with it, sdc
   passes (21 of 21).
+
+Channel of the first full pass, ECO on corner-scaled parasitics
+---------------------------------------------------------------
+
+The same ECO (a0238c1, 4 threads) on a copy of the detailed-route
+database of the first full pass (stages of commit d72c338), whose own ECO
+on nominal parasitics had gone from -0.296 to -1.045 ns at the final
+stage (sign-off -1.220 ns): before its repair it read -0.806 ns at slow
+with the scaled parasitics; after the round (one antenna net left after
+three rounds, cleared by the router) its final stage read -1.336 ns, hold
++0.048 ns, with the worst path a recovery path from ``rst_sample_n``
+through the reset's fanout buffers (``buf_1`` and ``buf_2`` among them)
+to ``u_cic0.integrator_q[144]``. On this layout the round made the worst
+path slower too, so the corner scaling alone does not close the channel.
+Sign-off's timing checks were not run on this trial.

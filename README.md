@@ -43,7 +43,7 @@ configuration of 00c1033; `runs/signoff.rst` gives the sequence).
 
 | target | limit | result | run |
 |---|---|---|---|
-| sample clock, channel, sign-off (slow, 5% OCV) | 8.333 ns, slack >= 0 | fails: -1.220 ns setup (6 of 8,995 endpoints), hold met (+0.071 ns), no recovery miss: first full pass (channel stages of d72c338). A trial of the corner-scaled ECO (a0238c1) on the earlier channel of ecdf2f3 read -0.159 ns | `runs/signoff.rst`, `runs/trials_eco_clock.rst` |
+| sample clock, channel, sign-off (slow, 5% OCV) | 8.333 ns, slack >= 0 | fails: -1.220 ns setup (6 of 8,995 endpoints), hold met (+0.071 ns), no recovery miss: first full pass (channel stages of d72c338). A trial of the corner-scaled ECO (a0238c1) on the earlier channel of ecdf2f3 read -0.159 ns, one on this channel -1.336 ns at the final stage | `runs/signoff.rst`, `runs/trials_eco_clock.rst` |
 | sample clock, top | 8.333 ns, slack >= 0 | fails: -0.721 ns setup (27 of 5,411 endpoints, the FIFO's read data) and -2.963 ns hold (a lockup latch's scan path into clk_sample) at slow, shift-mode hold -2.947 ns: first full pass (00c1033). A trial of the register clock balance (4d9e9b6) read hold -0.083 ns in both modes | `runs/signoff.rst`, `runs/trials_eco_clock.rst` |
 | register clock, top | 20 ns, slack >= 0 | +8.003 ns setup (slow), +0.132 ns hold (fast), first full pass | `runs/signoff.rst` |
 | 120 MHz and 50 MHz met flat | slack >= 0 | fails: func setup -1.546 ns, hold -3.020 ns at slow; shift setup -2.574 ns, hold -3.016 ns (`make check-flat-timing` on the sign-off outputs of the first full pass) | `runs/checks.rst` |
@@ -121,7 +121,9 @@ Open:
   flow's final stage); 7 slew and 3 capacitance misses at slow; port
   skew 0.597 ns against 0.5 ns and clock-pin slew 190.5 ps against 150
   ps on 22 pins. The corner-scaled ECO (a0238c1) read -0.159 ns in a
-  trial on the earlier channel; a second round -0.099 ns.
+  trial on the earlier channel (a second round -0.099 ns), but on the
+  channel of the first full pass its round also made the worst path
+  slower (-0.806 to -1.336 ns at the final stage).
 - Top sign-off (`signoff/pending`): setup -0.721 ns at slow (the FIFO's
   read data, 27 endpoints), func hold -2.963 ns on the lockup latch's
   scan path, and in shift recovery, hold and output-hold misses with the
