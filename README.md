@@ -111,7 +111,8 @@ Closed:
   exceptions pass at both levels.
 - Own checks on that build (`runs/checks.rst`): scan shift through all 18 top chains and the channel's 4 on the final netlists, latency of every command (10 edges in all channels and bands) on the RTL and the final netlists, TopMetal2 spacing (TM2.bR) on the top's GDS, four-state outputs after reset, and clock-pin slew (no limit of the project's own) pass.
 - CI (`.ci/run`, `make test`): 11 passed, 0 failed in a fresh clone with
-  an empty HOME at commit d706fdc.
+  an empty HOME at commit 36dfc79 (later commits change README and runs/
+  only).
 
 Open:
 
