@@ -89,9 +89,10 @@ Closed:
 - Channel (7 runs) and top (12 runs) testbenches: bench, coverage and
   mutants pass at both levels in the first full pass (lines 100%,
   branches 99.6% and 100%, mutants 96.7% at both levels, control
-  mutants 100% and 95%). Survivors: 15 in the channel run
-  (`u_lane_q.sum_first` is never reset) and 22 and 102 in the top run,
-  which change no output by analysis; no proof has confirmed that.
+  mutants 100% and 95%). Survivors: 22 and 102 in the top run, which
+  change no output by analysis (no proof has confirmed that), and 15 in
+  the channel run (`u_lane_q.sum_first` is never reset), not yet
+  analysed and with no better test yet.
 - Gate-level simulation from Verilator's random starts and all ones:
   every run passes on both netlists (sign-off items: channel 14 of 14, top
   24 of 24).
