@@ -291,19 +291,36 @@ through the east spine. Row C therefore faces north. Its read data leaves
 the coefficient band eastwards into the spine and north to the lanes, and
 the write data comes down the spine, so no net has to cross an SRAM row.
 
-Two regions hold cells to their rows during global placement:
+Four regions hold cells during global placement:
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - cells
+     - box
    * - ``lane_channel``
      - the MAC lanes, and every register that takes a state SRAM output or
        drives a state SRAM input
+     - between rows A and B
    * - ``coef_band``
      - every register that takes a coefficient SRAM output or drives a
        coefficient SRAM input
+     - between rows B and C
+   * - ``u_cic1``
+     - the CIC's registers and the logic that feeds them
+     - the western 35% of the southern part
+   * - ``u_cic0``
+     - the CIC's registers and the logic that feeds them
+     - the next 35% of the southern part
+
+The placer keeps every other cell out of a region, so a region holds the
+logic between its registers as well as the registers. Left to the placer,
+the high bits of one CIC's integrators and combs followed its output
+registers north to the bank's input registers, and its carry chains ran
+1,200 um (sign-off's worst channel path in the first full pass, -1.220 ns).
+The CICs' output registers are not in the regions, so the one long hop to
+the bank is a register-to-register path.
 
 ``floorplan.py`` finds the SRAM registers by connectivity, not by name.
 The placer honours a region only through a placement group, and it counts
@@ -413,7 +430,7 @@ Placement and repair
    * - setting
      - value
    * - global placement density
-     - 0.60 channel, 0.35 top, timing driven
+     - 0.60 channel, 0.25 top, timing driven
    * - setup margin in repair
      - 0.0 ns
    * - hold margin in repair
@@ -423,6 +440,17 @@ Placement and repair
 
 The top's own cells gather in a band above the channels, and at 0.60 that
 band overflowed the trial global route by 29,775 against 21,611 at 0.35.
+At 0.35 its registers still filled the first rows at the channels' north
+pins and the global route overflowed in that gcell row, and at 0.25 it did
+not.
+
+The input ports' nets are marked ``dont_touch`` for global placement, and
+paths from the inputs are false in that session alone. With the CIC and
+FIFO regions in place, the placer's timing repair stopped at both levels on
+the last net it rebuffered, the first buffer of an input's tree
+(RSZ-2008, wire step options empty). Left unbuffered, the reset and scan
+enable trees read -68 ns and took every net weight, so their paths are not
+timed there. The placement stage buffers these nets.
 
 Every port that switches gets a buffer (``buffer_ports``). That command
 and ``repair_design`` pass over a net under case analysis, so ``test_mode``
@@ -613,8 +641,8 @@ own: extraction drops the router's patches from the database it reads, and
 an ECO router that read such a database found 433,891 violations. For each
 corner it writes a copy whose capacitance unit carries the corner's factor
 (``corner_spef.tcl``: 1.12 at slow, 0.88 at fast), as sign-off scales its
-one extraction. ``eco.tcl`` reads each copy into its corner, removes the
-fill, and runs
+one extraction. ``eco.tcl`` removes the fill, estimates every net from
+placement, reads each copy into its corner, and runs
 ``repair_design``, setup repair (``ECO_SETUP_MARGIN``, 0.15 ns, since
 sign-off read the channel's worst path 0.59 ns slower than the final
 stage's nominal estimate) without buffer removal, and hold repair
@@ -635,6 +663,15 @@ reported by the final stage, on a fresh extraction.
 On the channel of commit ecdf2f3 (trial, 6 threads) the round added 12
 buffers and 50 hold buffers and resized 10 cells; 1,846 nets were routed
 again, with 0 violations after 6 minutes of routing.
+
+The placement estimate comes before the SPEF because ``read_spef``
+replaces it on every routed net, while the repairs estimate each net that
+they make or change from placement. Without it those nets had no wire at
+all (EST-0027, wire load models), so on the channel of the first full pass
+the round drove a 0.238 pF net from a ``buf_1`` and put a 0.74 ns delay
+cell on a failing setup path, and the final stage read -1.336 ns against
+-0.806 ns before the round. With it the same round ended at -0.596 ns
+(``runs/trials_placement_eco.rst``).
 
 Final database and GDS
 ----------------------
