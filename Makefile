@@ -221,3 +221,4 @@ signoff:
 
 include flow/ci.mk
 include flow/checks.mk
+include flow/formal.mk

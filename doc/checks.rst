@@ -62,6 +62,15 @@ flow's stage reports and its global-route database.
      - utilization, keep-outs, pins, macros, chains, layers
      - the floorplan and scan targets of the specification
      - ``build/ddc_channel/final.odb``
+   * - ``check-mutants-equivalent``
+     - surviving mutants against the RTL in SymbiYosys
+     - every output equal in every cycle from reset, for any inputs (the
+       coefficient path under the channel bus rule)
+     - the RTL, ``tests/formal/``
+
+``check-mutants-equivalent`` reads no layout, so it is not part of ``make
+checks``. It is run by hand (``make check-mutants-equivalent``, about 5
+minutes on two cores) and is not in CI.
 
 Flat timing
 -----------
@@ -232,6 +241,72 @@ every corner of the ``func`` mode from sign-off's
 sign-off slack is below the stage's slack less the stage's margin. A group
 that a stage reports and sign-off does not also fails.
 
+Equivalent mutants
+------------------
+
+Sign-off keeps a mutant as a survivor when no testbench run fails on it
+and its own proof does not finish. Three survivors of the first full pass
+change no output of the unit that contains them, so no test can catch
+them. ``make check-mutants-equivalent`` proves this for each one with
+SymbiYosys, and fails when a proof fails, stays undecided or runs longer
+than 1,200 s. It prints one line per task.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - unit
+     - reason
+   * - ``ddc_channel`` 15, ``u_bank.g_pair[0].u_lane_q.sum_first`` never
+       reset
+     - ``ddc_mac_lane``
+     - ``sum_first`` is read only while ``sum_valid`` is 1, and the edge
+       that sets ``sum_valid`` also loads ``sum_first``
+   * - ``ddc_top`` 102 (control), ``write2`` stuck at 1 in ``accept2`` of
+       band 1
+     - ``ddc_fir_bank``
+     - a stage-1 result never arrives while the one before it waits in
+       ``hold2`` behind a read of the state SRAM, so the term never decides
+   * - ``ddc_top`` 22, ``~we`` stuck at 1 at ``A_REN`` of
+       ``u_channel2.u_coef0``
+     - the coefficient path of ``ddc_channel``: the bank, the channel bus
+       and both coefficient SRAMs
+     - after a write the read register holds the written word
+       (write-through), and no tap or bus read uses it before the next read
+
+Each proof is a miter. The unit as written and the unit with the mutation
+take the same inputs, and their outputs must be equal in every step.
+``tests/formal/mutate.py`` makes the mutant from the RTL by exact text
+edits and stops the check when an edit no longer matches. The clock
+toggles in every solver step and the inputs, the reset included, may change
+in any step, so an asynchronous reset between two edges is covered. Both
+copies start in reset with equal values in every register, which are
+otherwise free. The mutated flop of ``ddc_mac_lane`` starts free.
+
+For the bank and the coefficient path the miter also asserts, in every
+step, that each register of the mutant equals the same register of the
+written unit. ``tests/formal/registers.py`` lists them from the unit as
+Yosys reads it. Registers that the mutation may change are left out and
+have conditional assertions of their own. The mutant's MAC lanes are
+mirrors of the written lanes while the lane inputs agree, and those inputs
+are asserted equal. This keeps two copies of the multipliers out of the
+solver. The SRAM is a functional model written for the proofs with the
+read, write and write-through behaviour of the kit's model. Its addressed
+word is free in every cycle and equal in both copies, and the enable,
+write, address and data pins of both copies are asserted equal. The clock
+gate is a latch model of the same kind.
+
+The lemma of the bank is proved on the bank as written by ABC's PDR,
+because k-induction does not close it within 240 steps. The bank's miter
+assumes it. Every other proof is by k-induction in yices.
+
+The coefficient path is equivalent only under the channel bus rule of the
+Interface manual (section Channel bus), which the proof assumes: a request
+comes only after the previous one has been answered or a reset has cleared
+it. The proof does not show that the top keeps the rule. Without the rule,
+a register read issued while a coefficient write is outstanding makes the
+channel answer with the written word.
+
 Bad inputs
 ----------
 
@@ -293,3 +368,11 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
        check-cases``); with no report, fails on ``total_two.log`` ("a total
        overflow of 2") and with no output, passes on ``total_zero.log``
        (the same database, by hand)
+   * - mutant proofs
+     - ``sum_valid`` never reset (``mac_lane sum_valid_unreset``),
+       ``write1`` stuck at 1 in ``accept1`` of band 1 (``fir_bank
+       accept1_write1_stuck``), ``A_REN`` of ``u_coef0`` at ``en & we``
+       (``coef_path coef0_not_we_inverted``), and survivor 22 without the
+       bus rule (``coef_path overlap``)
+     - counterexamples at steps 1, 12, 7 and 11, each task run by ``make
+       check-mutants-equivalent``

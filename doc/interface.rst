@@ -771,7 +771,8 @@ Channel bus
 other time. The channel answers with ``bus_ack`` high for one cycle and
 ``bus_rdata``, at the earliest one edge after the edge at which the
 channel's input register captures ``bus_req``. The top issues at most one
-access to a channel at a time. Bus addresses 0x000 to 0x1FF are the
+access to a channel at a time: a request follows the channel's ``bus_ack``
+for the previous one, or a reset of the channel. Bus addresses 0x000 to 0x1FF are the
 coefficient memories and 0x200 to 0x202 the registers of the `Register
 map`_. Every other address answers with 0.
 
