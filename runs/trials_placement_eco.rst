@@ -93,5 +93,40 @@ as sign-off scales it):
 The round added 18 buffers and 62 hold buffers, resized 9 cells, and routed
 1,647 nets again; three antenna rounds followed. Its setup repair stopped
 at -0.646 ns on the same CIC path (RSZ-0062), which the regions above
-address. Not run: sign-off on either trial, and the ECO on the trial
-channel with the regions.
+address.
+
+Both together
+-------------
+
+The trial channel with the regions went on to GDS with the ECO of commit
+7319f61 (``make LEVEL=ddc_channel THREADS=4 final`` in a second checkout).
+Detailed route: 0 router violations. Before the ECO round the slow corner
+read -0.248 ns setup and -0.032 ns hold (the second full pass: -0.806
+ns). The round's setup repair saw the reset recovery paths worsen in its
+own view (-0.089 to -0.352 ns, 336 endpoints), because a net on a resized
+cell loses its extracted parasitics for the placement estimate, but the
+final stage's fresh extraction read:
+
+::
+
+    worst slack max 0.098
+    worst slack min 0.034
+    tns max 0.000
+
+``signoff run signoff/ddc_channel.toml --only slack,clocks,electrical`` on
+that build::
+
+    FAIL  slack        42 of 43 items passed, 92 s
+            fail pending/*: nothing fails under the pending row ddc_channel:slack: remove the row
+    OPEN  electrical   17 of 19 items passed, 91 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_state1.u_macro/A_DIN[48] 0.6209 ns (at most 0.5952)
+    OPEN  clocks       7 of 10 items passed, 213 s
+            fail port_skew/func/slow_1p08V_125C/clk_sample: 0.67781 ns (at most 0.5), u_state1.en$_DFF_PN0_/CLK at 3.039, mean 2.361; 1 of 2888 port registers over
+            fail slew/func/typ_1p20V_25C: 182.59 ps (at most 150), coef_word[16]$_DFF_P_/CLK; 3 of 4377 pins over
+    figures: period_ns=8.333 setup_slack_ns=0.23505 hold_slack_ns=0.051161
+
+Setup (+0.235 ns) and hold (+0.051 ns) are met at every corner of both
+modes; slack fails only on the pending row that nothing fails under. Still
+open there: one SRAM data pin over its slew limit, the port skew of one
+register (``u_state1.en``) and three clock pins over 150 ps. The other
+sign-off checks were not run on this build.
