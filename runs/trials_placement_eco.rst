@@ -130,3 +130,11 @@ modes; slack fails only on the pending row that nothing fails under. Still
 open there: one SRAM data pin over its slew limit, the port skew of one
 register (``u_state1.en``) and three clock pins over 150 ps. The other
 sign-off checks were not run on this build.
+
+The top on that channel's abstract (second checkout, 4 threads, flow of
+commit 7319f61) reached its clock tree and stopped at global route: 28
+edges overflowed by one, every one in the gcell row of the channels'
+north pins (y 1,404 to 1,411 um), against the 10 that the flow lets
+through there. The first full pass's top had none in that row, and the
+second's had none either, so the row's margin is one track or so. The top
+was not run further on the new channel.
