@@ -69,8 +69,9 @@ flow's stage reports and its global-route database.
      - the RTL, ``tests/formal/``
 
 ``check-mutants-equivalent`` reads no layout, so it is not part of ``make
-checks``. It is run by hand (``make check-mutants-equivalent``, about 5
-minutes on two cores) and is not in CI.
+checks``. It is run by hand (``make check-mutants-equivalent``, about 7
+minutes on two cores, into ``FORMAL_OUT``, by default ``build/formal``) and
+is not in CI.
 
 Flat timing
 -----------
@@ -245,8 +246,9 @@ Equivalent mutants
 ------------------
 
 Sign-off keeps a mutant as a survivor when no testbench run fails on it
-and its own proof does not finish. Three survivors of the first full pass
-change no output of the unit that contains them, so no test can catch
+and its own proof does not finish. Three survivors of the first full pass,
+and survivor 2 of the channel's second, change no output of the unit that
+contains them, so no test can catch
 them. ``make check-mutants-equivalent`` proves this for each one with
 SymbiYosys, and fails when a proof fails, stays undecided or runs longer
 than 1,200 s. It prints one line per task.
@@ -267,6 +269,13 @@ than 1,200 s. It prints one line per task.
      - ``ddc_fir_bank``
      - a stage-1 result never arrives while the one before it waits in
        ``hold2`` behind a read of the state SRAM, so the term never decides
+   * - ``ddc_channel`` 2, ``accept2`` stuck at 1 in the ``drop`` logic of
+       band 1
+     - ``ddc_fir_bank``
+     - a band's stage-1 result never completes a stage-2 job while the
+       band's previous stage-2 job waits for its grant, because that job
+       goes first in the band and no job is queued while the band's state
+       SRAM is read, so no stage-2 input is ever refused
    * - ``ddc_top`` 22, ``~we`` stuck at 1 at ``A_REN`` of
        ``u_channel2.u_coef0``
      - the coefficient path of ``ddc_channel``: the bank, the channel bus
@@ -296,9 +305,10 @@ word is free in every cycle and equal in both copies, and the enable,
 write, address and data pins of both copies are asserted equal. The clock
 gate is a latch model of the same kind.
 
-The lemma of the bank is proved on the bank as written by ABC's PDR,
-because k-induction does not close it within 240 steps. The bank's miter
-assumes it. Every other proof is by k-induction in yices.
+The two lemmas of the bank are proved together on the bank as written by
+ABC's PDR, because k-induction does not close the first within 240 steps.
+The bank's miter assumes them. The bank is proved at its default size
+(LANES = 2, one lane pair). Every other proof is by k-induction in yices.
 
 The coefficient path is equivalent only under the channel bus rule of the
 Interface manual (section Channel bus), which the proof assumes: a request
@@ -371,8 +381,9 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
    * - mutant proofs
      - ``sum_valid`` never reset (``mac_lane sum_valid_unreset``),
        ``write1`` stuck at 1 in ``accept1`` of band 1 (``fir_bank
-       accept1_write1_stuck``), ``A_REN`` of ``u_coef0`` at ``en & we``
-       (``coef_path coef0_not_we_inverted``), and survivor 22 without the
-       bus rule (``coef_path overlap``)
-     - counterexamples at steps 1, 12, 7 and 11, each task run by ``make
+       accept1_write1_stuck``), ``accept1`` stuck at 1 in the ``drop``
+       logic of band 1 (``fir_bank drop_accept1_stuck``), ``A_REN`` of
+       ``u_coef0`` at ``en & we`` (``coef_path coef0_not_we_inverted``),
+       and survivor 22 without the bus rule (``coef_path overlap``)
+     - counterexamples at steps 1, 12, 9, 7 and 11, each task run by ``make
        check-mutants-equivalent``

@@ -479,8 +479,12 @@ previous job drains the lane pipeline, so that the turnaround does not
 leave the lanes idle.
 
 A CIC output that arrives while its band's previous FIR input has not yet
-been taken is dropped and flagged as lost. At R = 64 with LANES = 2 no
-input may be dropped.
+been taken is dropped and flagged as lost, and so is one that would start a
+stage-1 job while the band's previous stage-1 job still waits for its
+grant. At R = 64 with LANES = 2 no input may be dropped. A stage-1 result
+is never dropped at LANES = 2, because a band's pending stage-2 job is
+granted first and no job is queued while the band's state SRAM is read
+(Project checks, Equivalent mutants).
 
 A register access to a coefficient SRAM takes the first cycle after the
 current job of its band ends. Its wait is therefore bounded by one stage-2

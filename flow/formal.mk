@@ -1,8 +1,9 @@
 PYTHON ?= python3
 SBY ?= sby
 
-# The sby files name their generated inputs under this folder, so it is fixed.
-FORMAL_OUT := build/formal
+# The sby files read their generated inputs from $FORMAL_OUT, so it is exported.
+FORMAL_OUT ?= build/formal
+export FORMAL_OUT
 FORMAL_TIMEOUT := 1200
 FORMAL_UNITS := mac-lane fir-bank coef-path
 
@@ -44,14 +45,19 @@ check-formal-mac-lane:
 	@$(call formal_task,mac_lane,sum_valid_unreset,counterexample expected)
 
 # ddc_top mutant 102 (control): write2 stuck at 1 in accept2 of band 1
+# ddc_channel mutant 2 (all): accept2 stuck at 1 in the drop of band 1
 check-formal-fir-bank:
 	$(PYTHON) tests/formal/mutate.py accept2_write2_stuck $(FORMAL_OUT)/fir_bank/accept2_write2_stuck.sv
 	$(PYTHON) tests/formal/mutate.py accept1_write1_stuck $(FORMAL_OUT)/fir_bank/accept1_write1_stuck.sv
+	$(PYTHON) tests/formal/mutate.py drop_accept2_stuck $(FORMAL_OUT)/fir_bank/drop_accept2_stuck.sv
+	$(PYTHON) tests/formal/mutate.py drop_accept1_stuck $(FORMAL_OUT)/fir_bank/drop_accept1_stuck.sv
 	$(PYTHON) tests/formal/registers.py --top ddc_fir_bank --correspond --skip 'g_pair[0].u_lane_' \
 		--output $(FORMAL_OUT)/fir_bank/registers.svh $(FORMAL_BANK_RTL)
-	@$(call formal_task,fir_bank,lemma,lemma of the bank as written)
+	@$(call formal_task,fir_bank,lemma,lemmas of the bank as written)
 	@$(call formal_task,fir_bank,accept2_write2_stuck,equivalent expected)
 	@$(call formal_task,fir_bank,accept1_write1_stuck,counterexample expected)
+	@$(call formal_task,fir_bank,drop_accept2_stuck,equivalent expected)
+	@$(call formal_task,fir_bank,drop_accept1_stuck,counterexample expected)
 
 # ddc_top mutant 22 (all): '~we' stuck at 1 at A_REN of u_channel2.u_coef0
 check-formal-coef-path:

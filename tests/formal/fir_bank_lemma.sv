@@ -68,6 +68,8 @@ module fir_bank_lemma (
     end
     assert (`HELD_RESULT_CLEAR(u_written, 0));
     assert (`HELD_RESULT_CLEAR(u_written, 1));
+    assert (`QUEUED_JOB_CLEAR(u_written, 0));
+    assert (`QUEUED_JOB_CLEAR(u_written, 1));
   end
 
 endmodule

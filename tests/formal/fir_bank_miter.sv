@@ -124,13 +124,15 @@ module fir_bank_miter (
   );
 
   // Both copies start in reset from the same register values, and the
-  // lemma of the written copy is proved by the lemma task.
+  // lemmas of the written copy are proved by the lemma task.
   always_comb begin
     if (start) begin
       assume (!rst_n);
     end
     assume (`HELD_RESULT_CLEAR(u_written, 0));
     assume (`HELD_RESULT_CLEAR(u_written, 1));
+    assume (`QUEUED_JOB_CLEAR(u_written, 0));
+    assume (`QUEUED_JOB_CLEAR(u_written, 1));
   end
 
   `include "registers.svh"

@@ -35,6 +35,14 @@ def held_input(stage):
     ]
 
 
+def dropped_input(stage):
+    return [
+        ("rtl/ddc_fir_bank.sv", "ddc_fir_bank", [
+            (f"(arrive{stage} & ~accept{stage})", f"(arrive{stage} & ~(accept{stage} | (b == 1)))"),
+        ] + MIRROR_LANES),
+    ]
+
+
 def coefficient_pin(old, new):
     return [
         ("rtl/ddc_sram_256x32.sv", "ddc_sram_256x32", [(old, new)]),
@@ -51,6 +59,8 @@ MUTATIONS = {
     "sum_valid_unreset": unreset("sum_valid", "product_valid"),
     "accept2_write2_stuck": held_input(2),
     "accept1_write1_stuck": held_input(1),
+    "drop_accept2_stuck": dropped_input(2),
+    "drop_accept1_stuck": dropped_input(1),
     "coef0_not_we_stuck1": coefficient_pin("    .A_REN      (en & ~we),", "    .A_REN      (en),"),
     "coef0_not_we_inverted": coefficient_pin("    .A_REN      (en & ~we),", "    .A_REN      (en & we),"),
 }
