@@ -349,6 +349,11 @@ test on the west edge.
 
 Rows under the macros are cut (``cut_rows``, 2 um from an SRAM and 1 um
 from a channel), and the floorplan stops if a row still runs under one.
+At the top the first row above the channels is removed as well. Its VDD
+rail lies on the channels' top edge, where no via reaches it from the
+TopMetal1 stripes, which end above the channels, so it was fed only from
+the gaps between them: the clock buffers placed in it read 1.79% of static
+drop in the second full pass.
 The Metal1 rails follow the rows: left under the SRAMs, they touched the
 SRAMs' inner Metal1 at 94,386 places in the first layout check, and fill
 was placed under them.

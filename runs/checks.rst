@@ -1,3 +1,77 @@
+Own checks on the second full pass from a clean checkout
+========================================================
+
+``make checks`` as the last step of ``make THREADS=8 signoff`` in the
+clean checkout of commit 8b6ac36 (`signoff.rst <signoff.rst>`_), one
+check after the other on that build, 11:20 to 12:12::
+
+    FAIL  flat-timing
+    PASS  scan
+    PASS  unknown-outputs
+    PASS  latency
+    PASS  topmetal2
+    PASS  clock-slew
+    FAIL  rc
+    FAIL  margins
+    FAIL  targets
+    checks: 4 of 9 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, final netlists (``check-scan``)
+     - PASS: the channel's 4 chains, and all 18 of the top, up to 1,095
+       flops, shifted 1,159 cycles, every bit came out
+   * - latency (``check-latency``)
+     - PASS: set frequency, set phase, apply and load phase accumulator,
+       10 edges in all four channels and both bands, on the RTL and on the
+       final netlists
+   * - four-state outputs (``check-unknown-outputs``)
+     - PASS: seq_status, acq_valid and reg_ack known at every clock edge
+       over 3,000 cycles after reset, with 99 words sent
+   * - clock-pin slew (``check-clock-slew``)
+     - PASS at both levels with nothing to measure: no SDC sets a
+       clock-path limit of the project's own (sign-off's own limit fails
+       at both levels, ``clocks``)
+   * - TopMetal2 spacing (``check-topmetal2``)
+     - PASS: 54 TopMetal2 polygons on the top's GDS, each with parts wider
+       than 5.0 um, no space under 5.0 um beside them over more than 50.0
+       um
+   * - flat timing (``check-flat-timing``)
+     - FAIL: func setup -1.412 ns at slow
+       (``u_channel3/u_cic0.integrator_q[114]`` to
+       ``u_cic0.partial_q[75]``), hold -0.485 ns at slow
+       (``seq_event[38]`` to ``u_seq_if.event_word[38]``) and -0.170 ns
+       at fast; shift setup +17.785 ns, hold -0.487 ns at slow and -0.189
+       ns at fast (``reg_wdata[9]`` to ``u_reg_port.held_wdata[9]``).
+       1,676 drivers whose outputs join no net are left out of the
+       annotation count. Sign-off met the top's hold (+0.013 ns) on the
+       same netlists; the input hold paths that fail here are not yet
+       traced
+   * - stage margins (``check-margins``)
+     - FAIL: channel 3 of 16 rows (clk_sample setup at placement, clock
+       tree and global route, against sign-off's -1.084 ns), top 3 of 28
+       (the path-delay group's setup at placement and global route, the
+       asynchronous group's at global route)
+   * - RC correlation (``check-rc``)
+     - channel FAIL: 1,000 of 1,000 paths outside 5%, the global-route
+       estimate a median of 44.8% above OpenRCX (31.5% to 233.2%); top
+       FAIL: 1,332 of 1,332, median 61.6% (11.7% to 5,914%; the worst
+       ``scan_in[8]`` to a diode beside a channel input, 7.006 ns against
+       0.117 ns), from the global route before the ECO and with no timing
+       view of the channels
+   * - targets (``check-targets``, on the final channel)
+     - FAIL: utilization 59.15% of the core (734,625 um2 cells, 285,338
+       um2 macros) against 51% to 56%, a range set for the placed
+       netlist; macros, pins, orientation, chains (1,095, 1,095, 1,095 and
+       1,092 flops), layers and supplies pass
+
+The proofs of the surviving mutants (``make check-mutants-equivalent``)
+read no layout and are not part of ``make checks``; they ran on the RTL at
+commits 2cb1653 and 0bbfaf6 (``doc/checks.rst``).
+
 Own checks on the first full pass from a clean checkout
 =======================================================
 

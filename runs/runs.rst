@@ -213,3 +213,33 @@ own global route from the first full pass on.
      - 0
      - 0 markers, lvs passes
      - 315,339 um2 cells, 52.8%
+   * - `CIC regions and ECO estimate (trial) <trials_placement_eco.rst>`_
+     - ``ddc_channel``
+     - 7319f61
+     - floorplan to GDS; sign-off slack, clocks, electrical only
+     - +0.235
+     - 0
+     - +0.051
+     - 0
+     - 0 router violations
+     -
+   * - `second full pass, clean checkout <signoff.rst>`_
+     - ``ddc_channel``
+     - 8b6ac36
+     - ``make signoff`` in one go; complete ``signoff run``: OPEN (slack, clocks, electrical)
+     - -1.084
+     - -2.895
+     - +0.071
+     - 0
+     - 0 markers, lvs passes
+     - 734,625 um2 cells, 59.2%
+   * - `second full pass, clean checkout <signoff.rst>`_
+     - ``ddc_top``
+     - 8b6ac36
+     - ``make signoff`` in one go; complete ``signoff run``: FAIL (ir, record); open slack, clocks, electrical, levels
+     - -0.482
+     - -1.657
+     - +0.013
+     - 0
+     - 0 markers, lvs passes
+     - 318,449 um2 cells, 52.8%

@@ -1,6 +1,122 @@
 Sign-off runs
 =============
 
+Second full pass from a clean checkout (commit 8b6ac36)
+--------------------------------------------------------
+
+``make THREADS=8 signoff`` in a clean clone of commit 8b6ac36 under
+``/var/cache`` (no build, no lock beside it) ran end to end in one go,
+from 07:36 to 12:12: both syntheses, the channel to GDS (detailed route
+07:48 to 08:50, ECO to 09:22) and its abstract one corner a session, the
+top to GDS (09:24 to 10:48), the two sign-off runs one after the other
+into ``build/signoff/LEVEL``, and the project's checks (``make checks``).
+Nothing was stopped, resumed or run beside it in that checkout. The
+command took 275 min 39 s and ended with status 2, because both sign-off
+runs and four of the checks fail. The layout pictures
+(``ddc_channel_final.png``, ``ddc_top_final.png``) were made on that build
+afterwards with ``make build/LEVEL/final.png``. The flow,
+constraints and configuration are those of commit 8b6ac36, with the
+corner-scaled ECO (a0238c1) and the top's register clock balance and
+crossing constraints (4d9e9b6), so its figures differ from the first
+pass's.
+
+Channel::
+
+    SIGNOFF OPEN ddc_channel (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
+- ``slack``: setup -1.0837 ns at slow, ``u_cic0.integrator_q[114]`` to
+  ``u_cic0.partial_q[75]``, 4 of 8,995 endpoints, 2.895 ns in all; hold
+  +0.0711 ns at fast. The flow's final stage read -1.336 ns and +0.048 ns:
+  its ECO round, without estimates for the nets that it made, took the
+  worst path from -0.806 ns to that.
+- ``electrical``: slow, 3 pins over the slew limit (worst
+  ``u_coef1.u_macro/A_ADDR[0]`` 0.711 ns, limit 0.595 ns) and 3 over the
+  capacitance limit (``coef_word[7]$_DFF_P_/Q`` 332.5 fF, limit 300 fF);
+  typ and fast pass.
+- ``clocks``: port skew 0.619 ns at slow (``u_coef0.we`` at 2.828 ns
+  against a mean of 2.209 ns, 112 of 2,886 port registers); clock-pin slew
+  190.5 ps at typ on 22 pins (``u_bank.g_band[1].hold2_data[24]``, limit
+  150 ps).
+- Passed: design, bench (10 of 10), coverage (lines 100%, branches
+  99.59%), mutants (93.3%, 28 of 30, survivors 2 and 15; control 100%),
+  gatesim (14 of 14 from the random starts and all ones), size (40,283
+  cells), equivalence (155 of 155 outputs), RTL match, structure,
+  crossings, placement, macros, grid, routing (0 router violations,
+  2,382,093 um), antenna, power (61.22 mW), IR drop (0.108%, supplies ideal
+  on the TopMetal1 pins), drc (0 markers, 658 s), lvs (11 of 11), corners,
+  parasitics, sdc, constrained, exceptions, goals, record (every figure
+  within its tolerance of ``runs/signoff.csv``).
+
+Top::
+
+    SIGNOFF FAIL ddc_top (not signed off): 24 passed; failed: ir, record; open: slack, clocks,
+    electrical, levels; not applicable: lock, frozen, rebuilt, faults
+
+- ``ir``: VDD 1.787% (21.4 mV at ``clkbuf_leaf_2_clk_sample``, 3,067.0
+  um, 1,406.7 um), limit 1.5%; VSS 0.524%. Every point over 1% lies in the
+  first row above the channels, x 2,800 to 3,700 um. That row's VDD rail
+  runs on the channels' top edge and has no via to the TopMetal1 stripes,
+  which begin 7 um higher, so it is fed only from the gaps between the
+  channels; the clock tree's delay and leaf buffers stand in it. The first
+  pass read 0.932%.
+- ``slack``: func setup -0.4817 ns at slow (``bus_wdata[16]`` to
+  ``u_channel0/bus_wdata[16]``, 13 of 5,412 endpoints, 1.657 ns in all;
+  then the FIFO's read data, -0.113 ns, and the packer, -0.084 ns); func
+  hold +0.0132 ns at fast; shift setup +17.87 ns and hold +0.0132 ns. The
+  register clock has +6.997 ns setup and +0.089 ns hold. The first pass's
+  hold misses of -2.96 ns (the lockup latch's scan path) and every shift
+  miss are gone with the balance and constraints of 4d9e9b6.
+- ``electrical``: slow, 39 pins over the slew limit (worst
+  ``channel_antenna_20/A`` 5.165 ns) and 45 over the capacitance limit
+  (``wire15164/X`` 786.2 fF); typ 21 and 24 (``u_fifo.u_macro/A_ADDR[5]``
+  1.361 ns against 0.476 ns); fast 2 and 11.
+- ``clocks``: clock-pin slew 355.1 ps at ``scan_lockup1/GATE_N`` (typ, 2
+  pins); port skew passes in both modes.
+- ``levels``: the channel's run says OPEN.
+- ``record``: hold slack +0.0132 against -2.9628 ns, setup -0.4817 against
+  -2.5373 ns, 21 exceptions against 18, 524 excepted endpoints against
+  3,144. ``signoff run signoff/ddc_top.toml --only slack,exceptions
+  --record`` on the same build (its own ``--out``) renewed them in
+  ``runs/signoff.csv``.
+- Passed: design, bench (16 of 16), coverage (100% and 100%), mutants
+  (96.7%, control 95%; survivors 22 and 102), gatesim (24 of 24), size
+  (8,881 cells), equivalence (106 of 106), RTL match, structure, crossings,
+  placement, macros, grid, routing (0 violations, 3,544,002 um), antenna,
+  power (268.04 mW), drc (0 markers, 1,422 s), lvs (11 of 11, the channels
+  and the FIFO's SRAM as black boxes), corners, parasitics, sdc,
+  constrained, exceptions, goals.
+
+The flow's stage slacks (slow corner, setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - channel
+     - top
+   * - placement
+     - -0.108 / +0.050 ns
+     - -0.088 / +0.050 ns
+   * - clock tree, after repair
+     - -0.124 / +0.041 ns
+     - -0.183 / +0.051 ns
+   * - global route
+     - -0.205 / +0.011 ns (after repair)
+     - -1.175 / -0.385 ns (no repair)
+   * - final stage, OpenRCX scaled as sign-off scales it
+     - -1.336 / +0.048 ns
+     - -0.550 / -0.048 ns
+   * - sign-off
+     - -1.084 / +0.071 ns
+     - -0.482 / +0.013 ns
+
+Survivors 2 and 15 of the channel and 22 and 102 of the top change no
+output of their unit, by the proofs of ``make check-mutants-equivalent``
+(commits 2cb1653 and 0bbfaf6, run on the RTL, which the pass did not
+change).
+
+
 First full pass from a clean checkout (flow of commit 00c1033)
 --------------------------------------------------------------
 
