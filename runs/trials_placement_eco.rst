@@ -138,3 +138,22 @@ north pins (y 1,404 to 1,411 um), against the 10 that the flow lets
 through there. The first full pass's top had none in that row, and the
 second's had none either, so the row's margin is one track or so. The top
 was not run further on the new channel.
+
+The top's IR drop
+-----------------
+
+The second full pass read 1.787% of VDD drop at the top, all of it in the
+first row above the channels (``ROW_369``), whose VDD rail lies on the
+channels' top edge. The TopMetal1 stripes begin 7 um higher, and the
+rail had no via over the channels (VDD vias at y 1,413.5 um only). The
+floorplan of commit caad1de removes that row. The top was built again on
+the second pass's channel abstract (second checkout, 8 threads) from the
+floorplan to detailed route, the final stage was run straight on the
+detailed-route database (no ECO, to save time), and ``signoff run
+signoff/ddc_top.toml --only ir``::
+
+    PASS  ir           2 of 2 items passed, 354 s
+
+with VDD 0.310% (3.72 mV at ``ANTENNA_97``) and VSS 0.251% (3.02 mV), at
+the same 54 supply points. The row removal is not yet in a full run, and
+only ``ir`` was run on this build.

@@ -49,7 +49,7 @@ second full pass ran `make signoff` from a clean checkout of commit
 | 120 MHz and 50 MHz met flat | slack >= 0 | fails: func setup -1.412 ns (a channel's CIC path) and hold -0.485 ns at slow, -0.170 ns at fast (sequencer and register inputs); shift setup +17.785 ns, hold -0.487 ns (`make check-flat-timing`, second full pass) | `runs/checks.rst` |
 | sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, for every command, on the RTL and on the final netlists (`make check-latency`, second full pass) | `runs/checks.rst` |
 | filter bank busy (bench figure) | at most 54 of 64 | 48.00 in both testbenches (second full pass) | `runs/signoff.rst` |
-| static IR drop | 1.5% per level, 3% in all | channel 0.108% (supplies ideal on its TopMetal1 pins); top fails: VDD 1.787% (21.4 mV) at the 54 supply points at the ends of the TopMetal2 straps, in the first row above the channels, whose VDD rail reaches no stripe; 1.90% in all (second full pass; the first read 0.932%). The row is removed in the floorplan of the landing commit, not yet in a full run | `runs/signoff.rst` |
+| static IR drop | 1.5% per level, 3% in all | channel 0.108% (supplies ideal on its TopMetal1 pins); top fails: VDD 1.787% (21.4 mV) at the 54 supply points at the ends of the TopMetal2 straps, in the first row above the channels, whose VDD rail reaches no stripe; 1.90% in all (second full pass; the first read 0.932%). The row is removed in the floorplan of caad1de: a trial top built with it read VDD 0.310% (`--only ir`), not yet in a full run | `runs/signoff.rst`, `runs/trials_placement_eco.rst` |
 | RC correlation, 500 worst paths | within 5% | fails at both levels: the global-route estimate with the kit's per-layer R and C reads a median of 44.8% (channel) and 61.6% (top) above OpenRCX, every path outside 5% (second full pass); the top's from the global route before the ECO, with no timing view of the channels | `runs/checks.rst` |
 | stage margins | no group worse than a stage's slack less its margin | fails: channel 3 of 16 rows (clk_sample setup before detailed route), top 3 of 28 (second full pass) | `runs/checks.rst` |
 | layout rules and LVS | no marker, every pin matched | channel: drc 0 markers, lvs 11 of 11; top: drc 0 markers, lvs 11 of 11, the channels and the FIFO's SRAM as black boxes (second full pass) | `runs/signoff.rst` |
@@ -77,7 +77,7 @@ Commits after 8b6ac36 change the flow and the checks, and are not in that
 pass: the CIC regions, the global placement's handling of the inputs and
 the ECO's new-net estimate (7319f61, tried on the channel: sign-off setup
 and hold met), the mutant proofs (2cb1653, 0bbfaf6), and the removed first
-row above the channels (IR drop, not yet run).
+row above the channels (caad1de; a trial top read VDD 0.310%, `--only ir`).
 
 Closed:
 
@@ -119,7 +119,8 @@ Closed:
   outputs after reset, and clock-pin slew (no limit of the project's own)
   pass.
 - CI (`.ci/run`, `make test`): 11 passed, 0 failed in a fresh clone with
-  an empty HOME at commit 2cb1653.
+  an empty HOME at commit caad1de (later commits change README, runs/ and
+  `signoff/pending` only).
 
 Open:
 
@@ -132,7 +133,8 @@ Open:
   leaves one SRAM data pin over its slew limit, the port skew of one
   register (0.678 ns) and three clock pins over 150 ps.
 - Top sign-off (`signoff/pending`): setup -0.482 ns at slow (a channel's
-  bus inputs, the FIFO's read data, the packer); VDD drop 1.787%; 39 slew
+  bus inputs, the FIFO's read data, the packer); VDD drop 1.787% (the
+  removed row of caad1de read 0.310% in a trial); 39 slew
   and 45 capacitance misses at slow (diodes beside the channels' inputs,
   long top nets sized by an ECO that gave its new nets no wire, the FIFO's
   address pins); the lockup latch's clock-pin slew (355 ps).
