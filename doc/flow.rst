@@ -640,8 +640,10 @@ At the top the four channels stand in a row over a 37.8 um strip of rows
 for the ADC port buffers, channel 0 at the west. The gap between them is
 rounded down to whole sites (39.84 um) and is kept free of cells by a
 placement blockage. The channels take no halo, so that the strip below them
-keeps all its rows. ``u_fifo`` is centred over the gap between channels 1
-and 2, 150 um above them, with its pins facing north (``MX``). The ADC pins
+keeps all its rows. ``floorplan.py`` centres ``u_fifo`` over the gap between
+channels 1 and 2, 150 um above them; ``top_floorplan.py`` then moves it up
+above the two regions described below, with its pins facing south onto
+them (``R0``), and moves its placement blockage and the cut rows with it. The ADC pins
 lie on the south edge below their channel, the sequencer pins on the north
 edge with ``clk_sample`` at the centre, the acquisition and register ports
 on the east edge, and reset and test on the west edge.
@@ -657,20 +659,36 @@ area at the placement density (0.25), rounded up to a row, and
 ``floorplan.py`` finds the registers by connectivity. The region holds
 registers alone, since their other pins lead to logic elsewhere.
 
-Two more regions lie above ``u_fifo``. The first, along its pins, holds
-the read cone (every cell from the SRAM's outputs up to and including the
-read registers) and the registers that drive its inputs directly. The
-second, above it and 100 um wider on each side, holds the stream arbiter's
-and the packer's registers with the logic that feeds them. Both are sized
-as the interface regions are. The SRAM's read takes 6.84 ns at the slow
-corner, and with its pins facing south and the read registers up to
-1.4 mm away, the read path missed by 0.613 ns at placement. The arbiter's
-input registers take the band streams from the channels' pins with most of
-a cycle to spare, since the channels' outputs leave registers at their
-pins. Left beside each channel, they made the grant's path run out to the
-data mux there and back to the packer (2 mm and 1.4 mm), which missed by
-0.650 ns after the clock tree. The figures are from the trial tops of the
-run record Trials: pins, pin band, clock tree, margins and timing views.
+Two more regions lie between the channels' interface regions and
+``u_fifo``, over channels 1 and 2. The lower one starts a halo (20 um)
+above the interface regions and holds the stream arbiter's and the
+packer's registers with the logic that feeds them, the packed word's data
+mux included; it is 100 um wider than the SRAM on each side. The upper one,
+along the SRAM's pins, holds the read cone (every cell from the SRAM's
+outputs up to and including the read registers) and the registers that
+drive its inputs directly, the packed word among them. The SRAM stands a
+halo above it. Both regions are sized as the interface regions are. The
+SRAM's read takes 6.84 ns at the slow corner, and with the read registers
+up to 1.4 mm from its pins the read path missed by 0.613 ns at placement.
+The arbiter's input registers take the band streams from the channels'
+pins with most of a cycle to spare, since the channels' outputs leave
+registers at their pins. Left beside each channel, they made the grant's
+path run out to the data mux there and back to the packer (2 mm and
+1.4 mm), which missed by 0.650 ns after the clock tree. The figures are
+from the trial tops of the run record Trials: pins, pin band, clock tree,
+margins and timing views.
+
+In the third full pass the stream region stood above the SRAM and the
+read cone's region between them, with the SRAM's pins facing north. Then
+59 band-stream nets crossed the SRAM, where the vertical routing layers
+are its own Metal4 pins and obstructions with the Metal5 straps of its
+grid above them, and the top's first antenna round put its repairs there
+and did not converge (run record Trials: pins, pin band, clock tree,
+margins and timing views, section Top: antenna
+rounds over the FIFO). With the stream region below the SRAM no band
+stream crosses it. The pattern that finds the packer's registers also
+missed the packed word then, since odb keeps the netlist's escaped names,
+so its data mux was in no region.
 
 Rows under the macros are cut (``cut_rows``, 2 um from an SRAM and 1 um
 from a channel), and the floorplan stops if a row still runs under one.

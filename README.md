@@ -99,9 +99,13 @@ Closed since the second pass (figures in `runs/signoff.rst`,
   channel's input registers in a region above them, and the top's
   overflow allowance removed; no overflow at global route in the third
   pass.
-- Top output path: the FIFO faces north, its read cone in a region along
-  its pins and the stream arbiter and packer in a region above it (third
-  pass at global route: +0.481 ns setup).
+- Top output path: the stream arbiter and packer (the packed word's data
+  mux included) in a region above the channels' interface registers, the
+  FIFO's read cone in a region above that, and the FIFO above both with
+  its pins facing south, so that no band stream crosses the SRAM (trial
+  top on the third pass's channel, `runs/trials_closure.rst`: detailed routing 0
+  violations, antenna rounds 207, 11, 2 and 1 nets, each reroute
+  converged).
 - Per-layer R and C fitted for each level on that level's own global-route
   lengths, and read at every estimating stage.
 - Stage margins derived from four runs, and each stage repairs setup to
