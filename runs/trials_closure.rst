@@ -363,6 +363,82 @@ beside the FIFO rather than above it, or the crossing nets held to
 TopMetal1 over it), and diodes beside the crossing nets' loads before
 routing, as for the channels' pins.
 
+Top: stream region below the FIFO (trial F)
+-------------------------------------------
+
+``top_floorplan.py`` now builds the stream region (stream arbiter, packer
+and the logic that feeds them) a halo above the channels' interface
+regions, the FIFO's read-cone region above it, and turns ``u_fifo`` back
+to ``R0`` a halo above both, so that its pins face south onto them. The
+trial ran the top of commit a4031f9's flow on the third pass's routed
+channel and its abstract (``/var/cache/s9/t1``, 8 threads, the channel's
+files copied from the pass, whose channel stages are the same).
+
+Two faults of the first attempts were found at placement and fixed before
+the run below:
+
+- ``floorplan.py`` had cut the rows at the FIFO's first place, so the two
+  regions lay where there were no rows. Global placement kept their cells
+  inside, and the detailed placer then moved all 267 cells of the read-cone
+  region and 585 of the stream region out of them, some 200 um; the FIFO's
+  read path read -1.276 ns after placement. The rows at the first place
+  now run across the core again, and are cut at the new place.
+- The pattern that finds the packer's registers missed the packed word,
+  whose names odb keeps escaped (``packed_word\[0\]$_DFFE_PN0P_``), so its
+  data mux was in no region, and the global placer spread it from x 2,004
+  to 3,180 um along the interface regions (-1.568 ns after placement, from
+  ``u_stream_arbiter.last_band[0]`` to ``packed_word[63]``). With the
+  pattern reading the names unescaped, the stream region holds 1,709 cells
+  instead of 810.
+
+.. list-table:: Trial F, the top to its final database
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - floorplan
+     - stream region (2,170.9, 1,530.9) to (3,155.4, 1,723.7) um, 1,709
+       cells; read-cone region (2,270.9, 1,723.7) to (3,055.4, 1,776.6) um,
+       267 cells; ``u_fifo`` ``R0`` at (2,270.9, 1,799.3) um; 52 rows
+       joined again
+   * - placement
+     - setup +0.037 ns, hold +0.054 ns; 35 of the stream region's cells
+       legalized up to two rows below it, none outside the read-cone region
+   * - clock tree
+     - setup -0.350 ns (``acq_ready`` to ``u_out_fifo.read_valid``, through
+       15 ``rebuffer`` cells in series that placement's repair left in one
+       spot), hold +0.054 ns
+   * - global route
+     - setup -0.209 ns, hold -0.006 ns, no overflow on any layer,
+       4,363,488 um
+   * - detailed route
+     - 22,753, 4,595, 3,893, 40, 4, 2, 2 and 0 violations (about 18 min)
+   * - antenna rounds
+     - 207 nets and 349 diodes, reroute 5,986, 439, 334, 18, 4, 4, 0; 11
+       nets and 20 diodes, reroute 245, 18, 10, 0; 2 nets and 2 diodes,
+       reroute 3, 0; 1 net left (``net13772`` to
+       ``shadow_value[31]``'s ``RESET_B``, Metal2 ratio 226 against 200)
+   * - ECO
+     - 48 buffers for 13 slew, 10 fanout and 17 capacitance misses; 11
+       buffers and 9 resized cells for 12 setup endpoints; 17 hold cells
+       for 48 hold endpoints; reroute 8,580 to 0 in seven iterations; its
+       antenna rounds: 9 nets and 16 diodes, then none
+   * - final
+     - setup +0.145 ns, hold +0.044 ns (OpenRCX), 3,950,071 um of wire
+
+No band stream crosses the SRAM in the routed picture, and each reroute
+after the diodes converged, where the third pass's first did not. A
+complete ``signoff run`` of this top (own ``--out``) gave every check but
+two a pass (drc, lvs and the rest below in the sign-off record): slack was
+open on one hold path, in shift mode at the fast corner, ``scan_in[3]``
+to ``u_channel0/scan_in[3]`` by -0.031 ns (1 of 5,570 endpoints), and the
+pending rows for electrical and clocks no longer failed. The flow times
+the scan inputs in the functional mode only, where their hold is false,
+so no stage repaired that path; a delay cell now goes beside each
+channel's scan input before global routing (``top.tcl``,
+``delay_channel_scan_inputs``), which on this trial's clock-tree database
+took the path to +0.344 ns at the placement estimate.
+
 Congestion at the pin row
 -------------------------
 
