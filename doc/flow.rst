@@ -1032,6 +1032,19 @@ unless that gate stands within 50 um of the output pin: 50 um of Metal2
 of 44 against the limit of 200. Those diodes stood among the registers at
 the channels' north pins and took that gcell row over its capacity.
 
+Before those diodes, a ``sg13g2_dlygate4sd1_1`` goes beside each of the
+16 channel scan inputs, 12 um above the pin, on the net that comes from a
+``scan_in`` port through its input buffer and any repeaters
+(``delay_channel_scan_inputs`` in ``top.tcl``; the step stops unless it
+finds all 16). The flow times the scan inputs in the functional mode
+only, where their hold is false because they carry nothing while
+``scan_en`` is 0, so no stage repairs shift-mode hold on them. Without the
+cells, sign-off of trial F found ``scan_in[3]`` to
+``u_channel0/scan_in[3]`` 0.031 ns short of hold in shift mode at the fast
+corner (channel 0 is the nearest to the west edge's scan pins); with them
+that path read +0.344 ns on the trial's clock-tree database at the
+placement estimate. Shift setup has more than 17 ns to spare.
+
 Detailed route and fill
 -----------------------
 
