@@ -144,8 +144,12 @@ its budgets from the clock's edge.
 The check also fails when any driver of a net has no parasitics, which
 shows a wrong ``-path`` or a missing SPEF. A driver whose output the
 netlist leaves unconnected, such as the clock tree's dummy loads
-(``clkload*``), has no net to annotate. Those are counted apart and
-printed as a note.
+(``clkload*``), has no net to annotate, and neither has a driver whose net
+has no other pin or port, such as the buffer ``place5287`` that repair
+left without a load in the channel of the third full pass. Both kinds are
+counted apart and printed as notes; they carry no timing path. The bad
+case with one net's parasitics dropped still fails (run by hand on the
+flow of this rule, with the good twin passing).
 
 Note that the check reads the kit's standard-cell Liberty, the PDK's
 revision that the flow optimizes against. Sign-off reads the copy of the
