@@ -1,3 +1,64 @@
+Own checks on trial F (top) with the third pass's channel
+=========================================================
+
+Trial F (`trials_closure.rst <trials_closure.rst>`_) routed the top of
+the flow of commit 7299a30 on the third full pass's channel, in a folder
+of its own (``/var/cache/s9/t1``). Its sign-off folder held the
+channel's complete sign-off run of the third pass (``build/signoff/
+ddc_channel``, copied) and the top's complete run of the trial
+(``build/signoff/ddc_top``, `signoff.rst <signoff.rst>`_). Every check of
+``flow/checks.mk`` ran there with its own command line (``make
+check-NAME``), four at a time, 06:00 to 06:07; flat timing ran again at
+06:12 with the rule of commit 293db91 (a driver whose net has no other
+pin counts apart).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``flat_timing.tcl``)
+     - PASS in both modes at both corners: func setup +0.198 ns, hold
+       +0.181 ns at slow and +0.046 ns at fast; shift setup +18.230 ns,
+       hold +0.181 and +0.046 ns. The first run failed only on four
+       drivers without parasitics, ``u_channelN/place5287/X``, a buffer
+       in the channel whose net has no other pin (left by repair; it
+       carries no path)
+   * - scan shift (``scan_chains.py``)
+     - PASS: the channel's 4 chains (up to 1,095 flops, 1,159 cycles) and
+       all 18 of the top's chains (up to 1,134 flops, 1,198 cycles) on the
+       final netlists, every bit came out
+   * - four-state outputs (``unknown_outputs.py``)
+     - PASS: ``seq_status``, ``acq_valid`` and ``reg_ack`` known at every
+       clock edge over 3,000 cycles after reset, 99 words sent
+   * - latency (``latency.py``)
+     - PASS: 10 edges in all four channels and both bands for each of the
+       four commands, on the RTL and on the final netlists
+   * - TopMetal2 (``topmetal2_spacing.py``)
+     - PASS: 54 TopMetal2 polygons, none with a space under 5 um beside a
+       part wider than 5 um over more than 50 um
+   * - clock-pin slew (``clock_slew.tcl``)
+     - PASS at both levels with nothing to measure: no SDC sets a
+       clock-path limit of the project's own. Sign-off's own clock checks
+       pass at both levels
+   * - RC correlation (``rc_correlation.tcl``, 2 threads)
+     - FAIL at both levels: channel 63 of 500 outside 5% (median +1.14%,
+       worst +10.99%, as on the third pass); top 254 of 500 (median
+       +0.01%, worst +34.81%, ``seq_event[27]`` to ``shadow_value[27]``,
+       0.805 ns against 0.598 ns)
+   * - stage margins (``stage_margins.py``)
+     - FAIL in 1 of 44 rows: the channel's 16 pass; the top's placement
+       row of the path delay group fails (stage +3.099 ns, margin 0.800
+       ns, sign-off +0.634 ns, floor +2.299 ns; ``scan_out[13]`` from
+       ``u_channel3`` to the west edge). The top's other 27 rows pass
+   * - targets (``check_targets.py``)
+     - PASS: floorplan utilization 51.96% (plan 52%), 59.34% in the final
+       channel; macros, pins, orientation, chains, layers and supplies
+
+These are the checks of one build, but not of a ``make signoff`` in one
+go: the channel comes from the third pass and the top from the trial.
+
+
 Own checks on the channel of the third full pass
 ================================================
 

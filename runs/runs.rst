@@ -323,3 +323,23 @@ own global route from the first full pass on.
      - 0
      - not run
      -
+   * - `closure trial F <trials_closure.rst>`_
+     - ``ddc_top``
+     - a4031f9's flow, the third pass's channel
+     - final database; complete ``signoff run``: FAIL (slack open on one shift hold path, -0.031 ns; drc, lvs and levels for want of the channel's own run in the trial's folder; electrical and clocks on stale rows; record)
+     - +0.145 (final)
+     - 0
+     - +0.044 (final)
+     - 0
+     - 0 router violations, 0 antenna nets after the ECO
+     - 3,950,071 um of wire
+   * - `closure trial F with the scan delay cells <signoff.rst>`_
+     - ``ddc_top``
+     - 7299a30's flow, the third pass's channel
+     - final database; complete ``signoff run`` with the channel's run beside it: PASS, 29 passed
+     - +0.198
+     - 0
+     - +0.046
+     - 0
+     - 0 markers, lvs passes
+     - 380,111 um2 cells, 53.3%; 3,947,572 um of wire

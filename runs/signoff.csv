@@ -13,16 +13,16 @@ ddc_channel,synth_cells,48814
 ddc_channel,timed_endpoints,23580
 ddc_channel,wire_length_um,2.30326e+06
 ddc_top,bench_bank_busy_per_64,48
-ddc_top,cell_area_um2,314191
+ddc_top,cell_area_um2,380111
 ddc_top,core_area_um2,1.41086e+07
 ddc_top,die_area_um2,1.4283e+07
-ddc_top,excepted_endpoints,524
+ddc_top,excepted_endpoints,532
 ddc_top,exceptions,21
-ddc_top,hold_slack_ns,0.013219
+ddc_top,hold_slack_ns,0.04594
 ddc_top,max_delays_ns,8.333
 ddc_top,period_ns,8.333
-ddc_top,power_mw,271.126
-ddc_top,setup_slack_ns,-0.481702
-ddc_top,synth_cells,9659
-ddc_top,timed_endpoints,13879
-ddc_top,wire_length_um,3.58312e+06
+ddc_top,power_mw,274.683
+ddc_top,setup_slack_ns,0.198051
+ddc_top,synth_cells,9997
+ddc_top,timed_endpoints,14648
+ddc_top,wire_length_um,3.94757e+06

@@ -1,6 +1,63 @@
 Sign-off runs
 =============
 
+Top of trial F on the third pass's channel (flow of commit 7299a30)
+-------------------------------------------------------------------
+
+Trial F (`trials_closure.rst <trials_closure.rst>`_) routed the top of
+the flow of commit 7299a30 on the routed channel and abstract of the
+third full pass, 8 threads, in ``/var/cache/s9/t1``. That folder's
+``build/signoff/ddc_channel`` held the channel's complete sign-off run of
+the third pass (SIGNOFF PASS, 29 passed, on the same GDS file by its
+checksum), where sign-off looks for it. A complete ``signoff run
+signoff/ddc_top.toml -j 6 --record --out build/signoff/ddc_top`` ran
+there from 05:53 to 06:23, with the top's rows for slack, electrical and
+clocks removed from ``signoff/pending``::
+
+    SIGNOFF PASS ddc_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+``--record`` wrote this run's figures into ``runs/signoff.csv`` (the
+top's rows; the channel's rows are unchanged), so its own record check
+was not applicable; the rows now hold this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack (42 items)
+     - setup +0.198 ns (func, slow), +18.230 ns (shift, slow); hold +0.046
+       ns (func, fast), +0.046 ns (shift, fast); ``clk_reg`` setup +6.692 ns,
+       hold +0.099 ns (its worst per group, as the stage-margin check read
+       them)
+   * - clocks (13), electrical (19), antenna
+     - pass; port skew 0.300 ns, clock-pin slew 66.5 ps, clock latency
+       4.424 ns (slow)
+   * - drc (3), lvs (11), macros (11), levels
+     - 0 markers (the channels and the FIFO's SRAM black boxes, the
+       channel's own run found); lvs 11 of 11; levels takes the channel's
+       PASS
+   * - bench (16), gatesim (24), coverage, mutants
+     - pass; lines and branches 100%, mutants 96.7%
+   * - power, ir
+     - 274.68 mW (each channel counts with its own run's 62.09 mW); static
+       drop 0.571% (6.86 mV)
+   * - size, routing
+     - 9,997 cells at synthesis (9,184 logic cells), 380,111 um2 of cells,
+       53.3% of the core; 3,947,572 um of wire, 0 router violations
+   * - structure, equiv, rtl, crossings, constrained, exceptions, sdc,
+       corners, parasitics, placement, grid, design, goals
+     - pass
+
+Two levels are thus signed off, each by a complete run, but not yet by one
+``make signoff`` in one go: the channel comes from the third pass and the
+top from the trial. Own checks on this build: `checks.rst <checks.rst>`_.
+
+The top's earlier complete run on trial F, before the scan inputs' delay
+cells and without the channel's run in the folder, is described in the
+trial record (SIGNOFF FAIL: one shift hold path -0.031 ns, and drc, lvs
+and levels for want of the channel's run).
+
 Third full pass from a clean checkout (commit c400494)
 ------------------------------------------------------
 

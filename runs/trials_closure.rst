@@ -427,17 +427,72 @@ the run below:
      - setup +0.145 ns, hold +0.044 ns (OpenRCX), 3,950,071 um of wire
 
 No band stream crosses the SRAM in the routed picture, and each reroute
-after the diodes converged, where the third pass's first did not. A
-complete ``signoff run`` of this top (own ``--out``) gave every check but
-two a pass (drc, lvs and the rest below in the sign-off record): slack was
-open on one hold path, in shift mode at the fast corner, ``scan_in[3]``
-to ``u_channel0/scan_in[3]`` by -0.031 ns (1 of 5,570 endpoints), and the
-pending rows for electrical and clocks no longer failed. The flow times
-the scan inputs in the functional mode only, where their hold is false,
-so no stage repaired that path; a delay cell now goes beside each
-channel's scan input before global routing (``top.tcl``,
-``delay_channel_scan_inputs``), which on this trial's clock-tree database
-took the path to +0.344 ns at the placement estimate.
+after the diodes converged, where the third pass's first did not.
+
+A complete ``signoff run signoff/ddc_top.toml -j 5`` of this top, into a
+folder of its own (03:52 to 04:53), gave SIGNOFF FAIL with 23 checks
+passed (antenna, equiv, structure, bench 16 of 16, gatesim 24 of 24,
+mutants, crossings, ir, routing, grid, macros among them). Its misses:
+
+- slack open on one hold path, in shift mode at the fast corner,
+  ``scan_in[3]`` to ``u_channel0/scan_in[3]`` by -0.031 ns (1 of 5,570
+  endpoints; every setup and the functional hold met). The flow times the
+  scan inputs in the functional mode only, where their hold is false, so
+  no stage repaired that path; a delay cell now goes beside each channel's
+  scan input before global routing (``top.tcl``,
+  ``delay_channel_scan_inputs``), which on this trial's clock-tree
+  database took the path to +0.344 ns at the placement estimate.
+- electrical and clocks: nothing failed under their pending rows, which
+  hold the second pass's misses.
+- drc (12,288 ``metal1_pin_Offgrid`` markers inside the channels' SRAMs),
+  lvs (``inside/ddc_channel``: nothing shows that the macro is clean),
+  levels (no run of its own has judged the channel's GDS) and the power
+  figure (26.3 mW, the channels not counted): the trial's folder had no
+  sign-off run of the channel under ``build/signoff``, where sign-off
+  looks for it; without it the channel is not a black box and its SRAMs'
+  own layout is checked. A ``make signoff`` writes that run first.
+- record: the figures of the second pass (setup, cells, endpoints, power).
+
+Trial F again with the scan inputs' delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same trial folder, with the delay cells of commit 7299a30
+(``top.tcl`` and ``global_route.tcl`` as committed), from the clock-tree
+database on (the clock tree ran again on the changed ``top.tcl`` and is
+the same step), 8 threads.
+
+.. list-table:: Trial F with the delay cells
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - global route
+     - 16 ``sg13g2_dlygate4sd1_1`` placed; setup -0.210 ns, hold +0.038
+       ns, no overflow on any layer
+   * - detailed route
+     - 22,240, 4,426, 3,859, 54, 10, 10 and 0 violations
+   * - antenna rounds
+     - 210 nets and 340 diodes, reroute 5,686, 403, 311, 10, 3, 0; 9 nets
+       and 12 diodes, reroute 423, 12, 8, 0; 3 nets and 4 diodes, reroute
+       77, 0; none left
+   * - ECO
+     - 39 buffers and 3 resized cells for 9 slew, 8 fanout, 14 capacitance
+       misses and 5 long wires; 8 buffers and 9 resized cells for 12 setup
+       endpoints; 5 hold cells for 6 hold endpoints; reroute 7,653, 656,
+       441, 57, 26, 26, 0; antenna rounds of 14, 2 and 1 nets (25, 4 and 2
+       diodes), none left
+   * - final
+     - setup +0.198 ns, hold +0.042 ns (OpenRCX), 3,947,571 um of wire,
+       53% of the core
+
+The routed top of this run (``picture_routed.py``, the grid layers faint)
+and the routes at channel 1's north pins:
+
+.. image:: ddc_top_trial_f.png
+   :width: 100%
+
+.. image:: ddc_top_trial_f_pins.png
+   :width: 100%
 
 Congestion at the pin row
 -------------------------

@@ -12,11 +12,15 @@ request/acknowledge register port, and packs the eight band streams into a
 partition placed four times, and `ddc_top`. The sample clock is 120 MHz.
 
 <img src="runs/ddc_channel_final.png" width="300" alt="routed ddc_channel">
+<img src="runs/ddc_top_trial_f.png" width="500" alt="routed ddc_top">
 
-The routed channel of the third full pass from a clean checkout (commit
-c400494), signed off: SRAM rows A, B and C in the west part, the lane
-channel between rows A and B, the east spine and the southern part;
-Metal2 to Metal5 signal wires and the Metal5 and TopMetal1 grid.
+Left, the routed channel of the third full pass from a clean checkout
+(commit c400494), signed off: SRAM rows A, B and C in the west part, the
+lane channel between rows A and B, the east spine and the southern part;
+Metal2 to Metal5 signal wires and the Metal5 and TopMetal1 grid. Right,
+the routed top of trial F (the flow of commit 7299a30 on that channel),
+signed off: the four channels in a row, the stream and read-cone regions
+above channels 1 and 2 with the output FIFO above them, the grid faint.
 
 ## RTL freeze
 
@@ -41,104 +45,99 @@ um2 (Specification, Sizes).
 
 Channel figures come from the third full pass, `make signoff` from a
 clean checkout of commit c400494, and the channel's complete sign-off run
-beside it on that pass's channel (`runs/signoff.rst`, `runs/checks.rst`).
-The pass had not yet finished the top; top figures are the second full
-pass's (commit 8b6ac36) unless a row names a later run.
+beside it on that pass's channel. Top figures come from trial F: the top
+of the flow of commit 7299a30, routed on that pass's channel in a folder
+of its own, its complete sign-off run there and the own checks on that
+build (`runs/signoff.rst`, `runs/checks.rst`, `runs/trials_closure.rst`).
+No `make signoff` in one go has yet built both levels of the current
+flow.
 
 | target | limit | result | run |
 |---|---|---|---|
 | sample clock, channel, sign-off (slow, 5% OCV) | 8.333 ns, slack >= 0 | met: setup +0.358 ns, hold +0.046 ns, shift met (third pass; second pass -1.084 ns) | `runs/signoff.rst` |
-| sample clock, top | 8.333 ns, slack >= 0 | second pass: -0.482 ns setup (the bus inputs of the far channel, answered by the bus copies), hold +0.013 ns. Third pass at global route: +0.481 ns setup, -0.096 ns hold (left to the ECO), no overflow | `runs/signoff.rst` |
-| register clock, top | 20 ns, slack >= 0 | +6.997 ns setup, +0.089 ns hold (second full pass) | `runs/signoff.rst` |
-| 120 MHz and 50 MHz met flat | slack >= 0 | not run on the current flow; on the second pass's build, with the budgets referred as sign-off refers them: func setup -1.412 ns (the channel's CIC path, since met), -1.155 ns (the single bus register set, since replaced), hold +0.092 ns at slow, +0.013 ns at fast | `runs/flat_timing.rst` |
-| sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, RTL and final netlists (second full pass) | `runs/checks.rst` |
+| sample clock, top | 8.333 ns, slack >= 0 | met: setup +0.198 ns, hold +0.046 ns, shift met (trial F sign-off; second pass -0.482 ns) | `runs/signoff.rst` |
+| register clock, top | 20 ns, slack >= 0 | +6.692 ns setup, +0.099 ns hold (trial F) | `runs/checks.rst` |
+| 120 MHz and 50 MHz met flat | slack >= 0 | met on trial F's build in both modes: func setup +0.198 ns, hold +0.181 ns at slow and +0.046 ns at fast; shift setup +18.230 ns | `runs/checks.rst` |
+| sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, RTL and final netlists (trial F) | `runs/checks.rst` |
 | filter bank busy (bench figure) | at most 54 of 64 | 48.00 in both testbenches | `runs/signoff.rst` |
-| static IR drop | 1.5% per level, 3% in all | channel 0.082% (third pass); top VDD 1.787% on the second pass, 0.310% on a trial top without the first row above the channels (`--only ir`); the current floorplan removes three rows | `runs/signoff.rst`, `runs/trials_placement_eco.rst` |
-| RC correlation, 500 worst paths | within 5% | fails: channel 63 of 500 outside (median +1.14%, third pass) with its own table; top 197 outside (median +0.67%) with its own table on the second pass's top | `runs/checks.rst`, `runs/rc_correlation.rst` |
-| stage margins | no group worse than a stage's slack less its margin | channel 16 of 16 rows pass (third pass); top 1 of 28 rows failed on the second pass | `runs/checks.rst`, `runs/stage_margins.rst` |
+| static IR drop | 1.5% per level, 3% in all | channel 0.082% (third pass), top 0.571% (trial F) | `runs/signoff.rst` |
+| RC correlation, 500 worst paths | within 5% | fails: channel 63 of 500 outside (median +1.14%, third pass), top 254 of 500 (median +0.01%, worst +34.81%, trial F), each with its own table | `runs/checks.rst`, `runs/rc_correlation.rst` |
+| stage margins | no group worse than a stage's slack less its margin | channel 16 of 16 rows pass (third pass); top 27 of 28 (trial F: the path delay group at placement fails) | `runs/checks.rst`, `runs/stage_margins.rst` |
 | starting utilization | 52% | 51.96% (channel, third pass); the final channel fills 59.34% | `runs/checks.rst`, `runs/stage_margins.rst` |
-| global route, channel pin row | no overflow | none at both levels and no allowance in the flow (third pass) | `runs/signoff.rst` |
-| layout rules and LVS | no marker, every pin matched | channel drc 0 markers, lvs 11 of 11 (third pass); top the same on the second pass | `runs/signoff.rst` |
-| gate-level simulation | every run, random starts and all ones | channel 14 of 14 (third pass), top 24 of 24 (second pass) | `runs/signoff.rst` |
-| coverage | 90% of lines and branches | channel 100% / 99.6% (third pass), top 100% / 100% (second pass; 3 of 3 at 86eddba) | `runs/signoff.rst` |
-| mutants | the limits of `[mutants]` | channel 96.7% (third pass), top 96.7% (second pass; 2 of 2 at 86eddba, survivors 23 and 102). `make check-mutants-equivalent` proves the survivors equivalent (0 of 3 units failed at 35f82fe) | `runs/signoff.rst`, `doc/checks.rst` |
-| planned cells | 49,000 channel, 9,000 top, bar 1.5 times | channel 48,892 cells at synthesis, 40,285 of them logic cells (sign-off's size check, third pass); top 9,659 at its first synthesis | `doc/specification.rst` |
+| global route, channel pin row | no overflow | none at both levels and no allowance in the flow (channel third pass, top trial F) | `runs/signoff.rst` |
+| layout rules and LVS | no marker, every pin matched | drc 0 markers, lvs 11 of 11 at both levels (channel third pass, top trial F) | `runs/signoff.rst` |
+| gate-level simulation | every run, random starts and all ones | channel 14 of 14 (third pass), top 24 of 24 (trial F) | `runs/signoff.rst` |
+| coverage | 90% of lines and branches | channel 100% / 99.6% (third pass), top 100% / 100% (trial F) | `runs/signoff.rst` |
+| mutants | the limits of `[mutants]` | channel 96.7% (third pass), top 96.7% (trial F; survivors 23 and 102). `make check-mutants-equivalent` proves the survivors equivalent (0 of 3 units failed at 35f82fe) | `runs/signoff.rst`, `doc/checks.rst` |
+| planned cells | 49,000 channel, 9,000 top, bar 1.5 times | channel 48,892 cells at synthesis, 40,285 of them logic cells (sign-off's size check, third pass); top 9,997 at synthesis, 9,184 of them logic cells (trial F) | `doc/specification.rst` |
 | die area | 1,746,322 and 14,283,006 um2 | the frozen outlines, equal to the goals | `flow/scripts/outline.py` |
-| scan chains | 4 per channel, 2 at the top, at most 1,200 flops | channel 4 chains of up to 1,095 flops shifted on the final netlist (third pass); all 18 of the top's chains on the second pass | `runs/checks.rst` |
+| scan chains | 4 per channel, 2 at the top, at most 1,200 flops | channel 4 chains of up to 1,095 flops (third pass), all 18 of the top's chains of up to 1,134 (trial F), shifted on the final netlists | `runs/checks.rst` |
 
 ## Status
 
-`ddc_channel` is signed off: the complete `signoff run` on the channel of
-the third full pass (commit c400494) gave SIGNOFF PASS, 29 passed, with
-lock, frozen, rebuilt, levels and faults not applicable. That run was made
-beside the pass on the pass's own channel; the pass was stopped before
-its own sign-off step. `ddc_top` is not signed off: the pass stopped in
-the top's first antenna round, whose detailed route after 465 diodes did
-not converge (685 violations at its seventeenth iteration, 2,133 at its
-eighteenth).
+Both levels are signed off by complete `signoff run`s, but not yet by one
+`make signoff` in one go:
 
-Closed since the second pass (figures in `runs/signoff.rst`,
-`runs/checks.rst`, `runs/trials_closure.rst` and the records named):
+- `ddc_channel`: SIGNOFF PASS, 29 passed, on the channel of the third full
+  pass (commit c400494, clean checkout), the run made beside the pass.
+- `ddc_top`: SIGNOFF PASS, 29 passed, on trial F: the top of the flow of
+  commit 7299a30, routed on that same channel and abstract in a folder of
+  its own, with the channel's run in its `build/signoff` (the record check
+  not applicable, since that run wrote the top's rows of
+  `runs/signoff.csv`).
 
-- Channel timing, clocks and electrical: setup -1.084 to +0.358 ns, port
-  registers' spread 0.619 to 0.271 ns, clock-pin slew 190 to 67 ps, no pin
-  over its slew or capacitance limit (third pass, sign-off).
-- Channel faults found by sign-off on the channel of 35f82fe and fixed:
-  the spine pass now keeps each port on the net of its name (write_verilog
-  had written `scan_out` as a second driver and a loop); setup and hold
-  repair leave each input port's own net alone (a delay cell 155 um from
-  its pin broke the antenna rule); the ECO repairs slew and capacitance
-  with the stage's reserve and buffers an SRAM output beside its pin.
-- Detailed routing of the channel converges: global placement holds 40%
-  of the spine's north end with fixed filler cells, removed after it
-  (third pass: 0 violations, 2,286,378 um).
-- Bus copies for the far channels (RTL, reviewed; bench, coverage and
-  mutants pass).
-- Pin row: the channel's north pins spread over 630 um in the order of the
-  top's registers, three rows above the channels free of cells, each
-  channel's input registers in a region above them, and the top's
-  overflow allowance removed; no overflow at global route in the third
-  pass.
-- Top output path: the stream arbiter and packer (the packed word's data
-  mux included) in a region above the channels' interface registers, the
-  FIFO's read cone in a region above that, and the FIFO above both with
-  its pins facing south, so that no band stream crosses the SRAM (trial
-  top on the third pass's channel, `runs/trials_closure.rst`: detailed routing 0
-  violations, antenna rounds 207, 11, 2 and 1 nets, each reroute
-  converged).
-- Per-layer R and C fitted for each level on that level's own global-route
-  lengths, and read at every estimating stage.
-- Stage margins derived from four runs, and each stage repairs setup to
-  its level's margin; the channel passes all 16 rows.
-- Flat timing refers the port budgets as sign-off does.
-- Targets: the starting utilization is held to 52%, the final figure and
-  its growth by cause are reported.
-- Hand-off views (`make handoff`) with a manifest, checked on the second
-  pass's build (`runs/handoff.rst`). Integration notes
-  (`doc/integration.rst`, second pass figures). Flow manual (`doc/flow.rst`).
+Since c400494 the flow has changed only in steps of the top (the one
+change to a shared script, `global_route.tcl`, calls a step of the top
+alone), so a clean `make signoff` at this commit should rebuild that
+channel at 8 threads; it has not yet been run. A pass of commit a4031f9 was started and stopped in its
+channel's ECO when the scan inputs' delay cells came in.
+
+Closed since the third pass (`runs/trials_closure.rst`, `runs/signoff.rst`,
+`runs/checks.rst`):
+
+- The top's antenna rounds converge: the stream arbiter and packer region
+  and the FIFO's read-cone region now stand between the channels'
+  interface regions and the FIFO, which faces south onto them, so no band
+  stream crosses the SRAM; the FIFO's blockage and row cuts move with it,
+  and the packer's pattern reads odb's escaped names, so the packed word's
+  data mux is in the stream region. Trial F: first detailed route 0
+  violations, antenna rounds of 210, 9 and 3 nets, each reroute
+  converged, none left.
+- Top shift hold: a delay cell beside each of the 16 channel scan inputs
+  (the flow times the scan inputs in the functional mode only, where
+  their hold is false; -0.031 ns before, met after).
+- Top timing, clocks and electrical (trial F sign-off: setup +0.198 ns,
+  hold +0.046 ns, port skew 0.300 ns, clock-pin slew 66.5 ps, no pin over
+  a limit), IR 0.571%; their pending rows are removed.
+- Flat timing meets both clocks in both modes at both corners; the check
+  now counts a driver whose net has no other pin apart, as it does dummy
+  loads (a buffer left without a load by repair in the channel).
+- The top's own checks on trial F's build: scan (18 chains), latency on
+  netlists, four-state outputs, TopMetal2, clock slew pass.
+- Earlier: channel timing, clocks and electrical; channel faults found by
+  sign-off (ports on their own nets, input nets left alone by repair, ECO
+  electrical repair); the channel's detailed route; bus copies; the pin
+  row with no overflow; per-layer R and C per level; stage margins per
+  level; flat timing's budgets; the targets' starting utilization;
+  hand-off views (`runs/handoff.rst`, second pass); the flow manual.
 - CI (`.ci/run`, `make test`): 11 passed, 0 failed in a fresh clone with
-  an empty HOME at commit 61d501a (10 min); the later commits change
-  records and README only.
+  an empty HOME at commit c2b2b3f (12 min).
 
 Open:
 
-- The top: its antenna rounds after detailed routing (316 nets in the
-  first round of the third pass, against 193 on the second pass). The
-  router's run after the diodes did not converge, because the repaired
-  band-stream nets cross the output FIFO's SRAM from the channels' side to
-  the stream arbiter and packer above it and no longer find room over its
-  grid; an antenna repair at global route instead left the router at
-  8 to 29 violations over 50 iterations (`runs/trials_closure.rst`). Then its
-  ECO, sign-off and the own checks that need it (flat timing, latency on
-  netlists, TopMetal2, the top's scan chains, its RC correlation, margins
-  and clock slew). Its rows in `signoff/pending` still hold the second
-  pass's figures.
-- RC correlation misses 5% at both levels (channel 63 of 500). Three
-  attempts (the platform's table, one fitted table, a table for each
-  level) leave it open: a per-layer table cannot follow each net's
-  coupling, 40% to 60% of the extracted capacitance.
-- `make signoff` has not yet run to its end in one go on the current flow,
-  so no single build holds both levels' sign-off and every own check.
+- One `make signoff` from a clean checkout that builds both levels of the
+  current flow, signs both off and runs every own check on that build.
+  Its rows in `signoff/pending` and `runs/signoff.csv` are set from trial
+  F and the third pass, whose flow it repeats.
+- RC correlation misses 5% at both levels (channel 63 of 500, top 254 of
+  500). Three attempts (the platform's table, one fitted table, a table
+  for each level) leave it open: a per-layer table cannot follow each
+  net's coupling, 40% to 60% of the extracted capacitance.
+- Stage margins: the top's placement row for the path delay group fails
+  (stage +3.099 ns, sign-off +0.634 ns, floor +2.299 ns), as on the second
+  pass; the movement is not traced.
+- `make handoff`, the integration notes' figures (still the second
+  pass's, including the FIFO's place) and release 1.0 wait for that pass.
 
 ## Use
 
