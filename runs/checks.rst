@@ -50,7 +50,12 @@ pin counts apart).
      - FAIL in 1 of 44 rows: the channel's 16 pass; the top's placement
        row of the path delay group fails (stage +3.099 ns, margin 0.800
        ns, sign-off +0.634 ns, floor +2.299 ns; ``scan_out[13]`` from
-       ``u_channel3`` to the west edge). The top's other 27 rows pass
+       ``u_channel3`` to the west edge). Of its 2.465 ns of movement, 2.411
+       ns is the channel's clock-to-``scan_out`` arc, 2.708 ns at placement
+       with ideal clocks and 5.119 ns at sign-off with the clock propagated
+       (the channel's own insertion delay, which this ``set_max_delay
+       -ignore_clock_latency`` path counts only then). The top's other 27
+       rows pass
    * - targets (``check_targets.py``)
      - PASS: floorplan utilization 51.96% (plan 52%), 59.34% in the final
        channel; macros, pins, orientation, chains, layers and supplies
