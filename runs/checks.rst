@@ -53,8 +53,8 @@ pin counts apart).
        ``u_channel3`` to the west edge). Of its 2.465 ns of movement, 2.411
        ns is the channel's clock-to-``scan_out`` arc, 2.708 ns at placement
        with ideal clocks and 5.119 ns at sign-off with the clock propagated
-       (the channel's own insertion delay, which this ``set_max_delay
-       -ignore_clock_latency`` path counts only then). The top's other 27
+       (by its size the channel's own insertion delay, which the view's arc
+       adds once the clock is propagated; not traced further). The top's other 27
        rows pass
    * - targets (``check_targets.py``)
      - PASS: floorplan utilization 51.96% (plan 52%), 59.34% in the final

@@ -136,9 +136,8 @@ Open:
 - Stage margins: the top's placement row for the path delay group fails
   (stage +3.099 ns, sign-off +0.634 ns, floor +2.299 ns), as on the second
   pass. Traced on trial F: 2.411 ns of the 2.465 ns is the channel's
-  clock-to-`scan_out` arc, which counts the channel's own insertion delay
-  only once the clock is propagated (2.708 ns at placement, 5.119 ns at
-  sign-off); the margin table does not allow for it yet.
+  clock-to-`scan_out` arc (2.708 ns at placement with ideal clocks,
+  5.119 ns at sign-off), by its size the channel's own insertion delay; the margin table does not allow for it yet.
 - `make handoff`, the integration notes' figures (still the second
   pass's, including the FIFO's place) and release 1.0 wait for that pass.
 
