@@ -1,3 +1,31 @@
+Hand-off views of trial F
+=========================
+
+``make handoff`` wrote the hand-off folders of both levels from the build
+of trial F (the channel of the third full pass, commit c400494, and the
+top of the flow of commit 7299a30, each with its passing sign-off run;
+`signoff.rst <signoff.rst>`_), in a clean clone of commit be7095a with
+``HANDOFF_BUILD`` and ``SIGNOFF_OUT`` naming the trial's folder, 2
+threads, 06:27 to 06:36::
+
+    PASS  hand-off ddc_channel: 15 files as sign-off read them
+    PASS  views ddc_channel: LEF with 420 ports and both supplies, slow typ fast Liberty with 679 arcs each, ...
+    PASS  view ddc_channel slow: 677 arcs within 0.167 ns
+    PASS  view ddc_channel typ: 677 arcs within 0.167 ns
+    PASS  view ddc_channel fast: 677 arcs within 0.167 ns
+    PASS  manifest ddc_channel: 18 files, 214.4 MB, commit be7095a
+    PASS  hand-off ddc_top: 14 files as sign-off read them
+    PASS  views ddc_top: LEF with 328 ports and both supplies, slow typ fast Liberty with 514 arcs each, ...
+    PASS  view ddc_top slow: 468 arcs within 0.167 ns
+    PASS  view ddc_top typ: 468 arcs within 0.167 ns
+    PASS  view ddc_top fast: 468 arcs within 0.167 ns
+    PASS  manifest ddc_top: 18 files, 228.7 MB, commit be7095a
+
+These views are not the release's: the build is not one ``make signoff``
+in one go. ``doc/integration.rst`` still carries the second pass's
+figures.
+
+
 Hand-off views of the second full pass
 ======================================
 

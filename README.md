@@ -138,8 +138,11 @@ Open:
   pass. Traced on trial F: 2.411 ns of the 2.465 ns is the channel's
   clock-to-`scan_out` arc (2.708 ns at placement with ideal clocks,
   5.119 ns at sign-off), by its size the channel's own insertion delay; the margin table does not allow for it yet.
-- `make handoff`, the integration notes' figures (still the second
-  pass's, including the FIFO's place) and release 1.0 wait for that pass.
+- The integration notes' figures (still the second pass's, including the
+  FIFO's place) and release 1.0 wait for that pass. `make handoff` ran on
+  trial F's build: every view and both manifests, the views within
+  0.167 ns of the routed levels at all three corners
+  (`runs/handoff.rst`).
 
 ## Use
 
