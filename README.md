@@ -121,7 +121,9 @@ Closed since the third pass (`runs/trials_closure.rst`, `runs/signoff.rst`,
   level; flat timing's budgets; the targets' starting utilization;
   hand-off views (`runs/handoff.rst`, second pass); the flow manual.
 - CI (`.ci/run`, `make test`): 11 passed, 0 failed in a fresh clone with
-  an empty HOME at commit c2b2b3f (12 min).
+  an empty HOME at commits c2b2b3f (12 min), 293db91 (10 min) and be7095a
+  (10 min); the later commits change records, README and the wording of
+  pending rows only.
 
 Open:
 
