@@ -459,7 +459,7 @@ Trial F again with the scan inputs' delay cells
 The same trial folder, with the delay cells of commit 7299a30
 (``top.tcl`` and ``global_route.tcl`` as committed), from the clock-tree
 database on (the clock tree ran again, since ``top.tcl`` changed; its
-step calls none of the new procedure), 8 threads.
+step does not call the new procedure), 8 threads.
 
 .. list-table:: Trial F with the delay cells
    :header-rows: 1
