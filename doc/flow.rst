@@ -869,6 +869,18 @@ clock tree, between a pin and its buffer. One stood 155 um from its pin
 over SRAM row A (``cfg_freq0[13]``), and the bare wire up to it broke the
 antenna rule at Metal3 (ratio 313.53 against 200), which six diodes did not
 mend.
+The channels' ``scan_out`` paths at the top are bounded with
+``-ignore_clock_latency``. Once the clock is propagated, sign-off still
+counts the channel's insertion delay into them, because the channel's
+timing view gives it as a clock-tree-path arc at ``clk_sample``, and with
+the ideal clocks of placement the arc is left out. On trial F the placement
+report read 3.099 ns of slack on ``scan_out[13]`` against 0.634 ns at
+sign-off. At the top the placement stage therefore tightens that bound by
+the latest insertion delay of the channel's slow view (2.472 ns, to
+5.861 ns) before setup repair, and the same placement then reads 0.628 ns.
+The later stages time with propagated clocks and keep the bound of the
+constraints.
+
 ``6_place/`` holds the worst setup and hold paths and the electrical
 violators. ``6_congestion.log`` and ``6_place/congestion.rpt`` come from a
 trial ``global_route`` on the placed database, without extra congestion
