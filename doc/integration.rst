@@ -1,53 +1,100 @@
 Integration
 ===========
 
-``ddc_top`` is placed on the chip as one hard block of 5330.4 x 2680.02 um
+``ddc_top`` is placed on the chip as one hard block of 5329.44 x 2680.02 um
 on IHP SG13G2. It holds the four ``ddc_channel`` partitions, ``u_channel0``
-to ``u_channel3`` from west to east, and the logic that they share. It has
-one 1.2 V supply, two functional clocks and a scan mode. The block is
-handed over as the GDS, DEF and netlist of the final stage (Physical design
-flow, Final database and GDS). It has no abstract LEF and no Liberty view
-of its own yet.
+to ``u_channel3`` from west to east, the output FIFO's SRAM and the logic
+that they share. It has one 1.2 V supply, two functional clocks and a scan
+mode.
 
-The figures below come from the second full pass, ``make signoff`` from a
-clean checkout of commit 8b6ac36 (Sign-off runs, Second full pass from a
-clean checkout). That pass is not signed off, since the top misses setup
-by 0.482 ns at the slow corner and its static VDD drop is over its limit.
-Every table of figures names the run that made them, and the tables will
-be renewed from the signing run.
+The figures below come from trial F, the top built by the flow of commit
+7299a30 on the routed channel of the third full pass (commit c400494), with
+a complete sign-off run of each level. Both runs pass (SIGNOFF PASS, 29
+checks each). The build is not one ``make signoff`` in one go, since the
+channel comes from the third pass and the top from the trial (Sign-off
+runs, Top of trial F on the third pass's channel). Every table names the
+run that made its figures. ``make integration-figures`` collects them from
+a build and its sign-off outputs into
+``build/handoff/integration_figures.txt``, and the tables will be renewed
+from the signing run in the same way.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each level, with a manifest that
+lists every file with its checksum, the commit and the sign-off report that
+it belongs to (Physical design flow, Final database and GDS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - written from
+   * - GDS, filler cells included
+     - the final stage's GDS, the file that sign-off read
+   * - abstract LEF
+     - channel: the flow's abstract, which the top's sign-off read; top:
+       ``write_abstract_lef`` of the final database
+   * - Liberty at slow, typical and fast
+     - ``write_timing_model``, one corner a session, on sign-off's database
+       and the SPEF of that corner
+   * - netlist, and netlist with supply pins
+     - sign-off's final netlists
+   * - SPEF for each corner
+     - sign-off's extraction
+   * - SDC for func and shift
+     - the flow's constraints, and those that sign-off's timer held at each
+       corner
+
+For trial F every Liberty view was compared arc by arc with its routed
+level at each corner and agreed within 0.167 ns (677 arcs of the channel,
+468 of the top), and the top's LEF has a pin with a shape for each of its
+328 signal ports and both supplies (Hand-off views of trial F). A view of
+the top is timed with its clocks propagated from undriven clock ports, so
+its arcs include the block's own clock insertion delay.
 
 Outline and keep-outs
 ---------------------
 
-.. list-table:: Outline (second full pass, commit 8b6ac36)
+.. list-table:: Outline (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - item
      - place (um)
    * - die
-     - (0, 0) to (5330.4, 2680.02)
+     - (0, 0) to (5329.44, 2680.02)
    * - core, which holds every cell row
-     - (10.08, 11.34) to (5320.32, 2668.68)
-   * - ``u_channel0`` to ``u_channel3``, 1287.36 x 1357.02 each
-     - lower-left corners at x = 29.76, 1356.96, 2684.16 and 4011.36,
+     - (10.08, 11.34) to (5319.36, 2668.68)
+   * - ``u_channel0`` to ``u_channel3``, 1286.88 x 1357.02 each, ``R0``
+     - lower-left corners at x = 29.76, 1356.48, 2683.20 and 4009.92,
        y = 49.14
    * - output FIFO SRAM ``u_fifo.u_macro``
-     - lower-left corner at (2271.86, 1553.58)
+       (RM_IHPSG13_1P_512x64_c2_bm_bist), ``R0``
+     - (2270.90, 1799.28) to (3055.38, 1990.62)
 
 The block uses every metal layer over its whole area, with cells, rails
 and signals on Metal1 to TopMetal1 and the supply straps on TopMetal2 (see
 `Supply`_). Its sign-off sees no wire other than its own, so chip wiring
-must stay off the block on every layer. Nothing of the block lies outside
-its die, and between the core and the die edge there are only pins, strap
-ends and routing.
+must stay off the block on every layer. Note that the top's abstract LEF
+gives the block's own shapes on Metal1 to TopMetal2 as obstructions, not
+one blockage over the die, so the chip must add that blockage. Nothing of the block lies outside its
+die, and between the core and the die edge there are only pins, strap ends
+and routing.
 
 Inside the block the channels take no halo, and the 39.84 um gaps between
-them are placement blockages. The ADC port buffers stand in a 37.8 um
-strip of rows below the channels. The FIFO SRAM has a 20 um halo, which is
-also a placement blockage. Rows stop 1 um from a channel and 2 um from an
-SRAM. Top wires cross a channel on TopMetal1 only, because Metal1 to
-Metal5 over a channel belong to the channel, except 3 um bands along its
-north and south edges, where its pins are.
+them are placement blockages. The ADC port buffers stand in a 37.8 um strip
+of rows below the channels. The first three rows above the channels are
+removed, which leaves a band of 11.34 um free of cells for the routes into
+the channels' north pins. Above that band each channel's interface
+registers have a region of their own, and over channels 1 and 2 the stream
+arbiter and packer region, (2170.9, 1530.9) to (3155.4, 1723.7) um, and
+the FIFO's read-cone region, (2270.9, 1723.7) to (3055.4, 1776.6) um,
+stand between them and the SRAM (Physical design flow, Floorplan). The
+SRAM has its pins on its south side and a 20 um halo, which is also a
+placement blockage. Rows stop 1 um from a channel and 2 um from an SRAM.
+Top wires cross a channel on TopMetal1 only, because Metal1 to Metal5 over
+a channel belong to the channel, except 3 um bands along its north and
+south edges, where its pins are.
 
 Pins
 ----
@@ -55,10 +102,10 @@ Pins
 Every signal pin is a 0.2 um wide rectangle reaching 1 um into the die
 from its edge. Pins on the north and south edges are on Metal2 and Metal4,
 and those on the west and east edges on Metal3 and Metal5, the two layers
-alternating pin by pin. The final DEF gives each pin's layer and place, and
-the table groups them.
+alternating pin by pin. The final DEF and the top's LEF give each pin's
+layer and place, and the table groups them.
 
-.. list-table:: Signal pins (second full pass, commit 8b6ac36)
+.. list-table:: Signal pins (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - pins
@@ -67,31 +114,31 @@ the table groups them.
      - spacing (um)
    * - ``adc0_data``, ``adc0_ovr``
      - south
-     - x = 617.28 to 729.12
+     - x = 616.80 to 729.12
      - 7.68 to 8.16
    * - ``adc1_data``, ``adc1_ovr``
      - south
-     - x = 1944.48 to 2056.32
+     - x = 1943.52 to 2055.84
      - 7.68 to 8.16
    * - ``adc2_data``, ``adc2_ovr``
      - south
-     - x = 3271.68 to 3383.52
+     - x = 3270.24 to 3382.56
      - 7.68 to 8.16
    * - ``adc3_data``, ``adc3_ovr``
      - south
-     - x = 4598.88 to 4710.72
+     - x = 4596.96 to 4709.28
      - 7.68 to 8.16
    * - ``seq_event[39:0]``
      - north
-     - x = 2496.96 to 2652.96
+     - x = 2496.48 to 2652.48
      - 3.84 to 4.32
    * - ``clk_sample`` (Metal4)
      - north
-     - x = 2664.96
+     - x = 2664.48
      -
    * - ``seq_event[63:40]``, ``seq_valid``, ``seq_gate``, ``seq_status``
      - north
-     - x = 2676.96 to 2836.80
+     - x = 2676.48 to 2836.32
      - 3.84 to 4.32
    * - ``acq_data``, ``acq_ready``, ``acq_valid``
      - east
@@ -122,10 +169,11 @@ Supply
 ``VDDARRAY!`` join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``.
 Each net's pin is the whole set of its TopMetal2 straps, 10 um wide, which
 run the full width of the die and end on the west and east edges. The
-chip's supply meets the straps at those edges. Sign-off feeds every strap
-at both ends, 54 points a net, with the supply ideal at those points.
+chip's supply must meet every strap at both ends. Sign-off feeds the grid
+there, 54 points a net, with the supply ideal at those points (Physical
+design flow, Top power grid).
 
-.. list-table:: Supply straps (second full pass, commit 8b6ac36)
+.. list-table:: Supply straps (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - net
@@ -139,39 +187,32 @@ at both ends, 54 points a net, with the supply ideal at those points.
      - y = 35.34 + 100 k um, k = 0 to 26
 
 Below TopMetal2 the top's TopMetal1 straps (5 um wide, 98.4 um pitch) run
-north to south over its own cells and stop at the channels. Where
-TopMetal2 crosses a channel it joins the channel's TopMetal1 supply pins.
+north to south over its own cells and in the gaps between the channels,
+and stop at the channels. Where TopMetal2 crosses a channel it joins the
+channel's TopMetal1 supply pins.
 
 The static drop may be at most 3% of the supply on each rail, at the
 activity of the sustained workload, shared as 1.5% at the top and 1.5% in
 the channel (Specification, Power). The budget counts from the strap ends,
 so the chip's own drop up to them must be budgeted at the chip.
 
-.. list-table:: Supply figures
+.. list-table:: Supply figures (sign-off runs of trial F's top, flow of commit 7299a30, and of the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - figure
      - value
-     - run
    * - power on the workload, typical corner
-     - 268.0 mW, of which 61.2 mW in each channel; about 223 mA from
-       1.2 V
-     - second full pass, commit 8b6ac36
-   * - static drop at the top, fed at the 54 points (limit 1.5%)
-     - VDD 1.787% (21.4 mV), VSS 0.524% (6.28 mV)
-     - second full pass, commit 8b6ac36
-   * - static drop in a channel, fed at its TopMetal1 pins (limit 1.5%)
-     - VDD 0.108% (1.29 mV), VSS 0.102% (1.22 mV)
-     - second full pass, commit 8b6ac36
-   * - static drop at the top with the first row above the channels
-       removed (limit 1.5%)
-     - VDD 0.310% (3.72 mV), VSS 0.251% (3.02 mV)
-     - trial top of commit caad1de, sign-off ``--only ir``
+     - 274.7 mW, of which 62.09 mW in each channel (the channel's own
+       run); about 229 mA from 1.2 V
+   * - static drop at the top, fed at the 54 points of each net (limit 1.5%)
+     - VDD 0.571% (6.86 mV), VSS 0.534% (6.41 mV), both worst over
+       ``u_channel2``
+   * - static drop in a channel, fed at its 78 TopMetal1 pin shapes
+       (limit 1.5%)
+     - VDD 0.048% (0.58 mV), VSS 0.082% (0.99 mV)
 
-The VDD drop of the second full pass lies in the first row above the
-channels, whose rail no TopMetal1 strap reached. The floorplan has removed
-that row since, and the trial shows the drop without it (Trials: CIC
-regions and the ECO's new-net estimate, The top's IR drop).
+The two levels' drops add to at most 0.62% on either rail, against the
+3% of the specification.
 
 Clocks
 ------
@@ -184,13 +225,12 @@ pin with no source latency and with an uncertainty of 250 ps for setup and
 50 ps for hold, which must cover the chip's jitter. On-chip variation is
 5%, early and late, on cells and nets.
 
-Insertion delays count from the input of the sg13g2_buf_4 that the
-constraints put on each clock pin. On ``clk_sample``, with 261 fF on the
-pin at slow and 217 fF at fast, that driver takes 0.26 ns (slow) and
-0.07 ns (fast), and its edge at the pin is 0.42 ns and 0.12 ns. The mean
-arrival at the registers is the reference of every port budget.
+Arrivals count from the input of the sg13g2_buf_4 that the constraints put
+on each clock pin, and each is taken midway between the early and the late
+arrival, as sign-off takes it. The mean over the top's own registers is the
+reference of every port budget.
 
-.. list-table:: Clock arrivals in ns, without on-chip variation (second full pass, commit 8b6ac36)
+.. list-table:: Clock arrivals in ns at the rising edge (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - clock
@@ -203,52 +243,72 @@ arrival at the registers is the reference of every port budget.
    * - ``clk_sample``
      - func
      - slow
-     - 5.023
-     - 4.754 to 5.286
-     - 0.235
-     - 1.911 to 2.316
+     - 4.424
+     - 4.213 to 4.718
+     - 0.211
+     - 2.171 to 2.330
    * - ``clk_sample``
      - func
      - fast
-     - 2.196
-     - 2.059 to 2.359
-     - 0.123
-     - 1.017 to 1.116
+     - 1.907
+     - 1.814 to 2.064
+     - 0.094
+     - 0.881 to 1.082
    * - ``clk_reg``
      - func
      - slow
-     - 5.033
-     - 5.010 to 5.063
-     - 0.029
+     - 4.263
+     - 4.248 to 4.526
+     - 0.017
      -
    * - ``clk_reg``
      - func
      - fast
-     - 2.247
-     - 2.237 to 2.262
-     - 0.015
+     - 1.891
+     - 1.884 to 1.996
+     - 0.008
      -
    * - ``scan_clk``
      - shift
      - slow
-     - 5.024
-     - 4.754 to 5.286
-     - 0.269
-     - 1.911 to 2.316
+     - 4.418
+     - 4.213 to 4.718
+     - 0.300
+     - 2.171 to 2.330
    * - ``scan_clk``
      - shift
      - fast
-     - 2.198
-     - 2.059 to 2.359
-     - 0.161
-     - 1.017 to 1.116
+     - 1.907
+     - 1.814 to 2.064
+     - 0.157
+     - 0.881 to 1.082
 
-The registers are the top's own. The mean of ``clk_reg`` and ``scan_clk``
-counts the lockup latch of the top's first chain as well, whose clock
-arrives at 5.537 ns (slow) and 2.508 ns (fast). Inside a channel its own
-tree adds 1.554 to 2.474 ns at slow and 0.746 to 1.287 ns at fast (the
-rising insertion delays of its timing views). The FIFO SRAM is clocked at
-4.747 ns (slow) and 2.066 ns (fast), ahead of its read registers.
+The registers are the top's own, 2,179 on ``clk_sample`` and 90 on
+``clk_reg``. The latest ``clk_reg`` register is the lockup latch of the
+top's first chain (``scan_lockup1``, 4.526 ns at slow, 1.996 ns at fast).
+A port register is one that a port's budget reaches. In shift every
+input has a budget against ``scan_clk``, so 1,586 registers count. The FIFO
+SRAM is clocked at 3.998 ns (slow) and 1.715 ns (fast), ahead of its read
+registers.
+
+Inside a channel its own tree adds the insertion delay of its timing views,
+counted from its ``clk_sample`` pin.
+
+.. list-table:: Channel insertion delays in ns, rising edge (timing views of the third full pass's channel, commit c400494)
+   :header-rows: 1
+
+   * - corner
+     - earliest
+     - latest
+   * - slow
+     - 1.894
+     - 2.409
+   * - typical
+     - 1.209
+     - 1.551
+   * - fast
+     - 0.832
+     - 1.083
 
 Port budgets
 ------------
@@ -259,7 +319,8 @@ that instant and must not change before it (minimum 0). An output's path
 from the pin to the chip's register, setup included, may take up to its
 budget. The chip therefore clocks its registers on these ports at the
 block's mean arrival, or takes the difference out of the budgets. These
-are the top budgets of the specification (Specification, Port budgets).
+are the top budgets of the project (Port budgets, Top budgets), as the
+block's constraints hold them.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -330,29 +391,30 @@ every output as loaded by 20 fF, ``seq_status`` by 50 fF. In shift mode
 the functional ports keep their budgets against ``scan_clk``.
 ``test_mode`` is constant in each mode, and so is ``scan_en`` in func.
 
-An input pin presents the wire of the block up to its first cell and that
-cell's input, a port buffer or a hold delay cell. Most pins present a few
-femtofarads, and the pins in the table more.
+An input pin presents the wire of the block up to its port buffer and that
+buffer's input. Every input but the two clocks presents at most 20.4 fF.
 
-.. list-table:: Input pin loads, slow corner extraction (second full pass, commit 8b6ac36)
+.. list-table:: Input pin loads, slow corner extraction (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - pins
      - load
    * - ``clk_sample``
-     - 261 fF
+     - 321.5 fF
    * - ``clk_reg``
-     - 246 fF
-   * - ``scan_in``
-     - 3 to 453 fF
-   * - ``seq_event``
-     - 3 to 164 fF
-   * - ``scan_en``
-     - 153 fF
+     - 226.1 fF
+   * - ``seq_gate``
+     - 4.2 to 20.4 fF
    * - ``acq_ready``
-     - 86 fF
+     - 17.5 fF
+   * - ``seq_event``
+     - 3.3 to 6.0 fF
+   * - ``scan_in``
+     - 3.2 to 5.8 fF
+   * - ``scan_en``, ``test_mode``, ``rst_sample_n``, ``rst_reg_n``
+     - 5.0 fF
    * - every other input
-     - 11 fF at most
+     - 3.1 to 4.0 fF
 
 Resets
 ------
@@ -372,7 +434,7 @@ block, with no relation to either clock.
    one ``clk_sample`` edge, edge ``r``. ``seq_status[0]`` is high from edge
    ``r``, and the first sequencer event can be taken at edge ``r + 1``.
 4. After either reset the register port serves a request only once it has
-   sampled ``reg_req`` low (Interface manual, Resets).
+   sampled ``reg_req`` low (Interface, Resets).
 
 Either reset can be asserted alone. ``rst_reg_n`` restarts the register
 half of the register crossing and clears the sample half, and the
@@ -404,7 +466,7 @@ Test mode and scan
 clock gate, so every gated clock runs in shift. The design has full scan
 with mux-D flip-flops in 18 chains.
 
-.. list-table:: Scan chains (second full pass, commit 8b6ac36)
+.. list-table:: Scan chains, traced in sign-off's final netlists (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -419,121 +481,111 @@ with mux-D flip-flops in 18 chains.
    * - 16
      - top, ``clk_reg`` flip-flops first, then one lockup latch
        (sg13g2_dllrq_1) into the ``clk_sample`` flip-flops
-     - 1,069
+     - 1,134
    * - 17
      - top
-     - 1,069
+     - 1,134
 
 A channel's chains run from its own scan pins, which the top joins to its
-ports through buffers. A full load takes 1,095 shift cycles. The second
-full pass shifted 1,159 cycles through every chain of both final netlists,
-and every bit came out (Project checks, Scan shift).
+ports through buffers and, since trial F, one sg13g2_dlygate4sd1_1 beside
+each channel scan input for shift hold. A full load takes 1,134 shift
+cycles. On trial F's final netlists 1,198 cycles were shifted through every
+chain and every bit came out (Own checks on trial F (top) with the third
+pass's channel).
 
 In shift the tester holds both reset pins high and drives them like
 ``scan_in``. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not
 one of the modes that sign-off times. In it the design works as in the
 functional mode, except that each reset pin reaches its domain directly
-(Interface manual, Resets).
+(Interface, Resets).
 
 Antennas
 --------
 
-Since the block has no abstract LEF of its own, nothing states antenna
-values at its pins yet. An abstract for the chip must carry them. Until
-then the chip's antenna check must include the block's port nets, for
-example on the flat layout. Each input pin drives one cell input, a port
-buffer or a hold delay cell (two buffers on ``clk_sample``), and each
-output is driven by a port buffer. On a net without a diode the kit allows
-a cumulative metal-to-gate area ratio of 200. On the smallest gate at a
-pin (0.1092 um2) that is 21.8 um2 of metal, about 109 um of Metal2 at
-minimum width, with the block's own wire from the pin counted. A diode on
-the net raises the limit above 3,200.
+Neither abstract LEF carries antenna values. The top's LEF of trial F's
+hand-off, written by ``write_abstract_lef``, has pins, obstructions and
+supplies but no ``ANTENNA`` statement, and neither has the channel's. The
+chip's antenna check must therefore take the figures below into account,
+or include the block's port nets, for example on the flat layout. Each
+input pin drives one cell input, its port buffer (two buffers on
+``clk_sample``), and each output is driven by a port buffer. On a net without a diode the kit allows a
+cumulative metal-to-gate area ratio of 200. On the smallest gate at a pin
+(0.1807 um2) that is 36.1 um2 of metal, about 180 um of Metal2 at minimum
+width, with the block's own wire from the pin counted. A diode on the net
+raises the limit above 3,200.
 
-.. list-table:: Antenna data at the pins (second full pass, commit 8b6ac36)
+.. list-table:: Antenna data at the pins (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - pins
      - gate area (um2)
      - diodes on the net
-   * - ``adc0_*``, ``adc3_*``, ``reg_addr``, ``reg_req``
-     - 0.1092
-     - none
-   * - ``adc1_*``, ``adc2_*``, ``reg_write``, ``seq_valid``
+   * - ``adc*_data``, ``adc*_ovr``, ``reg_addr``
      - 0.1807
      - none
+   * - ``reg_req``, ``reg_write``, ``seq_valid``
+     - 0.2132
+     - none
    * - ``reg_wdata``
-     - 0.1092 to 0.1807
+     - 0.1807 to 0.2132
      - none
-   * - ``seq_event``
-     - 0.1092 to 0.7254
-     - 21 on 10 pins
+   * - ``seq_event``, ``scan_in``
+     - 0.1807 to 0.3146
+     - none
    * - ``seq_gate``
-     - 0.1807 to 0.7254
+     - 0.1807 to 1.4508
      - none
-   * - ``scan_in``
-     - 0.1807 to 0.7254
-     - one on each of 4 pins
-   * - ``test_mode``
+   * - ``test_mode``, ``scan_en``, ``rst_sample_n``, ``rst_reg_n``
      - 0.3146
      - none
-   * - ``rst_sample_n``, ``rst_reg_n``
-     - 0.7254
-     - none
    * - ``acq_ready``
-     - 0.7254
-     - 1
-   * - ``scan_en``
-     - 0.7254
-     - 3
+     - 1.4508
+     - none
    * - ``clk_reg``
      - 1.4508
-     - 3
+     - 1
    * - ``clk_sample``
-     - 2.9016
-     - 4
+     - 1.4508
+     - 3
    * - every output
-     - driven by sg13g2_buf_1 (diffusion 0.7086 um2), one ``scan_out`` by
-       sg13g2_buf_2 (0.7068 um2)
+     - driven by sg13g2_buf_1 (diffusion 0.7086 um2)
      - none
 
-The channel's abstract LEF carries no antenna values either, so sign-off's
-antenna check at the top cannot check the channels' inputs. The top
-therefore places an sg13g2_antennanp beside each channel input
-(``clk_sample`` aside) and beside each gate that a channel output drives
-from farther than 50 um. Antenna
-repair adds diodes where a net still breaks a rule. Sign-off finds no net
-over an antenna rule at either level.
+Since the channel's abstract carries no antenna values, sign-off's antenna
+check at the top cannot check the channels' inputs. The top therefore
+places an sg13g2_antennanp beside each channel input (``clk_sample``
+aside) and beside each gate that a channel output drives from farther than
+50 um. Antenna repair adds diodes where a net still breaks a rule.
+Sign-off finds no net over an antenna rule at either level, and its
+electrical check passes at both.
 
-.. list-table:: Diodes at the top (second full pass, commit 8b6ac36)
+.. list-table:: Diodes at the top (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - placed
      - diodes
-   * - beside channel inputs
+   * - beside channel inputs (``channel_antenna_*``)
      - 1,039
-   * - beside gates that channel outputs drive
-     - 271
+   * - beside gates that channel outputs drive (``channel_antenna_*``)
+     - 486
    * - beside the channels, on a net that no longer reaches a channel pin
-     - 1
-   * - by antenna repair after detailed routing
-     - 311
-   * - by antenna repair in the ECO
-     - 64
-
-The diodes beside the channel inputs add load there. They are among the
-pins over their slew limit in sign-off's electrical check at the top (39
-at slow, the worst ``channel_antenna_20/A`` at 5.165 ns against 2.507 ns).
+     - 11
+   * - by antenna repair after detailed routing (``ANTENNA_*``)
+     - 356
+   * - by antenna repair in the ECO (``ANTENNA_*``)
+     - 31
 
 Timing views
 ------------
 
-Until ``ddc_top`` has a timing view of its own, the chip times the block by
-its port budgets and the clock arrivals above. Sign-off times the top on
-its layout with each channel as its Liberty view, one for each corner,
+The chip can time the block by its own Liberty views (`Hand-off views`_),
+or by its port budgets and the clock arrivals above. Sign-off times the top
+on its layout with each channel as its Liberty view, one for each corner,
 written by ``write_timing_model`` from the routed channel with its tree
-built (Physical design flow, Channel abstract).
+built and from the corner's extraction (Physical design flow, Channel
+abstract). The top's own views are written in the same way.
 
-.. list-table:: Channel timing views
+.. list-table:: Channel timing views (third full pass's channel, commit c400494)
    :header-rows: 1
 
    * - item
@@ -552,21 +604,25 @@ built (Physical design flow, Channel abstract).
 
 The views leave out:
 
-* every path inside the channel, which the channel's own sign-off times
-  (setup -1.084 ns at slow in the second full pass);
-* the input slew, because each constraint is one value, so a slow edge at
-  a channel input changes neither the setup nor the hold that the top sees;
+* every path inside the block or channel, which its own sign-off times;
+* the input slew at a channel, because each constraint is one value, so a
+  slow edge at a channel input changes neither the setup nor the hold that
+  the top sees;
 * limits at the pins, because no pin has a maximum transition or
   capacitance;
 * power, because no leakage or internal power is given, and sign-off adds
   each channel's power from the channel's own run;
-* the corner scaling of the wires, because every view is written on the
-  channel's nominal extraction, where sign-off scales capacitance by 1.12
-  at slow and 0.88 at fast;
+* the earliest clock to output, because an output arc holds the latest
+  arrival alone, which a hold check at the chip does not see;
+* on-chip variation and clock uncertainty, which the chip's own
+  constraints must add;
 * crosstalk, which no timing of the project models.
 
-Timed flat instead, with both levels as one design (Project checks, Flat
-timing), the second full pass reads a func setup slack of -1.412 ns at
-slow, on a channel's CIC path, and hold slacks of -0.485 ns at slow and
--0.170 ns at fast on sequencer inputs. Timed on the views, the
-same layout met hold (+0.237 ns at slow, +0.013 ns at fast).
+The top's views also include the SDC's sg13g2_buf_4 on every input but the
+clocks, and list ``VDD`` and ``VSS`` as plain input pins. Sign-off of trial
+F's top on the channel views reads a func setup slack of +0.198 ns at slow
+and a hold slack of +0.046 ns at fast, in both modes. Timed flat instead,
+with both levels as one design (Project checks, Flat timing), the same
+layout reads a func setup slack of +0.198 ns at slow and hold slacks of
++0.181 ns at slow and +0.046 ns at fast in both modes (Own checks on trial
+F (top) with the third pass's channel).

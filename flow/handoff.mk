@@ -33,7 +33,7 @@ HANDOFF_SIGNED = $(SIGNOFF_OUT)/$*
 HANDOFF_BLOCKS = $(if $(filter ddc_top,$*),$(HANDOFF_OUT)/ddc_channel/lib/ddc_channel_$$name.lib)
 HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-ddc_channel handoff-ddc_top check-cases-handoff
+.PHONY: handoff handoff-ddc_channel handoff-ddc_top check-cases-handoff integration-figures
 
 handoff: handoff-ddc_channel handoff-ddc_top
 
@@ -81,6 +81,12 @@ handoff-ddc_channel handoff-ddc_top: handoff-%:
 	$(PYTHON) flow/handoff/manifest.py --level $* --folder $(HANDOFF_FILES) --sources $(HANDOFF_WORK)/sources.json \
 		$($*_HANDOFF_WRITTEN) --build $(HANDOFF_BUILD)
 	mv $(HANDOFF_FILES) $(HANDOFF_OUT)/$*
+
+# the figures of doc/integration.rst, from the build and its sign-off runs
+integration-figures:
+	$(PYTHON) flow/handoff/figures.py --build $(HANDOFF_BUILD) --signoff $(SIGNOFF_OUT) --kit $(HANDOFF_KIT) \
+		--corners "$(filter-out typ:%,$(HANDOFF_CORNERS))" --openroad $(OPENROAD) --threads $(HANDOFF_THREADS) \
+		--work $(HANDOFF_OUT)/work/figures --out $(HANDOFF_OUT)/integration_figures.txt
 
 # each hand-off check on its bad inputs, which must fail, and on the good twin
 HANDOFF_CASES := $(CASES_OUT)/handoff

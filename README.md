@@ -140,8 +140,9 @@ Open:
   pass. Traced on trial F: 2.411 ns of the 2.465 ns is the channel's
   clock-to-`scan_out` arc (2.708 ns at placement with ideal clocks,
   5.119 ns at sign-off), by its size the channel's own insertion delay; the margin table does not allow for it yet.
-- The integration notes' figures (still the second pass's, including the
-  FIFO's place) and release 1.0 wait for that pass. `make handoff` ran on
+- The integration notes carry trial F's figures; they and release 1.0
+  wait for that pass, whose figures `make integration-figures` collects
+  (`doc/integration.rst`). `make handoff` ran on
   trial F's build: every view and both manifests, the views within
   0.167 ns of the routed levels at all three corners
   (`runs/handoff.rst`).
@@ -166,6 +167,7 @@ The flow stages are described in `doc/flow.rst`, for example:
     make LEVEL=ddc_top THREADS=8 final           # top to GDS
     make THREADS=8 signoff                       # all of it, both sign-off runs and the own checks
     make handoff                                 # views for chip integration, after make signoff
+    make integration-figures                     # figures of doc/integration.rst, after make signoff
 
 `make signoff` takes hours and is not part of CI. Each stage restarts from
 the first stage whose inputs' content changed. The figures in `runs/` come
