@@ -494,6 +494,66 @@ and the routes at channel 1's north pins:
 .. image:: ddc_top_trial_f_pins.png
    :width: 100%
 
+Top: the scan_out bound at placement
+------------------------------------
+
+On trial F the stage-margin check failed in one row, the path delay group
+at placement: ``scan_out[13]`` from ``u_channel3`` read +3.099 ns there and
++0.634 ns at sign-off, against a margin of 0.80 ns. The channels'
+``scan_out`` paths are bounded with ``set_max_delay -ignore_clock_latency``.
+Sign-off times them with the clock propagated, and still counts the
+channel's clock-tree-path arc at ``clk_sample`` (2.409 ns rising, 2.472 ns
+falling in the slow view) ahead of the clock-to-output arc, so the arc
+from the pin reads 5.119 ns there against 2.708 ns with the ideal clocks
+of placement.
+
+A latency on the channels' clock pins was tried first: their slow view's
+insertion delay for setup and the fast one for hold, set with
+``set_clock_latency`` on ``u_channel*/clk_sample``. It does not reach the
+bounded paths, since ``-ignore_clock_latency`` drops it (``scan_out[13]``
+still +3.099 ns), and it moved the ``clk_sample`` group the wrong way, to
+-0.138 ns on ``access_rdata[11]``. The top's tree clocks the channels'
+pins early by about their insertion delay, so with ideal clocks a
+channel's registers already stand where sign-off puts them.
+
+The placement stage now tightens the bound of the paths from the channels'
+clock pins to ``scan_out`` by the latest slow insertion delay, to
+5.861 ns, before setup repair (commit e1245a8). Trial F's global-placement
+database was placed again with it at 4 threads::
+
+    scan_out bound from the channels: 5.861 ns
+    [INFO RSZ-0094] Found 976 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 114 buffers.
+    [INFO RSZ-0051] Resized 355 instances: 355 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0046] Found 587 endpoints with hold violations.
+    worst slack max 0.037
+
+.. list-table:: Placement of trial F's global-placement database
+   :header-rows: 1
+
+   * - figure
+     - trial F (8 threads)
+     - bound tightened (4 threads)
+   * - path delay group, slow corner
+     - +3.099 ns
+     - +0.628 ns
+   * - worst setup slack
+     - +0.037 ns
+     - +0.037 ns
+   * - setup endpoints under the margin, buffers inserted, cells resized
+     - 975, 114, 355
+     - 976, 114, 355
+   * - hold endpoints repaired
+     - 587
+     - 587
+
+Read against trial F's sign-off and its own clock-tree and global-route
+reports, every placement row of the top passes, the path delay group with
+a floor of -0.172 ns against +0.634 ns. Repair cannot shorten these paths
+(the channel's own arc is most of them), so the margin is not reached
+there, and the stage goes on (RSZ-0062). The databases of the two runs
+were not compared beyond these figures.
+
 Congestion at the pin row
 -------------------------
 
