@@ -348,7 +348,28 @@ With these values the 500 worst setup paths of the second full pass read
 a median delay error of +2.1% at the channel (74 outside 5%) and +0.7% at
 the top (197 outside), against -4.6% (230) and -8.9% (349) with the former
 table, which was fitted on the report's lengths of an earlier trial
-channel. Most of the top's remaining paths start at input ports whose
+channel.
+
+.. list-table:: Correlation on the signing run (fourth full pass, commit e1245a8), 500 worst setup paths, global-route estimate against OpenRCX on the final database
+   :header-rows: 1
+
+   * - level
+     - outside 5%
+     - median
+     - worst
+   * - ``ddc_channel``
+     - 63
+     - +1.14%
+     - +10.99% (a MAC lane's ``operand[7]`` to ``product_low[25]``, 7.127 ns
+       against 6.421 ns)
+   * - ``ddc_top``
+     - 254
+     - +0.01%
+     - +34.81% (``seq_event[27]`` to ``shadow_value[27]``, 0.805 ns against
+       0.598 ns)
+
+Both miss the target of 5% on every path, and the miss stands as an open
+item of the project. Most of the top's remaining paths start at input ports whose
 nets run along the die edge with few neighbours (``acq_ready`` at
 0.083 fF/um extracted), which a per-layer table cannot follow. The values
 differ between routed channels (8% and 11% less on Metal3 and Metal5 on
@@ -1168,6 +1189,16 @@ nearly every hold endpoint of the channel lies within 0.40 ns (8,485 of
 repair to the hold margins would put delay on nearly every path. A repair
 that cannot reach its margin stops with the paths that it could not fix
 (RSZ-0062), and the stage goes on.
+
+On the signing run (fourth full pass, commit e1245a8) the check passes
+every row, 16 at the channel and 28 at the top, each path group at each
+stage against sign-off's worst slack of that group. The closest rows are
+the hold rows of the final stage, 0.15 ns above their floors (for
+example the channel's ``clk_sample`` hold, floor -0.104 ns against
++0.046 ns at sign-off), because the final stage's extraction is sign-off's
+own. The top's ``scan_out`` paths at placement, whose bound placement
+tightens (see `Placement and repair`_), stand at a floor of -0.172 ns
+against +0.634 ns.
 
 Final database and GDS
 ----------------------

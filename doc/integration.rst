@@ -7,16 +7,13 @@ to ``u_channel3`` from west to east, the output FIFO's SRAM and the logic
 that they share. It has one 1.2 V supply, two functional clocks and a scan
 mode.
 
-The figures below come from trial F, the top built by the flow of commit
-7299a30 on the routed channel of the third full pass (commit c400494), with
-a complete sign-off run of each level. Both runs pass (SIGNOFF PASS, 29
-checks each). The build is not one ``make signoff`` in one go, since the
-channel comes from the third pass and the top from the trial (Sign-off
-runs, Top of trial F on the third pass's channel). Every table names the
-run that made its figures. ``make integration-figures`` collects them from
-a build and its sign-off outputs into
-``build/handoff/integration_figures.txt``, and the tables will be renewed
-from the signing run in the same way.
+The figures below come from the signing run, the fourth full pass:
+``make signoff`` from a clean checkout of commit e1245a8, which built both
+levels to GDS and signed both off (SIGNOFF PASS, 29 checks at the channel
+and 30 at the top; Sign-off runs, Fourth full pass from a clean checkout).
+Release 1.0 is that build. Every table names the run that made its
+figures. ``make integration-figures`` collects them from a build and its
+sign-off outputs into ``build/handoff/integration_figures.txt``.
 
 Hand-off views
 --------------
@@ -46,17 +43,18 @@ it belongs to (Physical design flow, Final database and GDS).
      - the flow's constraints, and those that sign-off's timer held at each
        corner
 
-For trial F every Liberty view was compared arc by arc with its routed
-level at each corner and agreed within 0.167 ns (677 arcs of the channel,
-468 of the top), and the top's LEF has a pin with a shape for each of its
-328 signal ports and both supplies (Hand-off views of trial F). A view of
+On the fourth full pass every Liberty view was compared arc by arc with
+its routed level at each corner and agreed within 0.167 ns (677 arcs of
+the channel, 468 of the top), and the top's LEF has a pin with a shape for
+each of its 328 signal ports and both supplies (Hand-off views of the
+fourth full pass). A view of
 the top is timed with its clocks propagated from undriven clock ports, so
 its arcs include the block's own clock insertion delay.
 
 Outline and keep-outs
 ---------------------
 
-.. list-table:: Outline (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
+.. list-table:: Outline (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - item
@@ -105,7 +103,7 @@ and those on the west and east edges on Metal3 and Metal5, the two layers
 alternating pin by pin. The final DEF and the top's LEF give each pin's
 layer and place, and the table groups them.
 
-.. list-table:: Signal pins (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
+.. list-table:: Signal pins (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - pins
@@ -173,7 +171,7 @@ chip's supply must meet every strap at both ends. Sign-off feeds the grid
 there, 54 points a net, with the supply ideal at those points (Physical
 design flow, Top power grid).
 
-.. list-table:: Supply straps (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
+.. list-table:: Supply straps (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - net
@@ -196,7 +194,7 @@ activity of the sustained workload, shared as 1.5% at the top and 1.5% in
 the channel (Specification, Power). The budget counts from the strap ends,
 so the chip's own drop up to them must be budgeted at the chip.
 
-.. list-table:: Supply figures (sign-off runs of trial F's top, flow of commit 7299a30, and of the third full pass's channel, commit c400494)
+.. list-table:: Supply figures (sign-off runs of the fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - figure
@@ -230,7 +228,7 @@ on each clock pin, and each is taken midway between the early and the late
 arrival, as sign-off takes it. The mean over the top's own registers is the
 reference of every port budget.
 
-.. list-table:: Clock arrivals in ns at the rising edge (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
+.. list-table:: Clock arrivals in ns at the rising edge (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - clock
@@ -294,7 +292,7 @@ registers.
 Inside a channel its own tree adds the insertion delay of its timing views,
 counted from its ``clk_sample`` pin.
 
-.. list-table:: Channel insertion delays in ns, rising edge (timing views of the third full pass's channel, commit c400494)
+.. list-table:: Channel insertion delays in ns, rising edge (the channel's timing views, fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - corner
@@ -394,7 +392,7 @@ the functional ports keep their budgets against ``scan_clk``.
 An input pin presents the wire of the block up to its port buffer and that
 buffer's input. Every input but the two clocks presents at most 20.4 fF.
 
-.. list-table:: Input pin loads, slow corner extraction (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
+.. list-table:: Input pin loads, slow corner extraction (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - pins
@@ -466,7 +464,7 @@ Test mode and scan
 clock gate, so every gated clock runs in shift. The design has full scan
 with mux-D flip-flops in 18 chains.
 
-.. list-table:: Scan chains, traced in sign-off's final netlists (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
+.. list-table:: Scan chains, traced in sign-off's final netlists (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -487,11 +485,10 @@ with mux-D flip-flops in 18 chains.
      - 1,134
 
 A channel's chains run from its own scan pins, which the top joins to its
-ports through buffers and, since trial F, one sg13g2_dlygate4sd1_1 beside
-each channel scan input for shift hold. A full load takes 1,134 shift
-cycles. On trial F's final netlists 1,198 cycles were shifted through every
-chain and every bit came out (Own checks on trial F (top) with the third
-pass's channel).
+ports through buffers and one sg13g2_dlygate4sd1_1 beside each channel
+scan input for shift hold. A full load takes 1,134 shift cycles. On the
+final netlists of the fourth full pass 1,198 cycles were shifted through
+every chain and every bit came out (Own checks on the fourth full pass).
 
 In shift the tester holds both reset pins high and drives them like
 ``scan_in``. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not
@@ -502,7 +499,7 @@ functional mode, except that each reset pin reaches its domain directly
 Antennas
 --------
 
-Neither abstract LEF carries antenna values. The top's LEF of trial F's
+Neither abstract LEF carries antenna values. The top's LEF of the
 hand-off, written by ``write_abstract_lef``, has pins, obstructions and
 supplies but no ``ANTENNA`` statement, and neither has the channel's. The
 chip's antenna check must therefore take the figures below into account,
@@ -514,7 +511,7 @@ cumulative metal-to-gate area ratio of 200. On the smallest gate at a pin
 width, with the block's own wire from the pin counted. A diode on the net
 raises the limit above 3,200.
 
-.. list-table:: Antenna data at the pins (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
+.. list-table:: Antenna data at the pins (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - pins
@@ -559,7 +556,7 @@ aside) and beside each gate that a channel output drives from farther than
 Sign-off finds no net over an antenna rule at either level, and its
 electrical check passes at both.
 
-.. list-table:: Diodes at the top (trial F, flow of commit 7299a30 on the third full pass's channel, commit c400494)
+.. list-table:: Diodes at the top (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - placed
@@ -585,7 +582,7 @@ written by ``write_timing_model`` from the routed channel with its tree
 built and from the corner's extraction (Physical design flow, Channel
 abstract). The top's own views are written in the same way.
 
-.. list-table:: Channel timing views (third full pass's channel, commit c400494)
+.. list-table:: Channel timing views (fourth full pass, commit e1245a8)
    :header-rows: 1
 
    * - item
@@ -619,10 +616,10 @@ The views leave out:
 * crosstalk, which no timing of the project models.
 
 The top's views also include the SDC's sg13g2_buf_4 on every input but the
-clocks, and list ``VDD`` and ``VSS`` as plain input pins. Sign-off of trial
-F's top on the channel views reads a func setup slack of +0.198 ns at slow
+clocks, and list ``VDD`` and ``VSS`` as plain input pins. Sign-off of the
+top on the channel views (fourth full pass) reads a func setup slack of +0.198 ns at slow
 and a hold slack of +0.046 ns at fast, in both modes. Timed flat instead,
 with both levels as one design (Project checks, Flat timing), the same
 layout reads a func setup slack of +0.198 ns at slow and hold slacks of
-+0.181 ns at slow and +0.046 ns at fast in both modes (Own checks on trial
-F (top) with the third pass's channel).
++0.181 ns at slow and +0.046 ns at fast in both modes (Own checks on the
+fourth full pass).

@@ -1,3 +1,62 @@
+Own checks on the fourth full pass
+==================================
+
+``make checks`` ran as the last step of the fourth full pass, ``make
+THREADS=8 signoff`` from a clean checkout of commit e1245a8, on that
+pass's build and its two sign-off runs (`signoff.rst <signoff.rst>`_),
+10:19 to 10:45. It ends ``checks: 1 of 9 failed``, so ``make signoff``
+exits with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - PASS in both modes at both corners: func setup +0.198 ns, hold
+       +0.181 ns at slow and +0.046 ns at fast; shift setup +18.230 ns,
+       hold +0.181 and +0.046 ns. The budgets count from the mean of the
+       top's 2,179 ``clk_sample`` registers (4.424 ns slow, 1.907 ns fast)
+       and 90 ``clk_reg`` registers; the four loadless buffers
+       ``u_channelN/place5287`` and 1,984 dummy loads are counted apart
+   * - scan shift
+     - PASS: the channel's 4 chains (up to 1,095 flops, 1,159 cycles) and
+       the top's 18 chains (up to 1,134 flops, 1,198 cycles), every bit
+       came out
+   * - four-state outputs
+     - PASS: ``seq_status``, ``acq_valid`` and ``reg_ack`` known at every
+       clock edge over 3,000 cycles after reset, 99 words sent
+   * - latency
+     - PASS: 10 edges in all four channels and both bands for each of the
+       four commands, on the RTL and on the final netlists
+   * - TopMetal2
+     - PASS: 54 TopMetal2 polygons, no space under 5 um beside a part wider
+       than 5 um over more than 50 um
+   * - clock-pin slew
+     - PASS at both levels with nothing to measure (no SDC sets a
+       clock-path limit of the project's own); sign-off's clock checks
+       pass at both levels
+   * - RC correlation
+     - FAIL at both levels: channel 63 of 500 outside 5% (median +1.14%,
+       worst +10.99%), top 254 of 500 (median +0.01%, worst +34.81%,
+       ``seq_event[27]`` to ``shadow_value[27]``, 0.805 ns against
+       0.598 ns). An open item after three attempts
+   * - stage margins
+     - PASS in all 44 rows (16 at the channel, 28 at the top); the top's
+       placement row for the path delay group reads +0.628 ns against
+       +0.634 ns at sign-off (floor -0.172 ns), after the ``scan_out``
+       bound of commit e1245a8 (+3.099 ns and a failing row on trial F)
+   * - targets
+     - PASS: floorplan utilization 51.96% (plan 52%), 59.34% in the final
+       channel; macros, pins, orientation, chains, layers and supplies
+
+Three lines of the stage-margin check::
+
+    PASS  stage margins ddc_channel detail_route clk_sample hold: stage 0.046 ns, margin 0.150 ns, sign-off 0.046 ns (floor -0.104 ns)
+    PASS  stage margins ddc_top detail_route clk_sample hold: stage 0.042 ns, margin 0.150 ns, sign-off 0.047 ns (floor -0.108 ns)
+    PASS  stage margins ddc_top place path setup: stage 0.628 ns, margin 0.800 ns, sign-off 0.634 ns (floor -0.172 ns)
+
+
 Own checks on trial F (top) with the third pass's channel
 =========================================================
 

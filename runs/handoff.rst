@@ -1,3 +1,39 @@
+Hand-off views of the fourth full pass
+======================================
+
+``make handoff`` wrote the hand-off folders of both levels from the build
+of the fourth full pass (``make signoff`` from a clean checkout of commit
+e1245a8, `signoff.rst <signoff.rst>`_), in that checkout, at 2 threads,
+10:36 to 10:43. A first run at 10:22 wrote the same views, but its
+manifests read "tree not clean", since the pass's own log file stood
+untracked in the checkout; the log was moved out and the target run
+again::
+
+    PASS  hand-off ddc_channel: 15 files as sign-off read them
+    PASS  views ddc_channel: LEF with 420 ports and both supplies, slow typ fast Liberty with 679 arcs each, clock to output faster at each faster corner
+    PASS  view ddc_channel slow: 677 arcs within 0.167 ns
+    PASS  view ddc_channel typ: 677 arcs within 0.167 ns
+    PASS  view ddc_channel fast: 677 arcs within 0.167 ns
+    PASS  manifest ddc_channel: 18 files, 214.4 MB, commit e1245a8
+    PASS  hand-off ddc_top: 14 files as sign-off read them
+    PASS  views ddc_top: LEF with 328 ports and both supplies, slow typ fast Liberty with 514 arcs each, clock to output faster at each faster corner
+    PASS  view ddc_top slow: 468 arcs within 0.167 ns
+    PASS  view ddc_top typ: 468 arcs within 0.167 ns
+    PASS  view ddc_top fast: 468 arcs within 0.167 ns
+    PASS  manifest ddc_top: 18 files, 228.7 MB, commit e1245a8
+
+Each manifest names its sign-off report by path, time and checksum (the
+channel's of 09:59:27, the top's of 10:19:32, both PASS) and records a
+clean tree. The top's view comparison covers every arc from an input
+port to a register and from a register to an output port of the ports in
+``flow/handoff.mk``, against the routed top's own timing at each corner.
+Neither abstract LEF has an ``ANTENNA`` statement (0 in ``ddc_top.lef``
+and in ``ddc_channel.lef``).
+
+``make integration-figures`` then collected the figures of the
+integration notes from the same build, in 74 s, and they equal trial F's.
+
+
 Hand-off views of trial F
 =========================
 

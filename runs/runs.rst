@@ -343,3 +343,33 @@ own global route from the first full pass on.
      - 0
      - 0 markers, lvs passes
      - 380,111 um2 cells, 53.3%; 3,947,572 um of wire
+   * - `scan_out bound at placement <trials_closure.rst>`_
+     - ``ddc_top``
+     - e1245a8's placement on trial F's global placement, 4 threads
+     - placement
+     - +0.037
+     - 0
+     - +0.054
+     -
+     -
+     - path delay group +0.628 (was +3.099)
+   * - `fourth full pass, clean checkout (signing run) <signoff.rst>`_
+     - ``ddc_channel``
+     - e1245a8
+     - ``make signoff``: SIGNOFF PASS, 29 passed; ``--release``: PASS, 30 passed
+     - +0.358
+     - 0
+     - +0.046
+     - 0
+     - 0 markers, lvs passes
+     - 737,525 um2 cells, 59.3%; 2,286,378 um of wire
+   * - `fourth full pass, clean checkout (signing run) <signoff.rst>`_
+     - ``ddc_top``
+     - e1245a8
+     - ``make signoff``: SIGNOFF PASS, 30 passed; ``--release``: PASS, 31 passed; own checks 8 of 9 (RC correlation fails)
+     - +0.198
+     - 0
+     - +0.046
+     - 0
+     - 0 markers, lvs passes
+     - 380,111 um2 cells, 53.3%; 3,947,572 um of wire

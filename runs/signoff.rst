@@ -1,6 +1,126 @@
 Sign-off runs
 =============
 
+Fourth full pass from a clean checkout (commit e1245a8), the signing run
+------------------------------------------------------------------------
+
+``make THREADS=8 signoff`` in a clean clone of commit e1245a8 under
+``/var/cache/s10/full`` (no build, no lock beside it) ran from 07:30 to
+10:19 for both levels and both sign-off runs, then the own checks. Nothing
+was copied into it and no stage was run by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+   * - both syntheses
+     - 07:31
+   * - channel placement, clock tree, global route
+     - 07:36, 07:38, 07:41
+   * - channel detailed route and antenna rounds, ECO, final stage and GDS
+     - 08:10, 08:22, 08:23
+   * - channel abstract, one corner a session
+     - 08:24
+   * - top placement, clock tree, global route
+     - 08:28, 08:32, 08:33
+   * - top detailed route and antenna rounds, ECO, final stage and GDS
+     - 09:05, 09:49, 09:50
+   * - ``signoff run signoff/ddc_channel.toml``
+     - 09:59
+   * - ``signoff run signoff/ddc_top.toml``
+     - 10:19
+
+::
+
+    SIGNOFF PASS ddc_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ddc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both record checks passed (15 of 15 and 16 of 16 figures within the
+tolerance of ``runs/signoff.csv``). The lock was not applicable in the
+clone, which has no lock beside it; the release runs below compared it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ddc_channel``
+     - ``ddc_top``
+   * - setup, func, slow / typical / fast
+     - +0.358 / +0.669 / +0.831 ns
+     - +0.198 / +1.251 / +1.753 ns
+   * - hold, func, slow / typical / fast
+     - +0.181 / +0.108 / +0.046 ns
+     - +0.255 / +0.134 / +0.047 ns
+   * - setup and hold, shift, worst corner
+     - +25.240 ns, +0.046 ns
+     - +18.230 ns, +0.046 ns
+   * - clock latency (slow), port skew, clock-pin slew
+     - 2.241 ns, 0.271 ns, 67.5 ps
+     - 4.424 ns, 0.300 ns, 66.5 ps
+   * - electrical, antenna
+     - 19 of 19, pass
+     - 19 of 19, pass (the channels' inputs not checked, for want of
+       gate areas in their LEF)
+   * - cells at synthesis (logic cells), placed cells
+     - 48,892 (40,285), 49,378
+     - 9,997 (9,184), 20,612
+   * - cell area, utilization
+     - 737,525 um2, 59.3%
+     - 380,111 um2, 53.3%
+   * - wire, vias, router violations
+     - 2,286,378 um, 331,056, 0
+     - 3,947,572 um, 165,286, 0
+   * - power on the workload (typical)
+     - 62.09 mW
+     - 274.68 mW, each channel counted with 62.09 mW
+   * - static IR drop
+     - 0.082% (0.99 mV)
+     - 0.571% (6.86 mV)
+   * - drc, lvs, levels
+     - 0 markers, 11 of 11, not applicable
+     - 0 markers, 11 of 11, pass
+   * - bench, gatesim, coverage (lines / branches)
+     - 10 of 10, 14 of 14, 100% / 99.6%
+     - 16 of 16, 24 of 24, 100% / 100%
+   * - mutants
+     - 96.7%
+     - 96.7% (survivors 23 and 102)
+
+The flow's own figures (slow setup / fast hold, ns) are those of the
+third pass's channel and of trial F's top, to the last digit: channel
+placement +0.266 / +0.052, clock tree +0.156 / +0.048, global route
++0.153 / +0.053, final +0.129 / +0.046; top placement +0.037 / +0.054,
+clock tree -0.350 / +0.054, global route -0.210 / +0.038 with no
+overflow, final +0.198 / +0.042. The top's first detailed route ended
+with 0 violations, its antenna rounds and the ECO's left no net, and the
+routed pictures equal trial F's and the third pass's byte for byte
+(``ddc_top_final.png``, ``ddc_top_final_pins.png``,
+``ddc_channel_final.png``). The one flow change since trial F, the
+``scan_out`` bound at the top's placement, moved only that stage's report
+of the path delay group (+0.628 ns, was +3.099 ns).
+
+Release runs on the fourth full pass
+------------------------------------
+
+``signoff run --release`` ran at both levels on the build of the fourth
+full pass, from the project's checkout at commit c20adba (the design,
+constraints, benches and sign-off configuration of e1245a8; the commits
+between add records, the integration notes and their figure script),
+where the lock stands beside it, each into a folder of its own
+(``--out build/signoff_release/NAME``), the channel at 4 cores from 10:22
+to 10:37 and the top at 6 cores from 10:22 to 10:44::
+
+    SIGNOFF PASS ddc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lock was compared (2 of 2 files equal) and both record checks passed
+(15 of 15 and 16 of 16). At the top, levels took the channel's run of the
+pass (``build/signoff/ddc_channel``). Both drc runs note that the kit's
+extra rules were not run, as a release of over 10,000 cells leaves them
+out. Nothing was open at either level: ``signoff/pending`` holds only the
+project's own rows, for RC correlation.
+
 Top of trial F on the third pass's channel (flow of commit 7299a30)
 -------------------------------------------------------------------
 
