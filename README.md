@@ -111,7 +111,8 @@ Closed:
   no overflow, per-layer R and C per level, the targets' starting
   utilization (`runs/trials_closure.rst`).
 - CI (`.ci/run`, `make test`): 11 passed, 0 failed in a fresh clone with
-  an empty HOME at commit c20adba (10 min).
+  an empty HOME at commits c20adba (10 min) and 4e796c7, tagged `v1.0`
+  (9 min).
 
 Open:
 
