@@ -50,7 +50,7 @@ otherwise.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its design, constraints, flow and sign-off
+Release 1.0 is commit 4e796c7, tagged `v1.0`. Its design, constraints, flow and sign-off
 configuration are those of commit e1245a8; the later commits add records,
 documents and the script that collects the integration notes' figures. The signing run is the fourth full pass: `make THREADS=8 signoff`
 from a clean checkout of e1245a8, 07:30 to 10:45 on 27 December, which
