@@ -59,10 +59,12 @@ signing run, and ``MARGIN_STAGES`` names the flow's stage reports.
      - the stage margins below
      - stage reports, sign-off's timing reports
    * - ``check-targets``
-     - starting utilization, keep-outs, pins, macros, chains, layers
+     - outline, row of channels, starting utilization, keep-outs, pins,
+       macros, chains, layers, at both levels
      - the floorplan and scan targets of the specification, the starting
        utilization at 52% (51.5% to 52.5%)
-     - ``build/ddc_channel/3_scan.odb`` and ``final.odb``
+     - ``3_scan.odb`` and ``final.odb`` of both levels, the flow's outline
+       and routing layers
    * - ``check-mutants-equivalent``
      - surviving mutants against the RTL in SymbiYosys
      - every output equal in every cycle from reset, for any inputs (the
@@ -142,22 +144,21 @@ not add up to the SDC's. A clock that reaches no register of the top keeps
 its budgets from the clock's edge.
 
 The check also fails when any driver of a net has no parasitics, which
-shows a wrong ``-path`` or a missing SPEF. A driver whose output the
-netlist leaves unconnected, such as the clock tree's dummy loads
-(``clkload*``), has no net to annotate, and neither has a driver whose net
-has no other pin or port, such as the buffer ``place5287`` that repair
-left without a load in the channel of the third full pass. Both kinds are
-counted apart and printed as notes; they carry no timing path. The bad
+shows a wrong ``-path`` or a missing SPEF. A driver whose net has no other
+pin or port has no parasitics either, and fails the check, because such a
+cell serves no function and the flow removes it where repair leaves it.
+Only a driver whose output the netlist leaves unconnected, a clock tree's
+dummy load (``clkload*``), is counted apart and printed as a note. The bad
 case with one net's parasitics dropped still fails (run by hand on the
 flow of this rule, with the good twin passing).
 
-Note that the check reads the kit's standard-cell Liberty, the PDK's
-revision that the flow optimizes against. Sign-off reads the copy of the
-ORFS platform, an earlier revision, and its own copies of the SRAM views.
-The cells' delays differ between the two, so the flat slack can differ
-from sign-off's on paths that both time alike, by tens of picoseconds on
-the top's hold at fast and by more on long setup paths (run record Flat
-timing with sign-off's port budgets).
+Note that the check reads the Liberty that the flow optimizes against,
+which is the ORFS platform's copy of the cells (revision 0.1.3) and the
+kit's SRAM views, the same views that sign-off reads. The run record Flat
+timing with sign-off's port budgets predates this. It was run while the
+flow read the kit's revision 0.1.4, and its differences of tens of
+picoseconds from sign-off on the top's hold at fast come from that
+revision.
 
 A top register behind 30 clock buffers, whose input has a hold budget of
 0 ns, with the channels' registers 40 buffers deep
@@ -470,6 +471,174 @@ every corner of the ``func`` mode from sign-off's
 sign-off slack is below the stage's slack less the stage's margin. A group
 that a stage reports and sign-off does not also fails.
 
+Floorplan and scan targets
+--------------------------
+
+``flow/check_targets.py`` holds a placed database of one level
+(``--level ddc_channel`` or ``ddc_top``) to the floorplan and scan targets
+of the specification. It prints one PASS or FAIL line for each rule and
+fails if any rule fails. ``make check-targets`` runs it on the final
+database of both levels and fails if either level fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rule
+     - holds
+   * - both
+     - ``utilization``
+     - starting utilization of the floorplan with the scan netlist between
+       51.5% and 52.5%, as below
+   * - both
+     - ``pins``
+     - every signal port on the edge of its interface, on Metal2 or Metal4
+       at the north and south edges and on Metal3 or Metal5 at the west and
+       east edges
+   * - both
+     - ``chains``
+     - every chain traced from its ``scan_in`` bit to its ``scan_out`` bit
+       through buffers, delay cells and lockup latches, no chain over 1,200
+       flops or ending on a synchronizer's ``stage1``, every scan flop on a
+       chain, and no chain beyond the planned ones
+   * - both
+     - ``layers``
+     - ``set_routing_layers`` of the flow's routing layers up to Metal5 in
+       the channel and TopMetal1 at the top, for signals and clocks, and no
+       signal pin above that layer
+   * - ``ddc_channel``
+     - ``macros``
+     - four SRAMs inside the die, on the grid, fixed and apart, with halos
+       of 20 um under hard placement blockages
+   * - ``ddc_channel``
+     - ``orientation``
+     - the SRAM orientations of the plan, in the database and in the flow's
+       outline
+   * - ``ddc_channel``
+     - ``supplies``
+     - every supply pin on a supply net
+   * - ``ddc_top``
+     - ``outline``
+     - die of 5329.44 x 2680.02 um at the origin with the core of the flow's
+       outline, the core 2:1 to within its rounding
+   * - ``ddc_top``
+     - ``row``
+     - ``u_channel0`` to ``u_channel3`` in R0, fixed, inside the core and
+       west to east on the ADC strip, with gaps of at most 40 um between
+       neighbours, each under a hard placement blockage and free of macros
+       and cells
+
+The top's pins are held to these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+   * - ``adcK_data``, ``adcK_ovr``
+     - south, within the width of ``u_channelK``
+   * - ``seq_event``, ``seq_valid``, ``seq_gate``, ``seq_status``,
+       ``clk_sample``
+     - north
+   * - ``acq_*``, ``reg_*``, ``clk_reg``
+     - east
+   * - ``rst_sample_n``, ``rst_reg_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - west
+
+A port that the table does not name fails the rule.
+
+The starting utilization is read from ``3_scan.odb``, whose die and core
+must equal those of the checked database. It counts the standard cells and
+the macros over the whole core, as the outlines were sized. At the top each
+channel counts at its full outline and the FIFO SRAM at its own size.
+Filler cells are left out, and the halos, the gaps between the channels and
+the ADC strip stay in the core. Rounding the core up to whole rows and
+sites lowers the figure by at most 0.15 points in the channel and 0.08
+points at the top, and the rest of the range allows a netlist within about
+1% of the area that the outline was sized for. Note that the channels and
+the SRAM fill 97% of that area at the top, so there the range allows the
+top's own cells to change by about a third.
+
+The top's core was sized 2:1 and each side was then rounded up to whole
+sites and rows. Its width must therefore lie between two rows (7.56 um)
+below twice its height and one site (0.48 um) above it. The row of channels
+stands on the ADC strip, whose height (``adc_strip``, 37.8 um) is read from
+the flow's outline, so the south edge of every channel lies that far above
+the core's south edge.
+
+At the top ``scan_in[4k + j]`` must pass chain ``j`` of ``u_channelk`` and
+no other channel, and ``scan_in[16]`` and ``scan_in[17]`` no channel. The
+length of a chain through a channel is its flops at the top and the length
+of the channel's chain, traced in the channel's final database
+(``--channel-odb``). The top's own chains are stitched at global
+placement, so the rule fails on an earlier database of the top.
+
+Until the cells are legalized, the halos and the gaps between the channels
+are judged by their blockages alone, because global placement still leaves
+cells over them. Routed wires are not read. Sign-off's routing check holds
+every signal net at or below TopMetal1 (``top_layer`` in the top's limits).
+
+CI places only the channel, so ``make test-targets`` and ``make
+test-target-cases`` hold the channel's ``5_global_place.odb`` there. On a
+build that has placed the top, ``TARGET_LEVELS="ddc_channel ddc_top"``
+adds the top's ``5_global_place.odb`` to both targets.
+
+Every rule has been shown to fail on a bad variant, a case that edits the
+session's copy of the database and names the rule that must fail. The case
+passes when the rule passes before the edit and fails after it. The
+channel's cases are in ``tests/cases/targets`` and the top's in
+``tests/cases/targets/ddc_top``.
+
+.. list-table:: Bad variants of the top
+   :header-rows: 1
+
+   * - case
+     - edit
+     - rule
+   * - ``outline_tall.json``
+     - die and core 220 um taller
+     - ``outline``
+   * - ``channels_swapped.json``
+     - ``u_channel1`` and ``u_channel2`` swapped
+     - ``row``
+   * - ``channel_gap_wide.json``
+     - ``u_channel3`` moved 20 um east
+     - ``row``
+   * - ``channel_raised.json``
+     - ``u_channel2`` moved 37.8 um north
+     - ``row``
+   * - ``channel_mirrored.json``
+     - ``u_channel0`` in MY
+     - ``row``
+   * - ``gap_unblocked.json``
+     - blockage between ``u_channel1`` and ``u_channel2`` removed
+     - ``row``
+   * - ``floorplan_overfull.json``
+     - 100,000 um2 of ``sg13g2_buf_16`` added to the floorplan
+     - ``utilization``
+   * - ``adc_pin_other_channel.json``
+     - ``adc0_ovr`` at the middle of the south edge
+     - ``pins``
+   * - ``sequencer_pin_east.json``
+     - ``seq_valid`` on the east edge
+     - ``pins``
+   * - ``reset_pin_metal4.json``
+     - ``rst_reg_n`` on Metal4 at the west edge
+     - ``pins``
+   * - ``top_chain_cut.json``
+     - chain 16 cut at its middle flop
+     - ``chains``
+   * - ``channel_chain_cut.json``
+     - chain 9 cut at the scan input of ``u_channel2``
+     - ``chains``
+   * - ``signals_on_topmetal2.json``
+     - signals routed up to TopMetal2
+     - ``layers``
+   * - ``scan_pin_on_topmetal2.json``
+     - ``scan_en`` on TopMetal2 at the west edge
+     - ``layers``
+
 Equivalent mutants
 ------------------
 
@@ -536,7 +705,10 @@ gate is a latch model of the same kind.
 The two lemmas of the bank are proved together on the bank as written by
 ABC's PDR, because k-induction does not close the first within 240 steps.
 The bank's miter assumes them. The bank is proved at its default size
-(LANES = 2, one lane pair). Every other proof is by k-induction in yices.
+(LANES = 2, one lane pair). Every other proof is by k-induction in Z3.
+The installed Yices can pass a false property on wide sums, and the MAC
+lane's 48-bit sum and 56-bit accumulator are such sums, so Yices is not
+used.
 
 The coefficient path is equivalent only under the channel bus rule of the
 Interface manual (section Channel bus), which the proof assumes: a request

@@ -93,9 +93,14 @@ check-margins:
 	done; \
 	exit $$status
 
-# utilization and floorplan targets, held by the flow's own checker
+# utilization and floorplan targets of both levels, held by the flow's own checker
 check-targets:
-	$(OPENROAD) -python -no_init -no_splash -exit flow/check_targets.py --odb build/ddc_channel/final.odb
+	@status=0; \
+	for level in ddc_channel ddc_top; do \
+		$(OPENROAD) -python -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/check_targets.py --level $$level \
+			--odb build/$$level/final.odb || status=1; \
+	done; \
+	exit $$status
 
 # per-layer R and C of the global-route estimate fitted to OpenRCX on each routed level, read by kit.py
 rc-table:

@@ -7,7 +7,7 @@ CI_TOOLS := python3 yosys openroad verilator signoff
 # Set CI_MUTANTS to 1 from the first landing whose bench passes, so that every later landing also runs the mutants.
 CI_MUTANTS ?= 1
 comma := ,
-# line and branch coverage of both benches is held from the first full pass on
+# line and branch coverage of both benches
 CI_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_STEPS := tools bench-channel bench-top synth-top place timing-func timing-shift early-channel early-top \
@@ -65,14 +65,26 @@ test-early-channel:
 test-early-top:
 	signoff run signoff/ddc_top.toml --early build/ddc_top/1_synth.v --out $(CI_OUT)/early_ddc_top
 
-# floorplan and scan targets, and each bad variant that the checker must refuse
+# Floorplan and scan targets, and each bad variant that the checker must refuse. CI places the channel alone, so it
+# holds that level; TARGET_LEVELS="ddc_channel ddc_top" adds the top on a build that has placed it.
+TARGET_LEVELS ?= ddc_channel
+TARGET_ODB_ddc_channel := $(CI_PLACED)
+TARGET_ODB_ddc_top := build/ddc_top/5_global_place.odb
+TARGET_CASES_ddc_channel := tests/cases/targets
+TARGET_CASES_ddc_top := tests/cases/targets/ddc_top
+TARGET_CHECK := $(OPENROAD) -python -no_init -no_splash -threads 2 -exit flow/check_targets.py
+
 test-targets:
-	$(OPENROAD) -python -no_init -no_splash -exit flow/check_targets.py --odb $(CI_PLACED)
+	@status=0; \
+	$(foreach level,$(TARGET_LEVELS),$(TARGET_CHECK) --level $(level) --odb $(TARGET_ODB_$(level)) || status=1;) \
+	exit $$status
 
 test-target-cases:
-	@cases="$(wildcard tests/cases/targets/*.json)"; test -n "$$cases" || { echo "no cases in tests/cases/targets"; exit 1; }; \
-	status=0; \
+	@status=0; \
+	$(foreach level,$(TARGET_LEVELS),\
+	cases="$(wildcard $(TARGET_CASES_$(level))/*.json)"; \
+	test -n "$$cases" || { echo "no cases in $(TARGET_CASES_$(level))"; exit 1; }; \
 	for case in $$cases; do \
-		$(OPENROAD) -python -no_init -no_splash -exit flow/check_targets.py --odb $(CI_PLACED) --case $$case || status=1; \
-	done; \
+		$(TARGET_CHECK) --level $(level) --odb $(TARGET_ODB_$(level)) --case $$case || status=1; \
+	done;) \
 	exit $$status

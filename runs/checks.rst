@@ -1,3 +1,70 @@
+Mutant proofs and the flat check after release 1.0
+==================================================
+
+The surviving mutants' proofs ran again on SymbiYosys with Z3 in place of
+Yices (``make -f flow/formal.mk check-mutants-equivalent``, RTL of release
+1.0, outputs outside the build). Every task gave the status that it
+expects, in 2 minutes in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - task
+     - engine
+     - status
+     - time
+   * - mac lane
+     - ``sum_first_unreset`` (survivor)
+     - smtbmc z3
+     - PASS
+     - 1 s
+   * - mac lane
+     - ``sum_valid_unreset`` (nearby mutation)
+     - smtbmc z3
+     - FAIL, as expected
+     - 0 s
+   * - FIR bank
+     - lemmas
+     - abc pdr
+     - PASS
+     - 47 s
+   * - FIR bank
+     - ``accept2_write2_stuck``, ``drop_accept2_stuck`` (survivors)
+     - smtbmc z3
+     - PASS
+     - 16 s, 11 s
+   * - FIR bank
+     - ``accept1_write1_stuck``, ``drop_accept1_stuck`` (nearby)
+     - smtbmc z3
+     - FAIL, as expected
+     - 7 s, 4 s
+   * - coefficient path
+     - ``coef0_not_we_stuck1`` (survivor)
+     - smtbmc z3
+     - PASS
+     - 16 s
+   * - coefficient path
+     - ``coef0_not_we_inverted``, ``overlap`` (nearby, and without the bus
+       rule)
+     - smtbmc z3
+     - FAIL, as expected
+     - 5 s, 16 s
+
+::
+
+    mutant proofs: 0 of 3 units failed
+
+The flat timing check no longer counts a driver without a load apart. Run
+on the signing run's netlists and parasitics (func, slow), it now fails on
+the four copies of the channel's loadless buffer, as it must::
+
+    FAIL  flat timing func slow: 4 drivers on nets without parasitics (u_channel0/place5287/X
+      u_channel1/place5287/X u_channel2/place5287/X u_channel3/place5287/X) and 0 partly annotated
+
+The flow now removes such a cell at the stage that leaves it (``loadless:
+removed 1 cells (place5287)`` in the placement of a trial channel).
+
 Own checks on the fourth full pass
 ==================================
 

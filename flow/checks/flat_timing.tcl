@@ -78,13 +78,11 @@ set annotation_file [open $reports/annotation.txt w]
 puts $annotation_file $annotation
 close $annotation_file
 
-# A driver whose output joins no net, such as a clock tree's dummy load, or whose net has no other pin or port, as a buffer
-# left behind by repair (place5287 in the channel of the third full pass), has no parasitics to read and carries no
-# path; it counts apart. Every other unannotated driver fails the check.
+# A clock tree's dummy load drives no net, so it has no parasitics to read and carries no path; it counts apart.
+# Every other unannotated driver fails the check, a driver that reaches no load among them.
 set listed [regexp -inline -all -line {^ (\S+)$} [lindex [split [string map {"partially unannotated" "\x01"} $annotation] "\x01"] 0]]
 set dangling 0
 set loaded {}
-set unloaded {}
 foreach {line name} $listed {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
@@ -94,21 +92,13 @@ foreach {line name} $listed {
   set net [$pin net]
   if {$net eq "NULL" || $net eq ""} {
     incr dangling
-  } elseif {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] == 1
-            && ![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
-    lappend unloaded $name
   } else {
     lappend loaded $name
   }
 }
-if {[llength $loaded] + [llength $unloaded] + $dangling != $unannotated} {
-  puts "FAIL  flat timing $mode $corner: read [expr {[llength $loaded] + [llength $unloaded] + $dangling}] of\
-    $unannotated unannotated drivers"
+if {[llength $loaded] + $dangling != $unannotated} {
+  puts "FAIL  flat timing $mode $corner: read [expr {[llength $loaded] + $dangling}] of $unannotated unannotated drivers"
   exit 1
-}
-if {[llength $unloaded] > 0} {
-  puts "note: flat timing $mode $corner: [llength $unloaded] drivers reach no load ([lrange $unloaded 0 4]), left out\
-    of the annotation count"
 }
 set unannotated [llength $loaded]
 if {$dangling > 0} {

@@ -174,7 +174,7 @@ thread count. `build/` holds every result and is not committed.
 - `signoff`, the installed sign-off command. Only its SIGNOFF PASS signs a
   level off.
 - OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, KLayout.
-- SymbiYosys with yices and ABC for the mutant proofs (`make
+- SymbiYosys with Z3 and ABC for the mutant proofs (`make
   check-mutants-equivalent`).
 - The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` (cells, SRAMs, OpenRCX
   rules), and the ihp-sg13g2 platform files of OpenROAD-flow-scripts in
