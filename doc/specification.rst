@@ -692,10 +692,10 @@ Floorplan
 Outlines
 ~~~~~~~~
 
-The outlines are fixed at RTL freeze from a starting utilization of 52% at
-both levels, counting standard cells and macros over the core. A channel
-counts as a macro at the top. The areas below are estimates and are
-recomputed from the first synthesis.
+The outlines were fixed at RTL freeze from the first synthesis, at a
+starting utilization of 52% at both levels, counting standard cells (with
+their scan area) and macros over the core. A channel counts as a macro at
+the top, with the area of its die.
 
 .. list-table::
    :header-rows: 1
@@ -703,31 +703,41 @@ recomputed from the first synthesis.
    * - area
      - ``ddc_channel``
      - ``ddc_top``
-   * - standard cells
-     - about 0.375 mm2
-     - about 0.22 mm2
+   * - standard cells, as scan
+     - 0.610 mm2 (609,796 um2)
+     - about 0.193 mm2
    * - SRAMs
-     - 0.285 mm2
-     - 0.150 mm2
+     - 0.285 mm2 (285,338 um2)
+     - 0.150 mm2 (150,102 um2)
    * - channels
      -
-     - 4 x 1.27 mm2
+     - 4 x 1.746 mm2
    * - placed in all
-     - 0.66 mm2
-     - 5.45 mm2
-   * - core
-     - 1.27 mm2
-     - 10.48 mm2
-   * - core, width x height
-     - 1.11 x 1.14 mm
-     - 4.57 x 2.29 mm
+     - 0.895 mm2
+     - 7.33 mm2
+   * - core at 52%
+     - 1.721 mm2
+     - 14.09 mm2
+   * - frozen core, width x height
+     - 1277.28 x 1349.46 um (1.724 mm2)
+     - 5309.28 x 2657.34 um (14.109 mm2)
+   * - frozen die, width x height
+     - 1286.88 x 1357.02 um
+     - 5329.44 x 2680.02 um
 
-The top's outline is 2:1, so its core is about 2.29 mm high and 4.57 mm
-wide. The channels stand in a row along the south edge, 40 um apart, so the
-width of a channel is ``w = (W - 3 x 40 um - m) / 4``, where ``W`` is the
-top's core width and ``m`` the sum of the margins at the two ends of the
-row. With ``m`` of about 20 um, ``w`` is about 1,107 um, and the height of
-the channel follows from its area as 1.27 mm2 / 1.107 mm, about 1.14 mm.
+The top's core is 2:1, so its width is the square root of twice its area,
+rounded up to a whole site (5309.28 um), and its height is half that
+rounded up to a whole row (2657.34 um). Its die adds 21 sites at each side
+and 3 rows at each end. The channels stand in a row along the south edge,
+40 um apart and 20 um from each end of the top's core, so a channel die is
+``(5309.28 - 3 x 40 - 2 x 20) / 4`` wide, 1287.32 um, and its core is that
+less 10 sites of margin at each side, rounded down to a whole site
+(1277.28 um). The channel's core height is its core area over that width,
+rounded up to a whole row (357 rows, 1349.46 um), and its die adds one row
+at each end. The top's cell area and the channel die enter each other's
+sizes, so the two are sized together until they settle. Later syntheses
+do not move the outlines. The flow reports the utilization that the
+current synthesis gives on them.
 
 Channel
 ~~~~~~~
@@ -1054,5 +1064,5 @@ top, both with ABC buffers.
      - 1
      - 41
 
-The cell areas in `Outlines`_ and the height of the lane channel are
-recomputed from the first synthesis.
+The cell areas in `Outlines`_ were computed from the first synthesis. The
+height of the lane channel is computed again from each synthesis.

@@ -266,11 +266,12 @@ check-cases-handoff`` passed all 11 of its cases in 40 s.
 Not checked
 -----------
 
-- Sign-off's timer reads the platform's copy of the cell library
-  (revision 0.1.3), where the flow and the views read the kit's (0.1.4).
-  With sign-off's copy, the routed top at slow differs from the view by up
-  to 0.06 ns, and by 0.11 ns at ``acq_ready``, 0.17 ns at ``reg_req`` and
-  1.30 ns at ``scan_en`` (setup).
+- The flow, the views and sign-off's timer all read the platform's copy
+  of the cell library (revision 0.1.3; the kit's own is 0.1.4). The
+  routed top at slow still differs from its view by up to 0.06 ns, and by
+  0.11 ns at ``acq_ready``, 0.17 ns at ``reg_req`` and 1.30 ns at
+  ``scan_en`` (setup). The library is not the cause, and the cause was not
+  traced.
 - The views hold the late clock to output alone. The routed top's earliest
   arrival at an output is up to 0.43 ns (slow) and 0.18 ns (fast) ahead of
   its latest, which a hold check at the next level does not see.
