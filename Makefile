@@ -34,8 +34,7 @@ ddc_channel_DENSITY := 0.60
 ddc_top_KEEP := ddc_broadcast ddc_bus_copy
 ddc_top_BLACKBOXES := ddc_channel
 # The top's logic gathers at the channels' north pins. At 0.35 its registers filled the first rows there and the
-# global route overflowed in that gcell row (43; 15 with every track on Metal2 and Metal3); at 0.25 it had none
-# with the channel's adjustments (top of commit b4f73fa).
+# global route overflowed in that gcell row, and at 0.25 it had no overflow.
 ddc_top_DENSITY := 0.25
 UTILIZATION := 0.52
 ABC_PERIOD_PS := 8333
@@ -65,7 +64,6 @@ $(1)_ENV := LEVEL=$(1) BUILD=build/$(1) KIT=$(KIT) THREADS=$(THREADS) SDC=$$($(1
 $(1)_OPENROAD := $$($(1)_ENV) $(OPENROAD) -no_init -threads $(THREADS) -exit
 # steps of the top alone, which the channel's stages do not read
 $(1)_OWN := $(if $(filter ddc_top,$(1)),$(SCRIPTS)/top.tcl)
-$(1)_FLOORPLAN_OWN := $(if $(filter ddc_top,$(1)),$(SCRIPTS)/top_floorplan.py)
 
 build/$(1)/1_synth.sum: $(KIT)/kit.sum FORCE
 	@$(STAMP) $$@ $(KIT)/kit.sum $(SCRIPTS)/synth.tcl $(SCRIPTS)/synth_report.py $$($(1)_DESIGN) $$($(1)_RTL) -- \
@@ -79,14 +77,12 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.sum $(KIT)/kit.tcl
 # the outlines read both levels' synthesis, so both stamps come first (a clean checkout has neither)
 build/$(1)/2_floorplan.sum: build/ddc_channel/1_synth.sum build/ddc_top/1_synth.sum $(2) FORCE
 	@$(STAMP) $$@ build/$(1)/1_synth.sum build/ddc_channel/1_synth.sum build/ddc_top/1_synth.sum \
-		$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/outline.py $(SCRIPTS)/floorplan.py $$($(1)_FLOORPLAN_OWN) \
+		$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/outline.py $(SCRIPTS)/floorplan.py \
 		$$($(1)_SDC) $(2) -- UTILIZATION=$(UTILIZATION) DENSITY=$$($(1)_DENSITY)
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.sum build/ddc_channel/1_synth.v build/ddc_top/1_synth.v $(3)
 	$$($(1)_OPENROAD) -log build/$(1)/2_1_floorplan.log $(SCRIPTS)/floorplan.tcl
 	$$($(1)_ENV) $(OPENROAD) -python -no_init -exit -log build/$(1)/2_2_macros_pins.log $(SCRIPTS)/floorplan.py
 	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/2_1_floorplan.log build/$(1)/2_2_macros_pins.log
-	$(if $(filter ddc_top,$(1)),$$($(1)_ENV) $(OPENROAD) -python -no_init -exit -log build/$(1)/2_3_top_floorplan.log $$($(1)_FLOORPLAN_OWN))
-	$(if $(filter ddc_top,$(1)),$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/2_3_top_floorplan.log)
 
 build/$(1)/3_scan.sum: build/$(1)/2_floorplan.sum FORCE
 	@$(STAMP) $$@ build/$(1)/2_floorplan.sum $(SCRIPTS)/scan.py
@@ -109,7 +105,7 @@ build/$(1)/5_global_place.odb: build/$(1)/5_global_place.sum build/$(1)/4_pdn.od
 	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/5_1_global_place.log build/$(1)/5_2_stitch.log
 
 build/$(1)/6_place.sum: build/$(1)/5_global_place.sum FORCE
-	@$(STAMP) $$@ build/$(1)/5_global_place.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/spine.tcl $(SCRIPTS)/picture.py -- \
+	@$(STAMP) $$@ build/$(1)/5_global_place.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/spine.tcl $(SCRIPTS)/reset_tree.tcl $(SCRIPTS)/picture.py -- \
 		HOLD_MARGIN=$(HOLD_MARGIN) $$($(1)_SETUP_MARGINS)
 build/$(1)/6_place.odb: build/$(1)/6_place.sum build/$(1)/5_global_place.odb
 	$$($(1)_OPENROAD) -log build/$(1)/6_place.log $(SCRIPTS)/place.tcl

@@ -452,6 +452,24 @@ the ``clk_reg`` tree.
    * - ``sg13g2_buf_2``
      - leaf buffer for clusters of up to 8 sinks, the Liberty fanout limit
 
+The sample reset's fanout tree is built from these buffers, weakest first,
+each the smallest whose limit covers its load (its pins and the half
+perimeter of what it drives at 0.17 fF/um).
+
+.. list-table:: ``reset_tree.txt``
+   :header-rows: 1
+
+   * - cell
+     - reason
+   * - ``sg13g2_buf_2``
+     - leaf of up to 8 reset pins within a few rows, up to 30 fF
+   * - ``sg13g2_buf_4``
+     - leaf or branch up to 60 fF
+   * - ``sg13g2_buf_8``
+     - branch up to 120 fF
+   * - ``sg13g2_buf_16``
+     - band root in the channel's east spine, and any larger load
+
 Hold repair may insert these cells alone, since every other buffer and
 inverter is don't-use while it runs. The delay cells are don't-use
 everywhere else, synthesis included.
@@ -661,13 +679,14 @@ At the top the four channels stand in a row over a 37.8 um strip of rows
 for the ADC port buffers, channel 0 at the west. The gap between them is
 rounded down to whole sites (39.84 um) and is kept free of cells by a
 placement blockage. The channels take no halo, so that the strip below them
-keeps all its rows. ``floorplan.py`` centres ``u_fifo`` over the gap between
-channels 1 and 2, 150 um above them; ``top_floorplan.py`` then moves it up
-above the two regions described below, with its pins facing south onto
-them (``R0``), and moves its placement blockage and the cut rows with it. The ADC pins
-lie on the south edge below their channel, the sequencer pins on the north
-edge with ``clk_sample`` at the centre, the acquisition and register ports
-on the east edge, and reset and test on the west edge.
+keeps all its rows. ``u_fifo`` is centred over the gap between channels 1
+and 2, above the two regions described below, with its pins facing south
+onto them (``R0``). It is placed once, after those regions are sized, and
+the rows are cut around it with the other macros. The ADC pins lie on the
+south edge below their channel, the sequencer pins on the north edge with
+``clk_sample`` at the centre, the acquisition and register ports on the
+east edge above channel 3's interface region, and reset and test on the
+west edge.
 
 Above each channel one region holds its interface registers during global
 placement: every top register that drives one of the channel's inputs,
@@ -698,6 +717,16 @@ path run out to the data mux there and back to the packer (2 mm and
 1.4 mm), which missed by 0.650 ns after the clock tree. The figures are
 from the trial tops of the run record Trials: pins, pin band, clock tree,
 margins and timing views.
+
+One more region, along the east edge over the span of the east pins,
+holds the first registers of the acquisition and register ports' inputs
+with the logic between them and the pins, and the registers that drive
+their outputs with the logic after them. It is sized as the interface
+regions are. The port nets are then short, and the long wires into the die
+start at registers. The sequencer's registers stay free, since its event
+registers feed a decode of nearly a cycle into the die, and held at the
+north edge that path missed setup by 1.7 ns at placement (run record RC
+correlation at its causes).
 
 In the third full pass the stream region stood above the SRAM and the
 read cone's region between them, with the SRAM's pins facing north. Then
@@ -838,6 +867,15 @@ the last net it rebuffered, the first buffer of an input's tree
 enable trees read -68 ns and took every net weight, so their paths are not
 timed there. The placement stage buffers these nets.
 
+At the top the same holds for the nets that span the die: every net of more
+than 256 loads that is not a clock (the top's own ``sample_reset_n``, about
+1,500 loads) and every net between the east port region and the rest. With
+the port region in place the placer's repair stopped on both kinds
+(``_14303_/Y``, which drives ``sample_reset_n``, and
+``u_out_fifo.read_arriving``), so they are ``dont_touch`` and their paths
+false in that session alone.
+
+
 Every port that switches gets a buffer (``buffer_ports``). That command
 and ``repair_design`` pass over a net under case analysis, so ``test_mode``
 is freed for both. Unbuffered, its net spanned the top and reached a slew of
@@ -877,6 +915,26 @@ B and C, where no layer runs north to south, and 50 extra iterations left
 and another west of it: of the two L-shaped routes of equal length the
 router keeps the one over the SRAM. A second buffer at each edge of the
 row removed none of it and cost a CIC path 1.6 ns, so it was not kept.
+
+The sample reset's fanout is built as a tree by ``reset_tree.tcl`` after
+the port buffers, ahead of ``repair_design``, at both levels (the channel's
+``rst_sample_n`` after its input buffer, 2,640 loads, and the top's
+``sample_reset_n``, 1,497 loads). Its loads are split at the median of the
+longer side of their bounding box until a group holds at most 8, and groups
+are joined 4 at a time above that. Each buffer stands at the centroid of
+what it drives and is the smallest of ``reset_tree.txt`` for that load. In
+the channel each band between SRAM rows has a tree of its own, whose root
+stands in the east spine. Left to ``repair_design``, the channel's reset
+ran through up to 13 levels, mostly ``sg13g2_buf_1`` with nets of 100 to
+900 um. The tree's nets are ``dont_touch`` for the rest of the placement
+stage, so that repair may resize its buffers but not string them again,
+and free after it, so that antenna repair can put a diode on them.
+
+After each setup and hold repair, a cell whose outputs reach no pin or port
+is removed, and then any cell that drove only it (``remove_loadless`` in
+``repair.tcl``). Repair left one such buffer in the channel of the fourth
+full pass (``place5287``). A clock tree's dummy loads have no output net and
+stay.
 
 ``scan_en`` is left free in the flow so that the shift paths get hold
 repair together with the functional ones. Repair runs ``repair_tie_fanout``,
