@@ -46,9 +46,9 @@ signing run, and ``MARGIN_STAGES`` names the flow's stage reports.
      - 5 um beside TopMetal2 wider than 5 um over a run of more than 50 um
      - ``build/ddc_top/final.gds``
    * - ``check-clock-slew``
-     - slew at every clock pin, each corner and mode
+     - slew at every clock-tree pin, each corner and mode
      - the SDC's ``set_max_transition -clock_path``
-     - the SDCs, final databases and SPEF
+     - the SDCs, final databases and SPEF, at the top the channel's views
    * - ``check-rc``
      - 500 worst setup paths of the global-route estimate against OpenRCX
        on the same routed database
@@ -238,13 +238,36 @@ counts where a wide part forms one side. Markers are written to
 Clock-pin slew
 --------------
 
-``clock_slew.tcl`` first reads the SDCs for ``set_max_transition
--clock_path``. The SDCs of both levels set none, and the check passes on
-that ground alone and says so. Where an SDC sets a limit, the check reads
-each level's final database with the SPEF of each corner (slow, typical and
-fast) and each mode's SDC, and compares the rise and fall slew at every
-pin of the clock network (buffers, gates, muxes and register clock pins)
-with the lowest limit found.
+The timer keeps the Liberty limit (2.507 ns at slow) on the pins of a
+clock tree even where the SDC sets a clock-path limit: on the top's final
+layout of the fourth full pass ``report_check_types -max_slew`` gives
+``clkbuf_u_channel0_pin16963/A`` 0.86 ns against 2.51 ns. Neither the
+flow's electrical repair nor sign-off's electrical check therefore holds
+the clock-path limit, and this check does.
+
+``clock_slew.tcl`` measures the slew at every pin of the clock network on
+each level's final database against the clock-path limit of each mode's
+SDC (``set_max_transition -clock_path``, read from the SDC and from any
+SDC that it sources, the lowest value if there are several). Each mode and
+corner (slow, typical, fast) is timed in an OpenROAD session of its own,
+with that corner's Liberty alone, at the top the channel's view of the
+same corner, sign-off's SPEF of the corner and propagated clocks.
+
+The pins are those that the timer puts on the clock network: inputs and
+outputs of buffers, inverters and delay cells, the tree's dummy loads,
+clock-gate pins, muxes, diodes on clock nets, and the clock pins of
+registers and macros (the SRAMs and, at the top, the channels). Every pin
+of a net that carries one of them, and every register or macro clock pin
+of the design, must be among them, so that a pin left out of the clock
+network cannot go unmeasured.
+
+The check fails for a mode whose SDC sets no clock-path limit, and in a
+session where no clock pin is found, a pin is left out as above, a pin
+has no slew, OpenROAD stops, or the log holds an error or an OpenROAD,
+OpenDB or OpenSTA warning. Otherwise it fails when any pin is over the
+limit. Each session leaves its script, its log and ``MODE_CORNER.pins``
+(slew, kind, direction, cell and pin, one line a pin) under
+``clock_slew/LEVEL/``.
 
 RC correlation
 --------------
@@ -753,8 +776,13 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
      - ``topmetal2_pairs.py --space 4.5``
      - one marker
    * - clock-pin slew
-     - ``clock_path_limit.sdc``, 50 ps on every clock path
-     - every clock pin over the limit
+     - ``clock_path_limit.sdc``, 50 ps on every clock path; the channel's
+       func SDC without its clock-path limit; and
+       ``clock_weak_buffer.tcl``, the channel's final database with the
+       buffer at ``clk_sample`` swapped for ``sg13g2_buf_1``, on sign-off's
+       SPEF
+     - every clock pin over the limit; no limit to measure; 2 pins over,
+       worst 0.675 ns at slow
    * - stage margins
      - ``stage_margins/``, a sign-off report 1.32 ns worse than placement
      - the group fails

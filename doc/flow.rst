@@ -970,7 +970,8 @@ Clock tree
 
 The tree is built from ``clock_tree.txt`` with ``sg13g2_buf_16`` at the
 root, leaves of at most 8 sinks (the Liberty fanout limit) within 60 um,
-and a buffer every 100 um (``CTS_BUFFER_DISTANCE``). Its sinks are the
+each driven by ``sg13g2_buf_8``, and a buffer every 100 um
+(``CTS_BUFFER_DISTANCE``). Its sinks are the
 flops, the clock gates and the SRAMs of the level, and at the top the four
 channels, whose clock pins carry the insertion delay of their timing view
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so the top's tree is
@@ -1053,6 +1054,41 @@ clock pins read 1.2 ns of slew. Each channel's clock pin therefore gets a
 The option that gives every macro sink a leaf of its own stops the tree
 builder at the top (ORD-2008, unknown master term type), so it is used at
 the channel alone.
+
+At the top each clock port then gets a ``sg13g2_buf_16`` 10 um inside its
+pin, and clock wires longer than 500 um get repeaters
+(``repair_clock_nets``), ahead of ``balance_register_clock``. On the final
+layout of the fourth full pass each port drove its tree 1.5 mm away through
+the driving cell of the constraints, two channels' pin buffers hung 2 mm
+from their shared leaf, and those inputs read 0.42 to 0.86 ns of slew at
+slow.
+
+Both levels' constraints limit the transition on clock paths to 0.150 ns
+in both modes (``set_max_transition -clock_path``), and the trees are
+built to that limit at the slow corner. The value is sign-off's bar for
+clock pins at the typical corner, applied at every corner. On the
+channel's final layout of the fourth full pass the worst clock pin read
+0.140 ns at slow and 0.114 ns at typical, so at slow the limit stands
+about 20% tighter than sign-off's bar. The tree builder sizes its buffers
+against the Liberty limit of 2.507 ns and took ``sg13g2_buf_16`` for every
+leaf, whose inputs then read up to 0.182 ns at slow after the tree stage
+of that pass. The leaves are therefore ``sg13g2_buf_8``, which has half
+the input capacitance.
+
+``cts.tcl`` reads the limit from the func SDC and stops if there is none.
+The timer keeps the Liberty limit on the tree's pins whatever the SDC sets
+(Project checks, section Clock-pin slew), so no repair command sees the
+clock-path limit on its own. Once the tree is complete,
+``repair_clock_slew`` (``cts.tcl``) works to a target of 90% of the limit
+(0.135 ns), the reserve that electrical repair keeps at the channel, on
+the placement estimate at slow. A tree buffer that drives a net over the
+target is sized up. Where the driver is already the largest buffer, or is
+a clock gate (``sg13g2_slgcp_1`` comes in one size), the tree buffers
+among its loads are sized down one step each, and a change is kept only if
+the load's own net stays under the target. Nets left over the target are
+listed in the log (``clock slew:``). The clock gates' outputs end at 0.13
+to 0.14 ns, because a smaller root buffer below a gate puts its own net
+over the target.
 
 Port budgets count from the mean arrival of the built tree, so the SDC is
 read again with ``::clock_tree_built`` set to 1 before repair, which gives

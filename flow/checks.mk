@@ -65,15 +65,16 @@ check-topmetal2:
 	$(KLAYOUT_PYTHON) flow/checks/topmetal2_spacing.py --gds build/ddc_top/final.gds \
 		--report $(CHECKS_OUT)/topmetal2.lyrdb
 
+# slew at every clock-tree pin against the SDC's clock-path limit, each mode and corner
 check-clock-slew:
-	LEVEL=ddc_channel KIT=$(KIT) SDCS="flow/sdc/ddc_channel_func.sdc flow/sdc/ddc_channel_shift.sdc" \
-		MODES="func flow/sdc/ddc_channel_func.sdc shift flow/sdc/ddc_channel_shift.sdc" \
+	@status=0; \
+	LEVEL=ddc_channel KIT=$(KIT) MODES="func flow/sdc/ddc_channel_func.sdc shift flow/sdc/ddc_channel_shift.sdc" \
 		ODB=$(CHANNEL_SIGNOFF)/layout/final.odb SPEF_DIR=$(CHANNEL_SIGNOFF)/parasitics \
-		REPORTS=$(CHECKS_OUT)/clock_slew/ddc_channel tclsh flow/checks/clock_slew.tcl
-	LEVEL=ddc_top KIT=$(KIT) SDCS="flow/sdc/ddc_top_func.sdc flow/sdc/ddc_top_shift.sdc" \
-		MODES="func flow/sdc/ddc_top_func.sdc shift flow/sdc/ddc_top_shift.sdc" \
+		REPORTS=$(CHECKS_OUT)/clock_slew/ddc_channel tclsh flow/checks/clock_slew.tcl || status=1; \
+	LEVEL=ddc_top KIT=$(KIT) ABSTRACT=$(ABSTRACT) MODES="func flow/sdc/ddc_top_func.sdc shift flow/sdc/ddc_top_shift.sdc" \
 		ODB=$(TOP_SIGNOFF)/layout/final.odb SPEF_DIR=$(TOP_SIGNOFF)/parasitics \
-		REPORTS=$(CHECKS_OUT)/clock_slew/ddc_top tclsh flow/checks/clock_slew.tcl
+		REPORTS=$(CHECKS_OUT)/clock_slew/ddc_top tclsh flow/checks/clock_slew.tcl || status=1; \
+	exit $$status
 
 # 500 worst setup paths of the global-route estimate against OpenRCX, both on the final database
 check-rc:
@@ -172,9 +173,19 @@ check-cases:
 		| $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit -log $(CASES_OUT)/clock_slew.log
 	cd $(CASES_OUT)/clock_slew && ln -sf placed_slow.spef slow_1p08V_125C.spef && ln -sf placed_slow.spef typ_1p20V_25C.spef && \
 		ln -sf placed_fast.spef fast_1p32V_m40C.spef
-	@$(call must_fail,LEVEL=ddc_channel KIT=$(KIT) SDCS=$(CASES)/clock_path_limit.sdc MODES="func $(CASES)/clock_path_limit.sdc" \
+	@$(call must_fail,LEVEL=ddc_channel KIT=$(KIT) MODES="func $(CASES)/clock_path_limit.sdc" \
 		ODB=build/ddc_channel/6_place.odb SPEF_DIR=$(CASES_OUT)/clock_slew REPORTS=$(CASES_OUT)/clock_slew/reports \
 		tclsh flow/checks/clock_slew.tcl,clock slew with clock_path_limit.sdc)
+	grep -v -e '-clock_path' flow/sdc/ddc_channel_func.sdc > $(CASES_OUT)/clock_slew/no_limit.sdc
+	@$(call must_fail,LEVEL=ddc_channel KIT=$(KIT) MODES="func $(CASES_OUT)/clock_slew/no_limit.sdc" \
+		ODB=$(CHANNEL_SIGNOFF)/layout/final.odb SPEF_DIR=$(CHANNEL_SIGNOFF)/parasitics REPORTS=$(CASES_OUT)/clock_slew/no_limit \
+		tclsh flow/checks/clock_slew.tcl,clock slew with an SDC that sets no clock-path limit)
+	ODB=$(CHANNEL_SIGNOFF)/layout/final.odb PORT=clk_sample OUT=$(CASES_OUT)/clock_slew/weak_buffer.odb \
+		$(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit -log $(CASES_OUT)/clock_slew/weak_buffer.log \
+		$(CASES)/clock_weak_buffer.tcl
+	@$(call must_fail,LEVEL=ddc_channel KIT=$(KIT) MODES="func flow/sdc/ddc_channel_func.sdc" \
+		ODB=$(CASES_OUT)/clock_slew/weak_buffer.odb SPEF_DIR=$(CHANNEL_SIGNOFF)/parasitics REPORTS=$(CASES_OUT)/clock_slew/weak_buffer \
+		tclsh flow/checks/clock_slew.tcl,clock slew with the buffer at clk_sample swapped for sg13g2_buf_1)
 	@$(call must_fail,LEVEL=ddc_top BUILD=build/ddc_top KIT=$(KIT) SDC=flow/sdc/ddc_top_func.sdc ABSTRACT=$(ABSTRACT) \
 		$(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit -log $(CASES_OUT)/fifo_clock_late.log \
 		$(CASES)/fifo_clock_late.tcl,FIFO clocked after its read registers)

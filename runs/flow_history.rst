@@ -110,3 +110,31 @@ stitch.py
 - Lockup latch position. Beside the capturing flop, a latch's clock pin
   hung 1.8 mm from the rest of its ``clk_reg`` leaf and read 355 ps of
   slew (second full pass).
+
+cts.tcl
+-------
+
+- Leaf buffers. With ``sg13g2_buf_16`` for every leaf, eight of them on a
+  net read 0.18 ns at the leaves' inputs at slow (channel of the fourth
+  full pass).
+- Channel clock pins at the top. Up to three channels on one leaf put
+  1.37 pF on its net, and the channels' clock pins read 1.2 ns of slew
+  (second full pass).
+- Spine buffers in the clock tree. Left to the global-route stage, they
+  made the coefficient band's registers 0.5 ns late and their clock pins
+  read 0.39 ns of slew at slow (placed channel of commit 7319f61); done at
+  the clock-tree stage, every register came within 0.21 ns of the mean
+  and the worst pin read 0.13 ns.
+- Top clock ports. Each port drove its tree 1.5 mm away through the port
+  driver of the constraints, and two channels' pin buffers hung 2 mm from
+  their shared leaf; those inputs read 0.42 to 0.86 ns of slew at slow on
+  the fourth full pass's final layout.
+
+Constraints
+-----------
+
+- Bus answer budget. The second full pass spent 6.20 ns outside the
+  channel on ``u_channel0/bus_rdata[10]`` to ``access_rdata[10]``.
+- Raw resets in shift. Bounded by one ``clk_sample`` period, the reset
+  tree from the west edge missed recovery by 2.36 ns (top of commit
+  6320a3b).
