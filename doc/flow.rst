@@ -875,6 +875,16 @@ the port region in place the placer's repair stopped on both kinds
 ``u_out_fifo.read_arriving``), so they are ``dont_touch`` and their paths
 false in that session alone.
 
+The placer's timing-driven mode re-weights nets from a trial repair. Its
+buffers join no placement group, and the placer pushes a buffer that falls
+in a region out to the region's edge. In a MAC lane of the fourth full pass
+one such buffer (``place4634``) stood at x = 825 um, just east of the lane
+channel, while its driver stood at 447 um and its load at 596 um, so its
+two nets ran 382 and 230 um, and the first read 97 fF on the estimate
+against 63 fF extracted. The placer's repairs therefore serve the net
+weights alone (``-keep_resize_below_overflow 0``), and the placement stage
+buffers once the groups are gone.
+
 
 Every port that switches gets a buffer (``buffer_ports``). That command
 and ``repair_design`` pass over a net under case analysis, so ``test_mode``
