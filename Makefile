@@ -148,11 +148,12 @@ build/$(1)/9_eco.odb: build/$(1)/9_eco.sum build/$(1)/9_detail_route.odb
 	$(PYTHON) $(SCRIPTS)/check_log.py --allow DRT-1010 build/$(1)/9_eco.log
 
 build/$(1)/10_final.sum: build/$(1)/9_eco.sum FORCE
-	@$(STAMP) $$@ build/$(1)/9_eco.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/corner_spef.tcl $(SCRIPTS)/gds.py $$($(1)_OWN) $(4)
+	@$(STAMP) $$@ build/$(1)/9_eco.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/corner_spef.tcl $(SCRIPTS)/gds.py $(SCRIPTS)/fill.py $$($(1)_OWN) $(4)
 build/$(1)/final.gds: build/$(1)/10_final.sum build/$(1)/9_eco.odb $(5)
 	$$($(1)_OPENROAD) -log build/$(1)/10_final.log $(SCRIPTS)/final.tcl
 	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/10_final.log
 	klayout -zz -r $(SCRIPTS)/gds.py -rd build=build/$(1) $(6) > build/$(1)/10_gds.log 2>&1 || { cat build/$(1)/10_gds.log; exit 1; }
+	klayout -zz -r $(SCRIPTS)/fill.py -rd build=build/$(1) > build/$(1)/10_fill.log 2>&1 || { cat build/$(1)/10_fill.log; exit 1; }
 endef
 
 $(eval $(call level_rules,ddc_channel,,,,,))

@@ -60,7 +60,7 @@ writes its own under ``build/LEVEL/``, with its log and short reports.
      - ``9_eco.odb``, ``9_eco/``
    * - final database and GDS
      - ``final``
-     - ``final.tcl``, ``gds.py``
+     - ``final.tcl``, ``gds.py``, ``fill.py``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``, ``10_final/``
    * - channel abstract
      - ``abstract``
@@ -1320,6 +1320,181 @@ filled from the kit's cell and SRAM GDS and, at the top, from
 ``build/ddc_channel/final.gds``. The script fails if a cell is left empty.
 The LEFs are given with absolute paths, because relative ones count from
 the DEF's folder and the vias would be lost with a warning only.
+
+Density fill
+------------
+
+``fill.py`` adds the kit's filler shapes to ``final.gds`` straight after
+``gds.py`` has streamed it, and writes ``10_fill.log``. The shapes are drawn
+in the level's own top cell on datatype 22 of each layer, so the database
+and the DEF hold no fill and the GDS is the only view that has it.
+Sign-off's drc runs the kit's density rules on the filled GDS
+(``density = true`` under ``[decks]`` in both configurations). The rule
+names below are those of the kit's decks.
+
+Each layer is filled in its free area, which is the die less an edge
+margin, less every drawn and pin shape of the layer grown by the spacing
+in the table, and less the keep-outs below. The free area is cut by a grid
+of squares that starts at the die's origin. Every part of a square that is
+at least the smallest width across is kept with its own outline, so fill
+reaches between wires where a whole square would not fit. A part that
+comes closer to another than the space in the table is dropped, and the
+script stops if a corner lies off the 5 nm grid. The square stays under
+the largest filler width of 5 um (10 um on the top metals), and the gap
+between squares meets the filler space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - filler
+     - square on pitch (um)
+     - spacing to drawn shapes (um)
+     - smallest width, space (um)
+   * - Activ
+     - 1/22
+     - 4.5 on 5.0
+     - Activ 0.5, GatPoly and Cont 1.2, NWell, nBuLay and TRANS 1.1,
+       PWell:block 1.6
+     - 1.0, 0.5
+   * - Metal1 to Metal3
+     - 8/22, 10/22, 30/22
+     - 4.5 on 5.0 (channel), 3.5 on 5.0 (top)
+     - 0.45
+     - 1.0, 0.5
+   * - Metal4, Metal5
+     - 50/22, 67/22
+     - 3.5 on 5.0
+     - 0.45
+     - 1.0, 0.5
+   * - TopMetal1
+     - 126/22
+     - 8.0 on 13.0
+     - 3.1
+     - 5.0, 3.1
+   * - TopMetal2
+     - 134/22
+     - 9.0 on 13.0
+     - 3.1
+     - 5.0, 3.1
+
+GatPoly is not filled. The cells alone give it 20.9% at the channel,
+above the 15% of GFil.g.
+
+Activ fill stays outside the outline of every cell, filler cells, SRAMs
+and channels included, because a device layer drawn over a cell would
+change that cell. It therefore lies only in the ring between die and core
+and in the halos around the SRAMs and channels. Metal fill may pass over
+the cells where the metal is free. Metal1 to Metal4 stay off the SRAMs
+(their outline grown by 0.45 um), whose wiring on those layers is the
+kit's own. At the top no layer is filled inside a channel, nor within 1.5 um of it
+on Activ and within the layer's spacing on the metals, since the
+channel's GDS brings its own fill.
+
+The channel's fill keeps clear of what the top draws inside the channel's
+outline. The top's wires to the channel pins reach 2.7 um in, and
+TopMetal1 straps of the top's grid overlap the west and east edges of
+channels 0 and 2 by up to 10.8 um (channel 2, 5.78 to 10.78 um from its
+west edge). The channel's
+fill therefore keeps 1.5 um from its die edge on Activ, 4.0 um on Metal1
+to Metal5 and 14.0 um on the top metals, which is 10.8 um and the 3 um of
+TM1Fil.c, rounded up. The top's TopMetal2 straps cross every channel in pairs, 10 um
+wide and 10 um apart at a pitch of 100 um, the first 61.2 um above the
+channel's origin (the channel row at y = 49.14 um and the top grid's offset).
+The channel's TopMetal2 fill leaves each 30 um band free with 3.1 um on
+either side, so 36% of the channel carries no TopMetal2 fill. A change of
+the channel's place or of the top's TopMetal2 grid must be carried into
+``STRAP_BANDS`` and ``EDGE`` in ``fill.py``.
+
+A square of side s on pitch p covers (s/p)\ :sup:`2` of an open area,
+which is 81% for 4.5 on 5.0, 49% for 3.5 on 5.0, 38% for 8 on 13 and 48%
+for 9 on 13. The full square is needed where the wiring leaves only narrow
+gaps (Metal1 between the rails, Metal2 and Metal3 in the channel, and
+Activ in the halos). Metal4 and Metal5 are mostly open, and there the
+smaller square keeps each layer well under the global maximum of 60%
+(Mn.k) and any 800 um window under 75% (MnFil.k). Outside the channels the
+top has few wires on Metal1 to Metal3 as well, and the full square put
+Metal2 at 56.9% over the die and about 72% over the top's own area, so the
+top uses the smaller square there. TopMetal2 has 9 um squares because 36%
+of the channel is left free for the top's straps, which leaves 28.3%
+against the 25% of TM2.c.
+
+The densities come from the kit's density deck in sign-off's drc runs,
+before on the signed GDS of release 1.0 and after on the filled GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limits (%)
+     - channel before
+     - channel after
+     - top before
+     - top after
+   * - Activ
+     - 35 to 55
+     - 33.36
+     - 39.38
+     - 30.59
+     - 35.75
+   * - GatPoly
+     - 15 or more
+     - 20.87
+     - 20.87
+     - 26.70
+     - 26.70
+   * - Metal1
+     - 35 to 60
+     - 27.57
+     - 47.16
+     - 20.31
+     - 43.42
+   * - Metal2
+     - 35 to 60
+     - 14.87
+     - 40.77
+     - 8.66
+     - 42.80
+   * - Metal3
+     - 35 to 60
+     - 18.36
+     - 40.47
+     - 11.83
+     - 42.08
+   * - Metal4
+     - 35 to 60
+     - 12.76
+     - 40.44
+     - 7.23
+     - 43.73
+   * - Metal5
+     - 35 to 60
+     - 17.07
+     - 46.18
+     - 11.09
+     - 46.10
+   * - TopMetal1
+     - 25 to 70
+     - 16.16
+     - 36.60
+     - 13.55
+     - 36.98
+   * - TopMetal2
+     - 25 to 70
+     - 0.00
+     - 28.32
+     - 20.15
+     - 48.09
+
+Activ at the top has the least margin, 0.75 points over AFil.g. Most of
+its fill lies in the channels' halos and in the gaps between the
+channels, so a change of the floorplan that shrinks those areas will show
+there first.
+
+The fill took 139 s at the channel and 311 s at the top. The density deck
+then took 317 s of the channel's 474 s of drc and 1,085 s of the top's
+1,469 s, against 444 s and 2,848 s on the unfilled GDS, where the deck
+wrote out every failing window.
 
 Channel abstract
 ----------------

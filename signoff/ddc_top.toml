@@ -6,6 +6,7 @@ patience = 3
 # deck's time grows past an hour on a die of this size (the command prints this on every run).
 [decks]
 extra_rules = false
+density = true
 
 [files]
 synth = "build/ddc_top/1_synth.v"
