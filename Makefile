@@ -162,22 +162,28 @@ $(eval $(call level_rules,ddc_top,$(ABSTRACT).sum,$(ABSTRACT).lef,build/ddc_chan
 # channel abstracts, one corner a session, from an SDC without a driving cell on the clock: the early one from
 # the placed channel, and the one that sign-off names from the routed channel
 build/ddc_channel/6_abstract.sum: build/ddc_channel/6_place.sum FORCE
-	@$(STAMP) $@ build/ddc_channel/6_place.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl
+	@$(STAMP) $@ build/ddc_channel/6_place.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl $(SCRIPTS)/antenna_lef.py
 build/ddc_channel/6_abstract.lef: build/ddc_channel/6_abstract.sum build/ddc_channel/6_place.odb
 	for corner in fast typ slow; do \
 		ABSTRACT_VIEW=1 ABSTRACT_SOURCE=6_place ABSTRACT=build/ddc_channel/6_abstract CORNER=$$corner \
 			$(ddc_channel_OPENROAD) -log build/ddc_channel/6_abstract_$$corner.log $(SCRIPTS)/abstract.tcl || exit 1; \
 		$(PYTHON) $(SCRIPTS)/check_log.py build/ddc_channel/6_abstract_$$corner.log || exit 1; \
 	done
+	ODB=build/ddc_channel/6_place.odb LEF=$@ $(OPENROAD) -python -no_init -exit -log build/ddc_channel/6_abstract_antenna.log \
+		$(SCRIPTS)/antenna_lef.py
+	$(PYTHON) $(SCRIPTS)/check_log.py build/ddc_channel/6_abstract_antenna.log
 
 build/ddc_channel/11_abstract.sum: build/ddc_channel/10_final.sum FORCE
-	@$(STAMP) $@ build/ddc_channel/10_final.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl
+	@$(STAMP) $@ build/ddc_channel/10_final.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl $(SCRIPTS)/antenna_lef.py
 build/ddc_channel/11_abstract.lef: build/ddc_channel/11_abstract.sum build/ddc_channel/final.gds
 	for corner in fast typ slow; do \
 		ABSTRACT_VIEW=1 ABSTRACT_SOURCE=final ABSTRACT=build/ddc_channel/11_abstract CORNER=$$corner \
 			$(ddc_channel_OPENROAD) -log build/ddc_channel/11_abstract_$$corner.log $(SCRIPTS)/abstract.tcl || exit 1; \
 		$(PYTHON) $(SCRIPTS)/check_log.py build/ddc_channel/11_abstract_$$corner.log || exit 1; \
 	done
+	ODB=build/ddc_channel/final.odb LEF=$@ $(OPENROAD) -python -no_init -exit -log build/ddc_channel/11_abstract_antenna.log \
+		$(SCRIPTS)/antenna_lef.py
+	$(PYTHON) $(SCRIPTS)/check_log.py build/ddc_channel/11_abstract_antenna.log
 
 # the routed layout's picture for the records (runs/)
 build/%/final.png: build/%/final.gds $(SCRIPTS)/picture_routed.py

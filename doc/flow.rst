@@ -1160,16 +1160,24 @@ iterations, 20% ratio margin) comes last, on the repaired routes, because
 diodes change the parasitics that repair reads. Timing is reported from
 ``estimate_parasitics -global_routing`` before repair and at the end.
 
-The channel abstract has no antenna values, so at the top the router's
-check cannot see a long net across a channel's edge. Before global routing
-an ``sg13g2_antennanp`` is therefore placed beside each channel input and
-beside each gate that a channel output drives (``clk_sample`` aside),
-unless that gate stands within 50 um of the output pin: 50 um of Metal2
-(10 um2) on the kit's smallest flip-flop input (0.2262 um2) makes a ratio
-of 44 against the limit of 200. Those diodes stood among the registers at
-the channels' north pins and took that gcell row over its capacity.
+The channel abstract gives the antenna figures of its pins (see `Channel
+abstract`_), so the antenna check at the top counts the gate area behind
+each channel input and the diffusion of each channel output's driver, and
+sees a long top net across a channel's edge. Before global routing an
+``sg13g2_antennanp`` still goes beside each channel input and beside each
+gate that a channel output drives (``clk_sample`` aside), unless that gate
+stands within 50 um of the output pin: 50 um of Metal2 (10 um2) on the
+kit's smallest flip-flop input (0.2262 um2) makes a ratio of 44 against
+the limit of 200. A trial top without them, left to the repair after
+detailed routing, passed sign-off's antenna check with 494 diodes in place
+of 1,923, but the kit's stricter antenna deck then found eight gates over
+a ratio of 220, on nets driven by a channel output and on nets into
+channel inputs (run record Antenna figures in the abstracts). The check
+takes a channel output's diffusion as protection on every layer, while the
+deck counts a driver that only a higher metal joins as none, so the
+diodes stay until the flow's abstract leaves that diffusion out.
 
-Before those diodes, a ``sg13g2_dlygate4sd1_1`` goes beside each of the
+Before global routing, a ``sg13g2_dlygate4sd1_1`` goes beside each of the
 16 channel scan inputs, 12 um above the pin, on the net that comes from a
 ``scan_in`` port through its input buffer and any repeaters
 (``delay_channel_scan_inputs`` in ``top.tcl``; the step stops unless it
@@ -1515,6 +1523,37 @@ obstructs every layer over the whole channel, pins included. That
 obstruction is why the top's trial route over the placed abstract
 overflowed by 21,611, much of it on zero-capacity edges along the
 channels' north edges.
+
+After the three corners, ``antenna_lef.py`` adds the antenna figures to
+each signal pin of the LEF, from the database that the abstract was
+written from. They follow the LEF 5.8 syntax that OpenROAD reads, ahead
+of the pin's ``PORT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - value
+   * - ``ANTENNAGATEAREA`` (after ``ANTENNAMODEL OXIDE1``)
+     - the sum of the cells' gate areas at every input on the pin's net,
+       from the kit's LEF; left out when the net reaches no gate
+       (``test_mode`` of the channel)
+   * - ``ANTENNADIFFAREA``
+     - the sum of the diffusion areas on the net: the driver of an
+       output, and any diode, on an input too
+   * - ``ANTENNAPARTIALMETALAREA`` with ``LAYER``
+     - the area of the net's wires and pin shape on each metal layer
+   * - ``ANTENNAPARTIALCUTAREA`` with ``LAYER``
+     - the cut area of the net's vias on each via layer
+
+Wire rectangles are summed as the database holds them, so a junction
+counts twice and the metal area is slightly over-stated. The placed
+channel has no wires, so its abstract gives the pin shape alone as metal,
+and ``clk_sample`` the gate area of every register, because its trial tree
+is not saved.
+The routed channel gives a gate area at 260 of its 261 inputs (0.1807 to
+1.4508 um2) and a diffusion area at all 159 outputs (0.7086 to 5.6544
+um2). The abstract's stamp holds the script.
 
 Top power grid
 --------------

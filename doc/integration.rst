@@ -31,7 +31,9 @@ it belongs to (Physical design flow, Final database and GDS).
      - the final stage's GDS, the file that sign-off read
    * - abstract LEF
      - channel: the flow's abstract, which the top's sign-off read; top:
-       ``write_abstract_lef`` of the final database
+       ``write_abstract_lef`` of the final database, with one obstruction
+       over the die on each layer (see `Outline and keep-outs`_); both
+       with the antenna figures of their pins (see `Antennas`_)
    * - Liberty at slow, typical and fast
      - ``write_timing_model``, one corner a session, on sign-off's database
        and the SPEF of that corner
@@ -47,7 +49,9 @@ On the fourth full pass every Liberty view was compared arc by arc with
 its routed level at each corner and agreed within 0.167 ns (677 arcs of
 the channel, 468 of the top), and the top's LEF has a pin with a shape for
 each of its 328 signal ports and both supplies (Hand-off views of the
-fourth full pass). A view of
+fourth full pass). ``make handoff`` also fails on a LEF pin without its
+antenna figures, and at the top on an obstruction that overlaps a pin or
+leaves an opening farther than 5 um from a pin of its layer. A view of
 the top is timed with its clocks propagated from undriven clock ports, so
 its arcs include the block's own clock insertion delay.
 
@@ -73,11 +77,42 @@ Outline and keep-outs
 The block uses every metal layer over its whole area, with cells, rails
 and signals on Metal1 to TopMetal1 and the supply straps on TopMetal2 (see
 `Supply`_). Its sign-off sees no wire other than its own, so chip wiring
-must stay off the block on every layer. Note that the top's abstract LEF
-gives the block's own shapes on Metal1 to TopMetal2 as obstructions, not
-one blockage over the die, so the chip must add that blockage. Nothing of the block lies outside its
-die, and between the core and the die edge there are only pins, strap ends
-and routing.
+must stay off the block on every layer. The top's abstract LEF therefore
+obstructs Metal1 to TopMetal2 over the whole die. Each layer's
+obstruction is open only around that layer's pins, by the spacing that a
+wire of the pin's size needs: 0.21 um around a signal pin on Metal2 to
+Metal5, and 5 um around each 10 um TopMetal2 strap, whose ends the chip
+must meet (see `Supply`_). Nothing of the block lies outside its die, and
+between the core and the die edge there are only pins, strap ends and
+routing.
+
+.. list-table:: Obstruction of the top's LEF (written from the final database of the fourth full pass)
+   :header-rows: 1
+
+   * - layer
+     - rectangles
+     - open around
+   * - Metal1
+     - 1
+     - nothing, the die is covered
+   * - Metal2
+     - 147
+     - 73 pins on the north and south edges
+   * - Metal3
+     - 96
+     - 93 pins on the west and east edges
+   * - Metal4
+     - 139
+     - 69 pins on the north and south edges
+   * - Metal5
+     - 96
+     - 93 pins on the west and east edges
+   * - TopMetal1
+     - 1
+     - nothing, the die is covered
+   * - TopMetal2
+     - 28
+     - 54 supply straps
 
 Inside the block the channels take no halo, and the 39.84 um gaps between
 them are placement blockages. The ADC port buffers stand in a 37.8 um strip
@@ -499,78 +534,109 @@ functional mode, except that each reset pin reaches its domain directly
 Antennas
 --------
 
-Neither abstract LEF carries antenna values. The top's LEF of the
-hand-off, written by ``write_abstract_lef``, has pins, obstructions and
-supplies but no ``ANTENNA`` statement, and neither has the channel's. The
-chip's antenna check must therefore take the figures below into account,
-or include the block's port nets, for example on the flat layout. Each
-input pin drives one cell input, its port buffer (two buffers on
-``clk_sample``), and each output is driven by a port buffer. On a net without a diode the kit allows a
-cumulative metal-to-gate area ratio of 200. On the smallest gate at a pin
-(0.1807 um2) that is 36.1 um2 of metal, about 180 um of Metal2 at minimum
-width, with the block's own wire from the pin counted. A diode on the net
-raises the limit above 3,200.
+Both abstract LEFs give the antenna figures of every signal pin, so that
+the chip's antenna check counts the block's side of each port net. They
+are taken from the layout database when the LEF is written (Physical
+design flow, Channel abstract). An input gives the gate area of the cell
+inputs on its net inside the block (``ANTENNAGATEAREA``, model
+``OXIDE1``), an output the diffusion area of its driver
+(``ANTENNADIFFAREA``, which an input with a diode on its net also
+gives), and every pin the area of its net's metal inside the block on
+each metal layer and of its vias on each via layer
+(``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``).
 
-.. list-table:: Antenna data at the pins (fourth full pass, commit e1245a8)
+Each input pin of the top drives one cell input, its port buffer (two
+buffers on ``clk_sample``), and each output is driven by a port buffer.
+On a net without a diode the kit allows a cumulative metal-to-gate area
+ratio of 200. On the smallest gate at a pin (0.1807 um2) that is 36.1 um2
+of metal, about 180 um of Metal2 at minimum width, with the block's own
+wire from the pin counted. A diode on the net raises the limit above
+3,200.
+
+.. list-table:: Antenna figures at the top's pins (LEF written from the final database of the fourth full pass)
    :header-rows: 1
 
    * - pins
      - gate area (um2)
-     - diodes on the net
+     - diffusion area (um2)
+     - metal inside the block, all layers (um2)
    * - ``adc*_data``, ``adc*_ovr``, ``reg_addr``
      - 0.1807
      - none
+     - 2.42 to 4.11
    * - ``reg_req``, ``reg_write``, ``seq_valid``
      - 0.2132
      - none
+     - 2.77 to 3.01
    * - ``reg_wdata``
      - 0.1807 to 0.2132
      - none
+     - 2.33 to 3.26
    * - ``seq_event``, ``scan_in``
      - 0.1807 to 0.3146
      - none
+     - 2.35 to 6.86
    * - ``seq_gate``
      - 0.1807 to 1.4508
      - none
+     - 3.97 to 6.57
    * - ``test_mode``, ``scan_en``, ``rst_sample_n``, ``rst_reg_n``
      - 0.3146
      - none
+     - 3.00 to 3.21
    * - ``acq_ready``
      - 1.4508
      - none
+     - 2.61
    * - ``clk_reg``
      - 1.4508
-     - 1
+     - 2.0154 (one diode)
+     - 345.32
    * - ``clk_sample``
-     - 1.4508
-     - 3
+     - 2.9016
+     - 6.0462 (three diodes)
+     - 1,566.78
    * - every output
-     - driven by sg13g2_buf_1 (diffusion 0.7086 um2)
      - none
+     - 0.7086 (sg13g2_buf_1)
+     - 2.14 to 4.20
 
-Since the channel's abstract carries no antenna values, sign-off's antenna
-check at the top cannot check the channels' inputs. The top therefore
-places an sg13g2_antennanp beside each channel input (``clk_sample``
-aside) and beside each gate that a channel output drives from farther than
-50 um. Antenna repair adds diodes where a net still breaks a rule.
-Sign-off finds no net over an antenna rule at either level, and its
-electrical check passes at both.
+The channel's abstract gives a gate area at 260 of its 261 inputs (0.1807
+to 1.4508 um2). ``test_mode`` reaches no cell in the channel and has none.
+Its 159 outputs give 0.7086 to 5.6544 um2 of diffusion.
 
-.. list-table:: Diodes at the top (fourth full pass, commit e1245a8)
+Sign-off's antenna check at the top reads the channel's abstract, so it
+counts the channel inputs. The top still places a diode beside each
+channel input and beside each gate that a channel output drives from
+farther than 50 um, and antenna repair after detailed routing and in the
+ECO adds the rest (Physical design flow, Global route). A trial top built
+without those diodes, on the channel abstract with antenna figures, passed
+sign-off's antenna, clock and electrical checks with 494 diodes (last
+column below), but the kit's stricter antenna deck (the one that counts a
+diode or driver only on the layers where it already joins the net) found
+eight gates over a ratio of 220 there and none on the release's layout.
+They are on nets driven by a channel output and on nets into channel
+inputs, so the chip must not rely on ``ANTENNADIFFAREA`` at the channel's
+outputs alone.
+
+.. list-table:: Diodes at the top
    :header-rows: 1
 
    * - placed
-     - diodes
-   * - beside channel inputs (``channel_antenna_*``)
-     - 1,039
-   * - beside gates that channel outputs drive (``channel_antenna_*``)
-     - 486
-   * - beside the channels, on a net that no longer reaches a channel pin
-     - 11
-   * - by antenna repair after detailed routing (``ANTENNA_*``)
+     - fourth full pass (commit e1245a8)
+     - trial top without them (run record Antenna figures in the abstracts)
+   * - beside channel pins and the loads of channel outputs, before routing
+     - 1,536
+     - none
+   * - by antenna repair after detailed routing
      - 356
-   * - by antenna repair in the ECO (``ANTENNA_*``)
+     - 470
+   * - by antenna repair in the ECO
      - 31
+     - 24
+   * - in all, and on nets that reach a channel pin
+     - 1,923 and 1,550
+     - 494 and 123
 
 Timing views
 ------------

@@ -24,7 +24,11 @@ ddc_top_HANDOFF_LOAD := 0.020
 ddc_channel_HANDOFF_COLLECT := --lef build/ddc_channel/11_abstract.lef --lef-signoff $(SIGNOFF_OUT)/ddc_top
 ddc_top_HANDOFF_COLLECT :=
 ddc_channel_HANDOFF_WRITTEN := --written 'lib/*.lib=flow/handoff/view.tcl'
-ddc_top_HANDOFF_WRITTEN := --written 'lib/*.lib=flow/handoff/view.tcl' --written 'ddc_top.lef=flow/handoff/lef.tcl'
+ddc_top_HANDOFF_WRITTEN := --written 'lib/*.lib=flow/handoff/view.tcl' --written 'ddc_top.lef=flow/handoff/lef.tcl flow/scripts/antenna_lef.py'
+# The top's LEF obstructs the die on every layer in use, open only around its pins: 5 um is the spacing of the
+# 10 um TopMetal2 supply straps.
+ddc_channel_HANDOFF_VIEWS := --antenna
+ddc_top_HANDOFF_VIEWS := --antenna --whole-obstruction 5
 
 # a level's folders and its blocks' views, for the recipes below ($$name is the corner's sign-off name)
 HANDOFF_WORK = $(HANDOFF_OUT)/work/$*
@@ -52,6 +56,9 @@ handoff-ddc_channel handoff-ddc_top: handoff-%:
 	$(if $(filter ddc_top,$*),ODB=$(HANDOFF_BUILD)/$*/final.odb LEF=$(HANDOFF_FILES)/$*.lef \
 		$(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/lef.log flow/handoff/lef.tcl && \
 		$(PYTHON) $(SCRIPTS)/check_log.py $(HANDOFF_WORK)/lef.log)
+	$(if $(filter ddc_top,$*),ODB=$(HANDOFF_BUILD)/$*/final.odb LEF=$(HANDOFF_FILES)/$*.lef \
+		$(OPENROAD) -python -no_init -exit -log $(HANDOFF_WORK)/lef_antenna.log $(SCRIPTS)/antenna_lef.py && \
+		$(PYTHON) $(SCRIPTS)/check_log.py $(HANDOFF_WORK)/lef_antenna.log)
 
 	mkdir -p $(HANDOFF_FILES)/lib
 	for pair in $(HANDOFF_CORNERS); do \
@@ -64,7 +71,7 @@ handoff-ddc_channel handoff-ddc_top: handoff-%:
 	done
 
 	$(PYTHON) flow/handoff/check_views.py --level $* --netlist $(HANDOFF_FILES)/$*.v --lef $(HANDOFF_FILES)/$*.lef \
-		--def $(HANDOFF_SIGNED)/layout/final.def --kit $(HANDOFF_KIT) \
+		--def $(HANDOFF_SIGNED)/layout/final.def --kit $(HANDOFF_KIT) $($*_HANDOFF_VIEWS) \
 		$(foreach pair,$(HANDOFF_CORNERS),--lib $(subst :,=$(HANDOFF_FILES)/lib/$*_,$(pair)).lib)
 
 	for pair in $(HANDOFF_CORNERS); do \
@@ -115,6 +122,8 @@ check-cases-handoff:
 	@$(call must_pass,$(call case_views,case,case_fast),views of a small level)
 	@$(call must_fail,$(call case_views,case,case_fast_two_corners),fast view written with the slow corner loaded)
 	@$(call must_fail,$(call case_views,case_no_supply,case_fast),LEF without VSS)
+	@$(call must_fail,$(call case_views,case,case_fast) --antenna,LEF without antenna figures)
+	@$(call must_fail,$(call case_views,case,case_fast) --whole-obstruction 0.5,LEF with its obstruction 2 um short of the die)
 	@$(call must_pass,$(call case_compare,case_slow),view against its netlist)
 	@$(call must_fail,$(call case_compare,case_slow_scaled),view with its clock to output scaled by 1.2)
 

@@ -13,6 +13,9 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--kit", required=True, help="the kit set-up, whose first Liberty file of a corner gives "
                                                  "its conditions")
 parser.add_argument("--lib", action="append", required=True, help="CORNER=VIEW, from the slowest corner to the fastest")
+parser.add_argument("--antenna", action="store_true", help="every pin gives its antenna figures")
+parser.add_argument("--whole-obstruction", type=float, metavar="UM",
+                    help="every obstructed layer covers the die, open only within UM of a pin on that layer")
 args = parser.parse_args()
 failures = []
 
@@ -70,6 +73,80 @@ else:
     obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
     if not obstructions or not re.search(r"LAYER \S+ ;\s*RECT", obstructions.group(1)):
         failures.append(f"{args.lef} has no obstruction")
+
+# antenna figures: the gate area behind each input that the netlist connects to a cell, the diffusion of each
+# output's driver, and the pin's own metal
+if args.antenna and macro:
+    connected = set(re.findall(r"\.\w+\(\s*\\?([\w\[\]]+)\s*\)", module.group(0) if module else ""))
+    antenna = {"input": "ANTENNAGATEAREA", "output": "ANTENNADIFFAREA"}
+    lacking = {}
+    for name, direction in ports.items():
+        block = pins.get(name, "")
+        needed = ["ANTENNAPARTIALMETALAREA"]
+        if direction == "output" or name in connected:
+            needed.append(antenna[direction])
+        for keyword in needed:
+            if not re.search(rf"^\s*{keyword}\s+[\d.]+\s", block, re.M):
+                lacking.setdefault(keyword, []).append(name)
+    for keyword, names in sorted(lacking.items()):
+        failures.append(f"{len(names)} pins have no {keyword}, first {sorted(names)[:5]}")
+
+
+# rectangles of a LEF section by layer, in database units
+def rectangles(text, scale):
+    shapes = {}
+    layer = None
+    for line in text.splitlines():
+        named = re.match(r"\s*LAYER (\S+) ;", line)
+        if named:
+            layer = named.group(1)
+            continue
+        box = re.match(r"\s*RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", line)
+        if box and layer:
+            shapes.setdefault(layer, []).append(tuple(round(float(value) * scale) for value in box.groups()))
+    return shapes
+
+
+# The die less the obstruction, in slabs between the rectangles' edges: any part of a slab that neither an
+# obstruction nor the allowed distance around a pin of that layer covers is an opening, and the first one is reported.
+# No obstruction may overlap a pin.
+def first_opening(boxes, edge):
+    xs = sorted({edge[0], edge[2]} | {value for box in boxes for value in (box[0], box[2]) if edge[0] < value < edge[2]})
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and right <= box[2])
+        reached = edge[1]
+        for bottom, top in spans:
+            if bottom > reached:
+                break
+            reached = max(reached, top)
+        if reached < edge[3]:
+            return left, reached, right
+    return None
+
+
+if args.whole_obstruction is not None and macro and obstructions and die and units:
+    scale = int(units.group(1))
+    margin = round(args.whole_obstruction * scale)
+    edge = tuple(int(value) for value in die.groups())
+    blocked = rectangles(obstructions.group(1), scale)
+    pin_shapes = {}
+    for name, block in pins.items():
+        for layer, boxes in rectangles(block, scale).items():
+            pin_shapes.setdefault(layer, []).extend(boxes)
+    for layer in sorted(set(pin_shapes) - set(blocked)):
+        failures.append(f"pins on {layer}, which the obstruction leaves out")
+    for layer, boxes in sorted(blocked.items()):
+        own = pin_shapes.get(layer, [])
+        covered = [pin for pin in own if any(box[0] < pin[2] and pin[0] < box[2] and box[1] < pin[3] and pin[1] < box[3]
+                                             for box in boxes)]
+        if covered:
+            failures.append(f"{len(covered)} pin shapes on {layer} under its obstruction, first {covered[:2]}")
+        allowed = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in own]
+        opening = first_opening(boxes + allowed, edge)
+        if opening:
+            left, bottom, right = (value / scale for value in opening)
+            failures.append(f"the {layer} obstruction is open away from its pins, first between x = {left} and "
+                            f"{right} um from y = {bottom} um")
 
 
 # Liberty: groups with their attributes, enough for the views that write_timing_model writes
@@ -163,7 +240,8 @@ for (slow_corner, slow_path, slower), (fast_corner, fast_path, faster) in zip(vi
 for failure in failures:
     print(f"FAIL  views {args.level}: {failure}")
 if not failures:
-    print(f"PASS  views {args.level}: LEF with {len(ports)} ports and both supplies, "
+    print(f"PASS  views {args.level}: LEF with {len(ports)} ports{', their antenna figures' if args.antenna else ''} "
+          f"and both supplies{', obstructed over the die' if args.whole_obstruction is not None else ''}, "
           f"{' '.join(corner for corner, _, _ in views)} Liberty with {len(views[0][2])} arcs each, "
           f"clock to output faster at each faster corner")
 sys.exit(1 if failures else 0)
