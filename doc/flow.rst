@@ -376,6 +376,13 @@ differ between routed channels (8% and 11% less on Metal3 and Metal5 on
 the trial channel of commit 7319f61's flow), so the table is fitted again
 on the databases that the flow runs with.
 
+The designed reset tree, the global placer without kept repairs and the
+top's east port region took the misses to 43 at a trial channel and 132 at
+a trial top, both read at detailed routing (run record RC correlation at
+its causes). The remaining misses lie on the mixers' paths from the ADC
+sample register, the lanes' long wires, the stream arbiter, the FIFO's
+short read nets and the sequencer's port nets.
+
 Cell lists
 ----------
 

@@ -373,3 +373,63 @@ own global route from the first full pass on.
      - 0
      - 0 markers, lvs passes
      - 380,111 um2 cells, 53.3%; 3,947,572 um of wire
+   * - `T1, designed reset tree <rc_causes.rst>`_
+     - ``ddc_channel``
+     - f450b70 with the reset tree, 4 threads
+     - detailed route
+     - +0.160 (global route)
+     - 0
+     - +0.053 (global route)
+     - 0
+     - 0 violations
+     - RC check 61 of 500 outside 5% with its own table (reset paths 0 of 263)
+   * - `T3, no kept repairs in global placement <rc_causes.rst>`_
+     - ``ddc_channel``
+     - 13789b2's flow, 4 threads
+     - detailed route
+     - +0.283 (global route)
+     - 0
+     - +0.051 (global route)
+     - 0
+     - 0 violations
+     - RC check 43 of 500 outside 5% with its own table (lanes 9, from 34)
+   * - `T2, east port region <rc_causes.rst>`_
+     - ``ddc_top``
+     - 57f7334's flow on the signing channel, 4 threads
+     - detailed route
+     - -0.189 (global route)
+     - -0.189
+     - +0.017 (global route)
+     - 0
+     - 0 violations
+     - RC check 132 of 500 outside 5% (acq_ready 0, from 78); placement +0.135
+   * - `clock-path transition limit <clock_transition.rst>`_
+     - both
+     - f450b70 with the limit, 4 threads
+     - channel final, top global route
+     - channel +0.368 (sign-off), top -0.296 (global route)
+     - 
+     - channel +0.053, top -0.001
+     - 0
+     - 
+     - worst tree pin at slow 0.1355 ns (channel), 0.139 ns (top)
+   * - `density fill <density_fill.rst>`_
+     - both
+     - f450b70 with fill, on the signing layouts
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 markers with density at both levels, lvs 11 of 11
+     - densities 28.32% to 48.09%
+   * - `antenna figures, top without pin diodes <antenna_abstract.rst>`_
+     - ``ddc_top``
+     - f450b70 with antenna figures, 4 threads
+     - final
+     - +0.165 (sign-off)
+     - 0
+     - +0.046
+     - 0
+     - antenna passes; kit's stricter deck 8 gates over 220
+     - 494 diodes (1,923 in the release)
