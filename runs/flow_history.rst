@@ -138,3 +138,32 @@ Constraints
 - Raw resets in shift. Bounded by one ``clk_sample`` period, the reset
   tree from the west edge missed recovery by 2.36 ns (top of commit
   6320a3b).
+
+abstract.tcl
+------------
+
+- No timing ahead of the model. Timed first (``report_clock_min_period``),
+  every clock-to-output arc of the view came out 0.46 to 0.78 ns late
+  (second full pass).
+
+top.tcl
+-------
+
+- FIFO read registers. Placement's repair put two buffers on ``u_fifo``'s
+  ``A_DOUT`` nets (commit d72c338).
+- SRAM clock. On the leaf input's net the early arrival came 1 ps after the
+  first read register's (routed channel of commit ecdf2f3), and one buffer
+  further up 12 ps after it at the global-route estimate.
+- Register clock in shift. Hold between the two trees failed by 3.38 ns
+  (top of commit 6320a3b).
+- Channel pin diodes. The diodes stood among the registers that take the
+  channel outputs, in the gcell row of the channels' north pins, and took
+  that row over its capacity at global route (overflow 15 with them and 3
+  without, with every Metal2 and Metal3 track given to the global router,
+  on the top of commit b4f73fa). A top without them broke the kit's
+  stricter antenna deck (run record Antenna figures in the abstracts).
+- Antenna repair after global routing. On the first full pass it took 11
+  reroutes and over 25 minutes for 45 diodes.
+- Scan inputs. ``u_channel0/scan_in[3]`` missed shift hold by 0.031 ns at
+  sign-off (trial top on the third pass's channel); the other fifteen had
+  0.205 to 1.325 ns.
