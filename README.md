@@ -88,40 +88,74 @@ Known limitations of the release:
   of 3 units failed, 6 min); the proof covers the wrapper's instance
   `u_coef0`, not every instance of the wrapper.
 
+## Since release 1.0
+
+The commits after the release prepare release 1.1. Release 1.1 needs one
+clean `make signoff` of the current flow with both levels at SIGNOFF PASS,
+`signoff run --release` and `make handoff` on that build; none of these has
+run yet on this flow, so the release and its figures above stand. The
+changes, each shown on trials on copies of the signing run's databases:
+
+- Sample reset built as a designed tree at both levels (`reset_tree.tcl`,
+  `flow/cells/reset_tree.txt`). Trial channel: the reset paths read none
+  of 263 outside 5% in the RC check (19 on the signing run); trial top: the
+  recovery group at placement +3.207 ns (+0.037 ns).
+- The global placer keeps no repairs of its own, whose buffers it pushed
+  out of the regions: trial channel global route +0.283 ns (+0.160 ns
+  without), MAC-lane misses in the RC check 9 (34).
+- The top places the FIFO once, holds the east ports' first registers in a
+  region at the east edge, with the FIFO's read registers fixed under the
+  SRAM's pins: trial top placement +0.135 ns, global route -0.189 ns with
+  no overflow; `acq_ready` misses in the RC check 0 (78).
+- RC correlation on those trials: 43 of 500 at the channel and 132 at the
+  top, against 63 and 254 (`runs/rc_causes.rst`); still open.
+- Clock trees built to `set_max_transition 0.150 -clock_path` in every
+  mode, and the clock-slew check reads every clock-network pin
+  (`runs/clock_transition.rst`); the release's top fails it (23 pins at
+  slow, worst 0.857 ns), the trial trees meet it.
+- Density fill in both GDS and the kit's density rules on in sign-off:
+  drc 0 markers and lvs 11 of 11 at both levels on the release's layouts
+  with fill (`runs/density_fill.rst`).
+- Antenna figures in both abstract LEFs, and the top's hand-off LEF
+  obstructed over the whole die with its pins and TopMetal2 straps open
+  (`runs/antenna_abstract.rst`). The diodes beside the channels' pins stay:
+  a top without them broke the kit's stricter antenna deck at eight gates.
+- Loadless cells removed at the stage that leaves them, and the flat check
+  counts no such driver apart; the top's floorplan held to its targets by
+  `check_targets.py`, with bad variants; the survivors' proofs run on Z3
+  (0 of 3 units failed).
+- A trial full pass of commit 12ffeb8 (`make THREADS=8 signoff` from a
+  clean clone) was started to rehearse the signing run; see Status.
+
 ## Status
 
 Closed:
 
-- Both levels signed off by one `make signoff` from a clean checkout, and
-  by `signoff run --release`. The fourth pass rebuilt the third pass's
-  channel and trial F's top to the same slack at every stage and to the
-  same pictures.
-- Stage margins pass in every row: the top's placement now tightens the
-  channels' `scan_out` bound by the channel's slow insertion delay, which
-  sign-off counts into those paths once the clock is propagated although
-  the bound ignores clock latency (path delay group at placement +0.628 ns
-  against +0.634 ns at sign-off; +3.099 ns before).
-- Hand-off views of both levels from the signing build, and the
-  integration notes and the flow manual with its figures (`doc/integration.rst`,
-  `doc/flow.rst`); `make integration-figures` collects the notes'
-  figures from a build.
-- Earlier: the top's antenna rounds (stream region below the FIFO),
-  shift hold at the channels' scan inputs, flat timing's budgets, top and
-  channel timing, clocks, electrical and IR, bus copies, the pin row with
-  no overflow, per-layer R and C per level, the targets' starting
-  utilization (`runs/trials_closure.rst`).
-- CI (`.ci/run`, `make test`): 11 passed, 0 failed in a fresh clone with
-  an empty HOME at commits c20adba (10 min) and 4e796c7, tagged `v1.0`
-  (9 min).
+- Release 1.0, signed off by one `make signoff` from a clean checkout and
+  by `signoff run --release`, with its hand-off views (above).
+- Since the release, on trials: the reset tree, the placer's kept repairs,
+  the top's port region and FIFO, the clock-path transition limit, density
+  fill, antenna figures and the hand-off obstruction, loadless cells, the
+  top's targets check, the proofs on Z3, the specification's outlines and
+  the record of the Liberty revision.
 
 Open:
 
-- RC correlation (above), in `signoff/pending` with its best figures.
-- Left alone: the top's clock-tree stage reads -0.350 ns on a chain of 15
-  rebuffer cells from `acq_ready` that placement's repair leaves in one
-  spot (the ECO recovers it, +0.198 ns at the end); a buffer without load
-  in the channel (`place5287`); the comment of the ECO's macro-output
-  buffer step speaks of SRAMs only.
+- Release 1.1: one clean `make signoff` of the current flow, the release
+  runs and `make handoff` on that build, the per-layer R and C fitted again
+  on it (`make rc-table`), `runs/signoff.csv` recorded from it, and this
+  README's table from it.
+- RC correlation, in `signoff/pending` with the trials' best figures and
+  the causes by share (`runs/rc_causes.rst`): the mixers' and the stream
+  arbiter's paths were not traced, and the sequencer's registers cannot
+  stand at the north edge without an RTL change that registers its event
+  decode.
+- Diodes beside the channels' pins: the flow's abstract still gives the
+  channel outputs' diffusion, which the router's check takes as
+  protection on every layer; leaving it out and removing the diodes has
+  not been tried.
+- Left alone: the mutant survivors' proof covers the coefficient wrapper's
+  instance `u_coef0` only.
 
 ## RTL freeze
 
@@ -136,7 +170,7 @@ four channels; the copies load on the same edge with the same values, the
 top's testbench, coverage and mutants pass on it (16 of 16, 3 of 3, 2 of
 2), and a review of the changed plan is entered as B1 and B2 in the design
 review. The outlines are frozen at their figures from the first synthesis
-(commit 78257de), which `outline.py` now holds: `ddc_channel` die 1286.88
+(Specification, Outlines), which `outline.py` now holds: `ddc_channel` die 1286.88
 x 1357.02 um (core 1277.28 x 1349.46 um), `ddc_top` die 5329.44 x 2680.02
 um (1.99:1). The planned sizes of the locked limits are 49,000 cells
 (channel) and 9,000 (top), with die area goals of 1,746,322 and 14,283,006
