@@ -888,9 +888,12 @@ in a region out to the region's edge. In a MAC lane of the fourth full pass
 one such buffer (``place4634``) stood at x = 825 um, just east of the lane
 channel, while its driver stood at 447 um and its load at 596 um, so its
 two nets ran 382 and 230 um, and the first read 97 fF on the estimate
-against 63 fF extracted. The placer's repairs therefore serve the net
-weights alone (``-keep_resize_below_overflow 0``), and the placement stage
-buffers once the groups are gone.
+against 63 fF extracted. In the channel the placer's repairs therefore
+serve the net weights alone (``-keep_resize_below_overflow 0``), and the
+placement stage buffers once the groups are gone. The top keeps them: on a
+trial pass without them its register read mux (``access_addr`` to
+``access_rdata``) spread over the die, and placement missed setup by
+1.050 ns, against +0.201 ns with them.
 
 
 Every port that switches gets a buffer (``buffer_ports``). That command

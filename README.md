@@ -100,9 +100,10 @@ changes, each shown on trials on copies of the signing run's databases:
   `flow/cells/reset_tree.txt`). Trial channel: the reset paths read none
   of 263 outside 5% in the RC check (19 on the signing run); trial top: the
   recovery group at placement +3.207 ns (+0.037 ns).
-- The global placer keeps no repairs of its own, whose buffers it pushed
-  out of the regions: trial channel global route +0.283 ns (+0.160 ns
-  without), MAC-lane misses in the RC check 9 (34).
+- The channel's global placer keeps no repairs of its own, whose buffers
+  it pushed out of the regions: trial channel global route +0.283 ns
+  (+0.160 ns without), MAC-lane misses in the RC check 9 (34). The top
+  keeps them, since without them its placement missed by 1.050 ns.
 - The top places the FIFO once, holds the east ports' first registers in a
   region at the east edge, with the FIFO's read registers fixed under the
   SRAM's pins: trial top placement +0.135 ns, global route -0.189 ns with
