@@ -950,6 +950,15 @@ ran through up to 13 levels, mostly ``sg13g2_buf_1`` with nets of 100 to
 stage, so that repair may resize its buffers but not string them again,
 and free after it, so that antenna repair can put a diode on them.
 
+Repair builds its fanout trees from the weakest buffer that meets the
+slew limit, and ``sg13g2_buf_1`` then drives long nets at over 1 ns of
+slew, where the wire sets most of a stage's delay and the estimate's
+error with it. It is therefore don't-use for every repair but hold repair
+(``load.tcl``, ``repair_hold``). On the mixers' paths from the ADC sample
+register one ``sg13g2_buf_1`` drove 0.174 pF on the estimate against
+0.140 pF extracted; with the rule a trial channel's RC check found no
+mixer path outside 5% (24 before) and its global route read +0.393 ns.
+
 After each setup and hold repair, a cell whose outputs reach no pin or port
 is removed, and then any cell that drove only it (``remove_loadless`` in
 ``repair.tcl``). Repair left one such buffer in the channel of the fourth

@@ -44,6 +44,12 @@ from ``flow/checks/rc_shares.py``, which sorts the check's
      - fitted to T3
      - 43
      - +2.55%
+   * - T4
+     - channel
+     - T3 with buf_1 for hold repair alone and the clock-path limit
+     - fitted to T4
+     - 35
+     - +0.29%
    * - signing run
      - top
      - release 1.0
@@ -63,7 +69,7 @@ from ``flow/checks/rc_shares.py``, which sorts the check's
      - 143
      - +2.63%
 
-Neither level meets the target. The best figures are T3's 43 at the
+Neither level meets the target. The best figures are T4's 35 at the
 channel and T2's 132 at the top, against 63 and 254 on the signing run.
 The per-layer table was fitted again on each trial (``fit_rc.py``, as
 ``make rc-table`` runs it). At the channel the refit centres the estimate,
@@ -396,10 +402,76 @@ T1's +0.160 ns, with no overflow in either:
      - +2.54%
      - -7.6% to +10.4%
 
-The lanes went from 34 misses to 9. The mixers now hold most of the rest:
-the paths from ``u_mixer0.sample``, the ADC sample register that both
+The lanes went from 34 misses to 9. The mixers then held most of the
+rest: the paths from ``u_mixer0.sample``, the ADC sample register that both
 bands' mixers read, to the mixers' partial products read +4.3% to +9.1%.
-They were not traced further.
+On the worst of them one ``sg13g2_buf_1`` of repair's fanout tree
+(``fanout13131``) drove 0.174 pF at 1.10 ns of slew on the estimate, against
+0.140 pF extracted, and took 0.958 ns against 0.784 ns. The weakest buffer
+is now don't-use for every repair but hold repair. Trial channel T4 ran the
+flow of that change, which also has the clock-path transition limit, with
+a table fitted to it; its global route read +0.393 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path family
+     - paths of 500
+     - outside 5%
+     - share of the misses
+     - median error
+     - range
+   * - reset tree from rst_sample_n
+     - 369
+     - 1
+     - 3%
+     - -0.05%
+     - -5.8% to +2.1%
+   * - MAC lanes
+     - 63
+     - 18
+     - 51%
+     - +4.48%
+     - +0.5% to +7.4%
+   * - CIC outputs
+     - 19
+     - 11
+     - 31%
+     - +5.87%
+     - +1.2% to +18.0%
+   * - bank to the state SRAMs' write data
+     - 4
+     - 1
+     - 3%
+     - -3.44%
+     - -6.1% to +4.6%
+   * - NCOs
+     - 10
+     - 3
+     - 9%
+     - -4.80%
+     - -6.0% to -2.1%
+   * - channel bus answer
+     - 1
+     - 0
+     - 0%
+     - -0.87%
+     - -0.9% to -0.9%
+   * - other
+     - 34
+     - 1
+     - 3%
+     - -0.90%
+     - -4.2% to +6.0%
+   * - all
+     - 500
+     - 35
+     - 100%
+     - +0.29%
+     - -6.1% to +18.0%
+
+The mixers went from 24 misses to none. The lanes (18) and the CIC
+outputs (11) hold most of the rest.
 
 Top ports
 ---------

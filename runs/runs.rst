@@ -433,3 +433,13 @@ own global route from the first full pass on.
      - 0
      - antenna passes; kit's stricter deck 8 gates over 220
      - 494 diodes (1,923 in the release)
+   * - `T4, sg13g2_buf_1 for hold repair alone <rc_causes.rst>`_
+     - ``ddc_channel``
+     - 46880ac with the rule, 4 threads
+     - detailed route
+     - +0.393 (global route)
+     - 0
+     - +0.051 (global route)
+     - 0
+     - 0 violations
+     - RC check 35 of 500 outside 5% with its own table (mixers 0, from 24)

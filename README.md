@@ -108,7 +108,10 @@ changes, each shown on trials on copies of the signing run's databases:
   region at the east edge, with the FIFO's read registers fixed under the
   SRAM's pins: trial top placement +0.135 ns, global route -0.189 ns with
   no overflow; `acq_ready` misses in the RC check 0 (78).
-- RC correlation on those trials: 43 of 500 at the channel and 132 at the
+- `sg13g2_buf_1` serves hold repair alone, since repair's fanout trees of
+  it drove long nets at over 1 ns of slew: trial channel global route
+  +0.393 ns, mixer misses in the RC check 0 (24).
+- RC correlation on those trials: 35 of 500 at the channel and 132 at the
   top, against 63 and 254 (`runs/rc_causes.rst`); still open.
 - Clock trees built to `set_max_transition 0.150 -clock_path` in every
   mode, and the clock-slew check reads every clock-network pin
