@@ -443,3 +443,23 @@ own global route from the first full pass on.
      - 0
      - 0 violations
      - RC check 35 of 500 outside 5% with its own table (mixers 0, from 24)
+   * - `rehearsal pass <signoff.rst>`_
+     - ``ddc_channel``
+     - 12ffeb8, clean clone, 8 threads
+     - sign-off: FAIL on the record alone (power 56.52 mW against 61.91)
+     - +0.426
+     - 0
+     - +0.049
+     - 0
+     - 0 markers with density, lvs passes
+     - 727,839 um2 cells, 58.78%; 2,314,729 um of wire
+   * - `rehearsal pass <signoff.rst>`_
+     - ``ddc_top``
+     - 46880ac, channel held, 8 threads
+     - sign-off: FAIL (antenna 1 net, slack, levels, record); own checks 6 of 9
+     - -0.127
+     - -0.127
+     - -0.113 (shift)
+     - 0
+     - 0 markers with density, lvs passes
+     - 382,203 um2 cells, 53.28%; 4,104,488 um of wire

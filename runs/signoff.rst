@@ -1,6 +1,73 @@
 Sign-off runs
 =============
 
+Rehearsal of the flow after release 1.0 (commits 12ffeb8 and 46880ac)
+----------------------------------------------------------------------
+
+``make THREADS=8 signoff`` ran in a clean clone of commit 12ffeb8 from
+16:13 (``/var/cache/s11/pass``; no build, no lock beside it). The channel
+was built by it to GDS by 16:53. The top's placement then read -1.050 ns
+(``access_addr`` to ``access_rdata``, the register read mux spread over
+the die without the global placer's repairs), so the run was stopped in the
+top's detailed routing. At commit 46880ac, where the top keeps those
+repairs, the channel abstract and the top were built again with the
+channel's stages held (``make ... -o build/ddc_channel/10_final.sum``), and
+both sign-off runs and ``make checks`` followed by hand. It is a rehearsal,
+not a signing run, and the channel ran without the rule that keeps
+``sg13g2_buf_1`` for hold repair (commit 5b383c7).
+
+::
+
+    SIGNOFF FAIL ddc_channel (not signed off): 28 passed; failed: record
+    SIGNOFF FAIL ddc_top (not signed off): 26 passed; failed: antenna, slack, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ddc_channel``
+     - ``ddc_top``
+   * - setup, func, slow
+     - +0.426 ns
+     - -0.127 ns (``access_addr[0]`` to the enable of
+       ``u_reg_file.g_band[0].u_gate``)
+   * - hold, worst
+     - +0.049 ns
+     - -0.113 ns, shift at fast (``reg_wdata[15]`` to
+       ``u_reg_port.held_wdata[15]``, -0.053 ns at slow)
+   * - drc with the density rules, lvs
+     - 0 markers, 11 of 11
+     - 0 markers, 11 of 11
+   * - antenna
+     - passes
+     - ``band_time[6]`` on Metal3 at ``hold15154/A``, ratio 249.15
+   * - power, IR drop
+     - 56.52 mW (61.91 in the release), 0.060%
+     - 251.16 mW (274.68), 0.520%
+   * - clock-pin slew, port skew
+     - 60.1 ps, 0.334 ns
+     - 134.2 ps, 0.849 ns
+   * - cell area, utilization, wire
+     - 727,839 um2, 58.78%, 2.315 m
+     - 382,203 um2, 53.28%, 4.104 m
+
+The channel's only failure is the record: its power fell by 9%, outside
+the 2% of ``runs/signoff.csv``. The top's ``levels`` fails because the
+channel's report does. Own checks, 6 of 9: scan, unknown outputs, latency,
+TopMetal2, stage margins and targets (both levels) pass; flat timing fails
+on the top's misses above and on ``func fast`` hold (-0.035 ns); clock slew
+fails at the top (13 pins over 0.150 ns at slow, worst 0.190 ns at
+``ANTENNA_275/A``, a diode that antenna repair put on a clock net after the
+tree was sized); RC correlation reads 101 of 500 at the channel and 131 at
+the top (a table fitted on this build read 95 and 145).
+
+What the next pass needs, from these failures: shift hold at the east
+port region, whose registers now stand beside their pins while the flow
+repairs hold in the functional mode alone; the clock-gate enable at the
+register file; the one net that the ECO's antenna repair left after its
+three rounds (``antenna: 1 nets left``, at a hold buffer's input); diodes kept off clock nets or the tree resized after them;
+and the record renewed from the signing build.
+
 Fourth full pass from a clean checkout (commit e1245a8), the signing run
 ------------------------------------------------------------------------
 

@@ -128,8 +128,14 @@ changes, each shown on trials on copies of the signing run's databases:
   counts no such driver apart; the top's floorplan held to its targets by
   `check_targets.py`, with bad variants; the survivors' proofs run on Z3
   (0 of 3 units failed).
-- A trial full pass of commit 12ffeb8 (`make THREADS=8 signoff` from a
-  clean clone) was started to rehearse the signing run; see Status.
+- A rehearsal of the signing run (`make THREADS=8 signoff` from a clean
+  clone of 12ffeb8, the top built again at 46880ac with the channel held;
+  `runs/signoff.rst`): the channel passes every sign-off check but the
+  record (its power fell from 61.91 to 56.52 mW), with the density rules
+  on. The top fails setup by 0.127 ns at a clock gate's enable, shift hold
+  by 0.113 ns at the register port beside its pins, one antenna net and
+  the record; its drc with density, lvs, clocks, IR and power pass. Own
+  checks 6 of 9.
 
 ## Status
 
@@ -145,10 +151,14 @@ Closed:
 
 Open:
 
-- Release 1.1: one clean `make signoff` of the current flow, the release
-  runs and `make handoff` on that build, the per-layer R and C fitted again
-  on it (`make rc-table`), `runs/signoff.csv` recorded from it, and this
-  README's table from it.
+- Release 1.1: the rehearsal's top failures fixed (shift hold at the east
+  port region, the register file's clock-gate enable, the ECO's last
+  antenna net, diodes on clock nets after the tree is sized), then one
+  clean `make signoff` of the flow, `runs/signoff.csv` recorded from it,
+  the release runs and `make handoff` on that build, and this README's
+  table from it. A table fitted on the rehearsal read 95 and 145 misses
+  against 101 and 131 with the committed one, so the table is not yet
+  refitted.
 - RC correlation, in `signoff/pending` with the trials' best figures and
   the causes by share (`runs/rc_causes.rst`): the mixers' and the stream
   arbiter's paths were not traced, and the sequencer's registers cannot
@@ -191,7 +201,8 @@ levels, synthesizes the top, takes the channel through global placement,
 checks the placed channel for unconstrained endpoints and unmatched
 constraints in both modes, runs `signoff run --early` on both levels, and
 holds the placed channel to the floorplan and scan targets
-(`flow/check_targets.py`) and its bad variants.
+(`flow/check_targets.py`) and its bad variants. `make check-targets` holds
+both levels after `make signoff`.
 
 The flow stages are described in `doc/flow.rst`, for example:
 
