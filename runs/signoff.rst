@@ -61,6 +61,14 @@ fails at the top (13 pins over 0.150 ns at slow, worst 0.190 ns at
 tree was sized); RC correlation reads 101 of 500 at the channel and 131 at
 the top (a table fitted on this build read 95 and 145).
 
+.. image:: ddc_top_rehearsal.png
+   :width: 640
+
+The routed top of the rehearsal (``flow/scripts/picture_routed.py`` on its
+``final.gds``): the east port region is the column at the die's right
+edge, above channel 3, and the wires from it into the die start at its
+registers.
+
 What the next pass needs, from these failures: shift hold at the east
 port region, whose registers now stand beside their pins while the flow
 repairs hold in the functional mode alone; the clock-gate enable at the
