@@ -116,7 +116,8 @@ changes, each shown on trials on copies of the signing run's databases:
 - Clock trees built to `set_max_transition 0.150 -clock_path` in every
   mode, and the clock-slew check reads every clock-network pin
   (`runs/clock_transition.rst`); the release's top fails it (23 pins at
-  slow, worst 0.857 ns), the trial trees meet it.
+  slow, worst 0.857 ns), the trial trees meet it, and the rehearsal's top
+  failed it on diodes that antenna repair put on clock nets.
 - Density fill in both GDS and the kit's density rules on in sign-off:
   drc 0 markers and lvs 11 of 11 at both levels on the release's layouts
   with fill (`runs/density_fill.rst`).
@@ -160,8 +161,9 @@ Open:
   against 101 and 131 with the committed one, so the table is not yet
   refitted.
 - RC correlation, in `signoff/pending` with the trials' best figures and
-  the causes by share (`runs/rc_causes.rst`): the mixers' and the stream
-  arbiter's paths were not traced, and the sequencer's registers cannot
+  the causes by share (`runs/rc_causes.rst`): the lanes' long wires and the
+  CIC outputs at the channel; the stream arbiter's paths were not traced,
+  and the sequencer's registers cannot
   stand at the north edge without an RTL change that registers its event
   decode.
 - Diodes beside the channels' pins: the flow's abstract still gives the
