@@ -351,12 +351,44 @@ Not run
 - ``make test`` (CI), and ``make checks`` apart from
   ``check-cases-handoff``.
 
+Outputs without diffusion
+-------------------------
+
+A second trial left ``ANTENNADIFFAREA`` out at the channel's outputs in
+the flow's abstract (all 159; inputs keep their gate area), so that the
+router's check takes the nets that a channel output drives as unprotected,
+and built the same top again without the diodes beside the channel pins
+(abstract and top from the floorplan on, 4 threads, 16:36 to 19:08). The
+rounds after detailed routing repaired 433, 17 and 3 nets, and the ECO's
+14 and 3, leaving none; the final database holds 691 diodes (1,923 in the
+release, 494 in the trial above), and the final stage read +0.168 ns of
+setup and +0.043 ns of hold. The kit's stricter deck on its GDS (same
+command, 23 minutes) still marks about seven gates over a ratio of 220,
+the worst at 261.6 on Metal3, at top cells just above channel 0 and channel
+3 (y 1,422 to 1,435 um), against 858 with the outputs' diffusion and 202
+on the release. It was not traced which nets these are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - diodes
+     - worst ratio, kit's stricter deck
+   * - release 1.0, diodes beside the channel pins
+     - 1,923
+     - 202.34
+   * - outputs with diffusion, no pin diodes
+     - 494
+     - 858.09
+   * - outputs without diffusion, no pin diodes
+     - 691
+     - 261.6
+
 Decision
 --------
 
 The flow keeps the antenna figures in both abstracts and the hand-off LEF's
 whole-area obstruction. It keeps the diodes beside the channels' pins
 (``place_channel_diodes`` as in release 1.0), since the top built without
-them breaks the stricter deck. Leaving the outputs' diffusion out of the
-flow's abstract, so that the check takes those nets as unprotected, and
-then removing the diodes is the next trial; it was not run.
+them breaks the stricter deck, with or without the outputs' diffusion in
+the flow's abstract.

@@ -166,10 +166,10 @@ Open:
   and the sequencer's registers cannot
   stand at the north edge without an RTL change that registers its event
   decode.
-- Diodes beside the channels' pins: the flow's abstract still gives the
-  channel outputs' diffusion, which the router's check takes as
-  protection on every layer; leaving it out and removing the diodes has
-  not been tried.
+- Diodes beside the channels' pins stay: without them the kit's stricter
+  antenna deck marks gates over a ratio of 220 on the top, 858 with the
+  outputs' diffusion in the flow's abstract and 261.6 without it
+  (`runs/antenna_abstract.rst`); those nets were not traced.
 - Left alone: the mutant survivors' proof covers the coefficient wrapper's
   instance `u_coef0` only.
 
