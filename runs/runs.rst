@@ -463,3 +463,13 @@ own global route from the first full pass on.
      - 0
      - 0 markers with density, lvs passes
      - 382,203 um2 cells, 53.28%; 4,104,488 um of wire
+   * - `antenna figures, outputs without diffusion, no pin diodes <antenna_abstract.rst>`_
+     - ``ddc_top``
+     - f450b70 with antenna figures, 4 threads
+     - final
+     - +0.168 (final stage)
+     - 0
+     - +0.043 (final stage)
+     - 0
+     - router's check 0 nets; kit's stricter deck about 7 gates over 220 (worst 261.6)
+     - 691 diodes
