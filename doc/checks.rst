@@ -411,6 +411,10 @@ ended 0.067 ns apart at sign-off in one group (asynchronous setup).
      - ``ddc_channel``
      - 7319f61
      - Trials: CIC regions and the ECO's new-net estimate, Both together
+   * - second rehearsal
+     - ``ddc_channel``, ``ddc_top``
+     - 1e1fa30
+     - Sign-off runs, Second rehearsal
 
 Three losses are not counted, because their causes have been removed from
 the flow:
@@ -438,8 +442,20 @@ the flow:
   macro sink has a leaf of its own since the clock tree stage builds them
   so (Physical design flow, Clock tree).
 
+One loss is counted in the table and left out of the margins that the
+flow repairs to. The top's ``clk_reg`` setup at placement in the second
+rehearsal lost 1.612 ns (8.903 to 7.291 ns). From the clock tree on, hold
+repair meets the shift mode's earlier inputs at the register port
+(Physical design flow, Clock tree), and on the worst path from
+``reg_req`` its two delay cells read 1.47 ns at slow. Repair at placement
+cannot act on delay that is added later, and the group keeps over 7 ns
+of slack.
+
 ``flow/checks/derive_margins.py`` reads these runs and prints the table
-below, which is generated and is rewritten when a run is added. Its
+below, which is generated and is rewritten when a run is added. The folders
+of the runs before the second rehearsal are no longer kept, so the script
+reads the earlier table with ``--previous`` and keeps each earlier margin
+that is larger than the one that the new runs give, with its reason. Its
 command line is in the run record Stage margins and utilization growth.
 
 .. list-table::
@@ -450,11 +466,11 @@ command line is in the run record Stage margins and utilization growth.
      - hold (ns)
      - reason
    * - ``place``
-     - 0.80
-     - 0.55
-     - Setup 0.694 ns, the clk_sample group of ``ddc_top`` in the first
-       full pass from a clean checkout. Hold 0.436 ns, the asynchronous
-       group of ``ddc_channel`` in the first full pass.
+     - 1.75
+     - 0.60
+     - Setup 1.612 ns, the clk_reg group of ``ddc_top`` in the second
+       rehearsal. Hold 0.457 ns, the asynchronous group of
+       ``ddc_channel`` in the second rehearsal.
    * - ``cts``
      - 0.80
      - 0.40
@@ -469,16 +485,20 @@ command line is in the run record Stage margins and utilization growth.
        group of ``ddc_channel`` in the first full pass.
    * - ``detail_route``
      - 0.55
-     - 0.15
+     - 0.25
      - Setup 0.411 ns, the clk_sample group of ``ddc_channel`` in the
-       first full pass. Hold 0.048 ns, the asynchronous group of
-       ``ddc_channel`` in the first full pass.
+       first full pass. Hold 0.121 ns, the asynchronous group of
+       ``ddc_channel`` in the second rehearsal.
 
 The hold margins of placement, clock tree and global route are set by the
-channel's reset removal paths (``asynchronous``) in the first full pass,
-which had no ECO after detailed routing. The script also prints each
-level's setup margins from that level's runs alone, which are the margins
-that the flow repairs that level to (Physical design flow, Stage margins).
+channel's reset removal paths (``asynchronous``), at placement in the
+second rehearsal and otherwise in the first full pass, which had no ECO
+after detailed routing. The script also prints each level's setup margins
+from that level's runs alone, which are the margins that the flow repairs
+that level to (Physical design flow, Stage margins). From the second
+rehearsal alone they read 0.15, 0.10, 0.15 and 0.10 ns at the channel and
+0.35, 0.10, 0.15 and 0.15 ns at the top, each below the earlier margin,
+which the Makefile keeps.
 The flow repairs hold to 0.05 ns at every stage and does not repair to the
 hold margins: on the channel's clock-tree database of commit 7319f61,
 8,485 of 8,792 hold endpoints had less than 0.40 ns of slack at the fast

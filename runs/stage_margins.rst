@@ -184,6 +184,72 @@ setup reads -1.900 ns (2.32 ns below placement) fails::
 
     FAIL  stage margins case place clk_sample setup: stage 0.420 ns, margin 2.150 ns, sign-off -1.900 ns (floor -1.730 ns)
 
+Second rehearsal
+----------------
+
+The second rehearsal (a clean ``make THREADS=8 signoff`` of commit
+1e1fa30, Sign-off runs, Second rehearsal) failed one row of the check
+with the table above: the top's ``clk_reg`` setup at placement (stage
+8.903 ns, sign-off 7.291 ns, floor 8.103 ns). Its worst path runs from
+``reg_req`` to ``u_reg_port.held_wdata[21]``. From the clock tree on,
+hold repair meets the shift mode's earlier inputs at the register port,
+and on that path its delay cells ``hold18309`` and ``hold18279``
+(``sg13g2_dlygate4sd3_1``) read 0.814 and 0.653 ns at slow in sign-off.
+The placement stage has neither the tree nor that repair.
+
+The folders of the earlier runs are no longer on the build machine, so the
+rehearsal was added with ``--previous`` (earlier margins kept where
+larger), from the working tree of the change::
+
+    python3 flow/checks/derive_margins.py --previous doc/checks.rst \
+      --run rehearsal2 ddc_channel /var/cache/s12/pass_build/ddc_channel /var/cache/s12/pass_build/signoff/ddc_channel/timing \
+      --run rehearsal2 ddc_top /var/cache/s12/pass_build/ddc_top /var/cache/s12/pass_build/signoff/ddc_top/timing
+
+.. list-table:: The rehearsal's worst counted movement (ns)
+   :header-rows: 1
+
+   * - stage, side
+     - channel
+     - top
+   * - place setup
+     - -0.040 (clk_sample)
+     - -1.612 (clk_reg)
+   * - place hold
+     - -0.457 (asynchronous)
+     - -0.033 (clk_sample)
+   * - cts setup
+     - +0.000 (clk_sample)
+     - +0.029 (clk_sample)
+   * - cts hold
+     - -0.090 (asynchronous)
+     - -0.039 (clk_sample)
+   * - global_route setup
+     - -0.021 (asynchronous)
+     - -0.025 (clk_reg)
+   * - global_route hold
+     - -0.072 (asynchronous)
+     - -0.012 (clk_reg)
+   * - detail_route setup
+     - +0.067 (clk_sample)
+     - -0.024 (clk_sample)
+   * - detail_route hold
+     - -0.121 (asynchronous)
+     - -0.001 (asynchronous)
+
+Three margins of the check's table grow: placement setup 0.80 to 1.75 ns,
+placement hold 0.55 to 0.60 ns and detailed-route hold 0.15 to 0.25 ns.
+The ``clk_reg`` loss is left out of the repair margins, since repair at
+placement cannot act on delay that is added later; without it the top's
+placement margin from the rehearsal reads 0.35 ns, and every repair margin
+from the rehearsal is below the one that the Makefile keeps. With the new
+table ``stage_margins.py`` passes 16 of 16 rows at the channel and 28 of 28
+at the top of the rehearsal, which is one of the runs that the margins
+come from. The bad input of ``make check-cases`` (placement 0.420 ns) now
+reads -1.900 ns at sign-off, since -0.900 ns lies within the new
+placement margin::
+
+    FAIL  stage margins case place clk_sample setup: stage 0.420 ns, margin 1.750 ns, sign-off -1.900 ns (floor -1.330 ns)
+
 Starting utilization
 --------------------
 
