@@ -130,7 +130,7 @@ build/$(1)/8_global_route.sum: build/$(1)/7_cts.sum FORCE
 		ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) $$($(1)_SETUP_MARGINS)
 build/$(1)/8_global_route.odb: build/$(1)/8_global_route.sum build/$(1)/7_cts.odb
 	$$($(1)_OPENROAD) -log build/$(1)/8_global_route.log $(SCRIPTS)/global_route.tcl
-	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/8_global_route.log
+	$(PYTHON) $(SCRIPTS)/check_log.py --allow RSZ-0074 build/$(1)/8_global_route.log
 
 build/$(1)/9_detail_route.sum: build/$(1)/8_global_route.sum FORCE
 	@$(STAMP) $$@ build/$(1)/8_global_route.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/detail_route.tcl
@@ -145,7 +145,7 @@ build/$(1)/9_eco.odb: build/$(1)/9_eco.sum build/$(1)/9_detail_route.odb
 	$$($(1)_OPENROAD) -log build/$(1)/9_eco_extract.log $(SCRIPTS)/eco_extract.tcl
 	$(PYTHON) $(SCRIPTS)/check_log.py build/$(1)/9_eco_extract.log
 	$$($(1)_OPENROAD) -log build/$(1)/9_eco.log $(SCRIPTS)/eco.tcl
-	$(PYTHON) $(SCRIPTS)/check_log.py --allow DRT-1010 build/$(1)/9_eco.log
+	$(PYTHON) $(SCRIPTS)/check_log.py --allow DRT-1010 --allow RSZ-0074 build/$(1)/9_eco.log
 
 build/$(1)/10_final.sum: build/$(1)/9_eco.sum FORCE
 	@$(STAMP) $$@ build/$(1)/9_eco.sum $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/corner_spef.tcl $(SCRIPTS)/gds.py $(SCRIPTS)/fill.py $$($(1)_OWN) $(4)

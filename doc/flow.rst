@@ -989,6 +989,14 @@ clock tree, between a pin and its buffer. One stood 155 um from its pin
 over SRAM row A (``cfg_freq0[13]``), and the bare wire up to it broke the
 antenna rule at Metal3 (ratio 313.53 against 200), which six diodes did not
 mend.
+
+With global routes loaded, at the global-route stage and in the ECO, setup
+repair's rebuffering builds a net's tree from its routes, and the resizer
+stops the session where a route misses one of the net's pins (RSZ-0074).
+In the ECO of a trial channel it stopped so on a reset-tree net
+(``reset_tree_190_net``, runs/rehearsal_fixes.rst). ``repair_setup`` then
+runs the repair again without rebuffering (``-skip_buffering``), and the
+log checks of those two stages let RSZ-0074 through.
 The channels' ``scan_out`` paths at the top are bounded with
 ``-ignore_clock_latency``. Once the clock is propagated, sign-off still
 counts the channel's insertion delay into them, because the channel's
@@ -1137,20 +1145,28 @@ clock-path limit on its own. Once the tree is complete,
 ``repair_clock_slew`` works to a target of 90% of the limit
 (0.135 ns), the reserve that electrical repair keeps at the channel, on
 the placement estimate at slow. A tree buffer that drives a net over the
-target is sized up. Nets whose driver is already the largest buffer, or a
-clock gate (``sg13g2_slgcp_1`` comes in one size), are left as they are
-and listed in the log (``clock slew:``). Loads are not sized down to unload
-such a net: on the channel of the second rehearsal (Records,
-runs/signoff.rst) that step put an ``sg13g2_buf_4`` spine buffer and an
-``sg13g2_buf_2`` leaf on the way to ``u_coef0.we``, which sign-off read
-0.599 ns after the mean of the port registers against its limit of 0.5 ns.
-Without it, a trial channel from that pass's placement met sign-off's
-clock checks (port skew within 0.5 ns, setup +0.404 ns, hold +0.011 ns),
-and 12 clock pins stayed over the limit at slow, up to 0.213 ns, all at
-spine buffers on tree nets that cross an SRAM row
-(runs/rehearsal_fixes.rst). The procedures are in ``repair.tcl``, since
-the ECO runs them again on the extraction (see `ECO on the routed
-database`_).
+target is sized up. A net whose driver is already the largest buffer gets
+a repeater (``sg13g2_buf_16``, ``split_clock_net``) ahead of its far
+loads, those more than half as far from the driver as the farthest. The
+repeater is placed halfway along the way to their centre, along the
+driver's row first, or north or south first where the other way would put
+it on an SRAM. A net whose loads all lie within 250 um of its driver is
+left, as are the nets of clock gates (``sg13g2_slgcp_1`` comes in one
+size), and what stays over the target is listed in the log
+(``clock slew:``). At the channel the repeaters go on the tree nets to the
+spine buffers that ``lift_late_branches`` has raised, where one
+``sg13g2_buf_16`` drove up to four spine buffers over 600 to 800 um of
+wire. Those inputs read up to 0.341 ns on the estimate at this stage and
+0.213 ns on the final extraction at slow, on a trial channel from the
+second rehearsal's placement (runs/rehearsal_fixes.rst).
+
+Loads are not sized down to unload a net: on the channel of the second
+rehearsal (Records, runs/signoff.rst) that step put an ``sg13g2_buf_4``
+spine buffer and an ``sg13g2_buf_2`` leaf on the way to ``u_coef0.we``,
+which sign-off read 0.599 ns after the mean of the port registers against
+its limit of 0.5 ns. The procedures are in ``repair.tcl``, since the ECO
+runs the sizing again on the extraction (see `ECO on the routed
+database`_). The ECO places no repeaters.
 
 Port budgets count from the mean arrival of the built tree, so the SDC is
 read again with ``::clock_tree_built`` set to 1 before repair, which gives
