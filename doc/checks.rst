@@ -760,6 +760,26 @@ it. The proof does not show that the top keeps the rule. Without the rule,
 a register read issued while a coefficient write is outstanding makes the
 channel answer with the written word.
 
+Flow commands
+-------------
+
+``flow/checks/tcl_commands.tcl`` runs in OpenROAD on every Tcl file that
+OpenROAD runs or sources in the flow. These are ``flow/scripts/*.tcl``
+except ``synth.tcl``, ``flow/handoff/*.tcl``, the SDCs, and the checks
+that are OpenROAD sessions (``flat_timing.tcl`` runs in OpenSTA, and
+``clock_slew.tcl`` and ``rc_correlation.tcl`` in tclsh). Each file is split
+into commands as Tcl parses it, down through the bodies of procs and
+control commands and every command substitution. The first word of each
+command must name a Tcl or OpenROAD command of the session, a proc or
+``rename`` target in those files, or a proc of sign-off's ``sdc.tcl``. A
+name that holds a substitution is counted as dynamic and is not checked.
+The check fails on an undefined name, an incomplete command or a missing
+file, and when it reads no file. Note that a proc counts wherever it is
+defined, so a call from a script that does not source the proc's file
+passes. CI runs it as ``make test-flow-commands``, which needs no build.
+``TCL_FILES`` points it at other files, which is how the bad cases in
+``tests/cases/checks/tcl_commands/`` are run.
+
 Bad inputs
 ----------
 
@@ -806,6 +826,12 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
    * - stage margins
      - ``stage_margins/``, a sign-off report 1.32 ns worse than placement
      - the group fails
+   * - flow commands
+     - ``tcl_commands/bad.tcl``, undefined procs called in a ``foreach``
+       body and in a command substitution; ``unclosed.tcl``, a proc
+       without its closing brace (its twin ``good.tcl``, whose data lists
+       name no commands, must pass)
+     - two undefined commands; an incomplete command
    * - FIFO clocked no later than its read registers (the flow's
        ``check_fifo_clock``, run at every timing report of the top from the
        clock tree on)

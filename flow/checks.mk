@@ -113,6 +113,7 @@ CASES := tests/cases/checks
 CASES_OUT := $(CHECKS_OUT)/cases
 must_fail = if $(1); then echo "FAIL  case $(2) passed, but must fail"; exit 1; else echo "PASS  case $(2) failed, as it must"; fi
 must_pass = if $(1); then echo "PASS  case $(2) passed"; else echo "FAIL  case $(2) failed, but must pass"; exit 1; fi
+TCL_COMMANDS = $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/tcl_commands.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ddc_top.json"))["files"]))')
 
 check-cases:
@@ -191,6 +192,9 @@ check-cases:
 		$(CASES)/fifo_clock_late.tcl,FIFO clocked after its read registers)
 	@$(call must_fail,python3 flow/checks/stage_margins.py --level case --stage place=$(CASES)/stage_margins/place \
 		--final $(CASES)/stage_margins/final,stage margins)
+	@$(call must_pass,TCL_FILES=$(CASES)/tcl_commands/good.tcl $(TCL_COMMANDS),tcl commands of good.tcl)
+	@$(call must_fail,TCL_FILES=$(CASES)/tcl_commands/bad.tcl $(TCL_COMMANDS),tcl commands with undefined calls in bad.tcl)
+	@$(call must_fail,TCL_FILES=$(CASES)/tcl_commands/unclosed.tcl $(TCL_COMMANDS),tcl commands of unclosed.tcl)
 	$(MAKE) --no-print-directory check-cases-handoff
 	python3 $(CASES)/rc_scaled_table.py --table $(KIT)/rc_ddc_channel_slow.tcl --scale 1.2 --out $(CASES_OUT)/rc_scaled/rc_slow.tcl
 	@$(call must_fail,LEVEL=ddc_channel KIT=$(KIT) SDC=flow/sdc/ddc_channel_func.sdc ODB=build/ddc_channel/final.odb \

@@ -10,7 +10,7 @@ comma := ,
 # line and branch coverage of both benches
 CI_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
-CI_STEPS := tools bench-channel bench-top synth-top place timing-func timing-shift early-channel early-top \
+CI_STEPS := tools flow-commands bench-channel bench-top synth-top place timing-func timing-shift early-channel early-top \
 	targets target-cases
 
 .PHONY: test $(addprefix test-,$(CI_STEPS))
@@ -31,6 +31,10 @@ test-tools:
 	@for tool in $(CI_TOOLS); do command -v $$tool || { echo "missing tool: $$tool"; exit 1; }; done
 	test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "missing kit: PDK_ROOT=$(PDK_ROOT)"; exit 1; }
 	test -d "$(FLOW_HOME)/platforms/ihp-sg13g2" || { echo "missing platform: FLOW_HOME=$(FLOW_HOME)"; exit 1; }
+
+# every command called in the flow's OpenROAD scripts and SDCs must exist (no build needed)
+test-flow-commands:
+	$(OPENROAD) -no_init -no_splash -threads 2 -exit flow/checks/tcl_commands.tcl
 
 # sources and benches
 test-bench-channel:

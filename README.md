@@ -229,8 +229,9 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, synthesizes the top, takes the channel through global placement,
+It checks that every command that the flow's OpenROAD scripts and
+constraints call exists (`flow/checks/tcl_commands.tcl`), runs `signoff
+run --only lock,design,bench,coverage,mutants` at both levels, synthesizes the top, takes the channel through global placement,
 checks the placed channel for unconstrained endpoints and unmatched
 constraints in both modes, runs `signoff run --early` on both levels, and
 holds the placed channel to the floorplan and scan targets
