@@ -200,3 +200,70 @@ so it was stopped there. The sizing of loads is taken out of the flow
 (commit 6b4054d); the tree nets that cross an SRAM row through the
 spine stay over the clock-path limit, which needs a change to how the tree
 reaches the spine.
+
+Clock repeaters at the spine
+----------------------------
+
+On that trial's tree stage the placement estimate read the spine buffers'
+inputs higher still, up to 0.341 ns at slow (``spine_buffer_139/A``), and
+``repair_clock_slew`` listed ten nets as left over the target. Each was a
+net to which ``lift_late_branches`` had moved spine buffers: one
+``sg13g2_buf_16`` drove up to four spine buffers and two tree buffers over
+600 to 800 um (``clknet_5_6_0_clk_sample_regs``, 0.19 pF of wire on the
+final extraction). The driver could not grow, and loads are no longer
+sized down, so nothing was done. Since commit 45880d5 such a net gets a
+repeater ahead of its far loads (Physical design flow, Clock tree).
+
+Trial channel from the second rehearsal's placement, 6 threads
+(``/var/cache/s13/t2``), commit 45880d5's flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without repeaters (previous trial)
+     - with repeaters
+   * - repeaters placed at the tree stage
+     - 0
+     - 10
+   * - worst clock-pin estimate at the tree stage, slow
+     - 0.341 ns
+     - 0.147 ns (a clock gate's net, not repeated)
+   * - own clock-slew check, slow, func and shift
+     - 12 pins over, worst 0.2127 ns
+     - 0 over, worst 0.1392 ns (``clkbuf_0_g_config[1].config_clk/A``)
+   * - sign-off port skew, func slow
+     - 0.455 ns
+     - 0.482 ns (``u_coef0.we``, limit 0.5)
+   * - sign-off clock-pin slew, typical
+     - 86.3 ps
+     - 63.8 ps
+   * - sign-off setup, hold
+     - +0.404, +0.011 ns
+     - +0.410, +0.012 ns
+
+``signoff run signoff/ddc_channel.toml --only clocks,slack`` passed both
+checks. Port skew has 0.018 ns to spare: ``u_coef0.we``'s clock runs from
+the tree's south half east to the spine, across the coefficient row and
+back west 600 um, through two of the new repeaters (2.736 ns at slow
+against a mean of 2.254 ns over the 2,886 port registers). A first attempt split nets
+down to 100 um and put one lifted branch behind six repeaters, so the
+bound is 250 um.
+
+The trial's first ECO stopped in setup repair with RSZ-0074 (``Failed to
+build tree from global routes for pin 'reset_tree_190/X' and net
+'reset_tree_190_net'``), after seven RSZ-0075 warnings on other nets. The
+net's guides in the routed database join all three of its pins. Setup
+repair now runs again without rebuffering when the resizer stops so
+(commit 45880d5). On the same database the second run of the ECO logged
+the stop, repaired the remaining 3 endpoints by sizing and pin swaps
+(RSZ-0062, the repair margin of 0.55 ns is not met) and went on; the
+final stage read setup +0.528 ns and hold +0.014 ns.
+
+A clean ``make THREADS=8 signoff`` of commit 095202c (``/var/cache/s13/base``)
+stopped at the top's tree stage with ``invalid command name
+"resize_clock_cell"``: commit 6b4054d had deleted the procedure along with
+the sizing of loads, and the channels of earlier runs had needed no
+resizing at the top. It is restored in 45880d5, and CI now checks every
+command that the flow's OpenROAD scripts call (Project checks, Flow
+commands).
