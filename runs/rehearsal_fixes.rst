@@ -267,3 +267,72 @@ the sizing of loads, and the channels of earlier runs had needed no
 resizing at the top. It is restored in 45880d5, and CI now checks every
 command that the flow's OpenROAD scripts call (Project checks, Flow
 commands).
+
+Hold at the sequencer inputs
+----------------------------
+
+A trial top of commit 45880d5 on the channel of the clean pass of
+095202c, from that pass's placement at 4 threads (``/var/cache/s13/t3``),
+met setup (+0.518 ns) and failed sign-off's hold at the fast corner by
+0.031 ns on one endpoint, ``seq_event[33]`` to
+``u_seq_if.event_word[33]`` (shift -0.024 ns). Its final stage had read
+-0.001 ns on the same endpoint after the ECO had repaired hold to
++0.050 ns. The input's budget counts from the register that
+``at_mean_arrival`` takes as nearest the tree's mean arrival, and the flow
+reads the constraints before any parasitics, so the ECO and the final
+stage each took a register that the extraction does not (at the third
+rehearsal's top, ``u_reg_port.req_synced`` against
+``u_reg_port.rdata_held[10]``).
+
+The third rehearsal's top read -0.001 ns at its final stage on the
+neighbouring ``event_word[34]`` and +0.033 ns at sign-off. Its ECO and
+final stage, run again with the constraints read once more after the
+extraction (commit 43e9bac, ``/var/cache/s13/t4``), repaired the same 54
+hold endpoints with the same 4 buffers, and the final stage then read
++0.031 ns. The change is kept out of the third rehearsal's flow (reverted
+in 6557ffc) and goes into the next clean pass.
+
+Clock repeaters in the ECO
+--------------------------
+
+The third rehearsal's top failed the own clock-slew check on one pin,
+``clkbuf_leaf_123_clk_sample_regs/A`` (0.1909 ns at slow, 0.1512 ns at
+typical). Its net, ``clknet_6_30_0_clk_sample_regs``, runs from an
+``sg13g2_buf_16`` at (2754, 2099) above the output FIFO (2270.9 to
+3055.4 um by 1799.3 to 1990.6 um) to the leaf at (2717, 1759) below it,
+and is routed round the FIFO. The tree stage's estimate had it under the
+target; the ECO read 0.190 ns and could only size drivers.
+
+Trial ECO and final stage on that pass's detailed route, 4 threads
+(``/var/cache/s13/t5``), with the ECO placing repeaters as the tree stage
+does and a repeater whose two points fall on a macro standing beside the
+macro's nearer side (the flow after 6557ffc). A first try without the
+second rule placed no repeater on that net, since both points lay on the
+FIFO. With it:
+
+::
+
+    clock slew: repeater on clknet_6_30_0_clk_sample_regs ahead of 1 of 4 loads at (3070.4, 1947.8), farthest 377 um
+    clock slew: repeater on net17417 ahead of 1 of 1 loads at (2841.9, 2030.9), farthest 543 um
+    clock slew: 1 buffers resized, 2 repeaters, target 0.135 ns at slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third rehearsal
+     - trial
+   * - own clock-slew check, slow
+     - 1 pin over, 0.1909 ns
+     - 0 over, worst 0.1300 ns
+   * - sign-off slack (setup, hold)
+     - +0.614, +0.033 ns
+     - +0.613, +0.028 ns
+   * - sign-off clocks
+     - pass
+     - pass (13 of 13)
+   * - final stage hold
+     - -0.001 ns
+     - +0.004 ns
+
+Only ``slack`` and ``clocks`` of sign-off ran on the trial.

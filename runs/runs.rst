@@ -533,3 +533,63 @@ own global route from the first full pass on.
      - 0
      -
      -
+   * - `clean pass of 095202c <rehearsal_fixes.rst>`_
+     - both
+     - 095202c, 8 threads
+     - the top's tree stage: stopped (``resize_clock_cell`` deleted)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `channel, clock repeaters <rehearsal_fixes.rst>`_
+     - ``ddc_channel``
+     - 45880d5, from the second rehearsal's placement, 6 threads
+     - sign-off clocks and slack pass (port skew 0.482 ns); own clock slew passes (0.139 ns)
+     - +0.410
+     - 0
+     - +0.012
+     - 0
+     -
+     - 10 clock repeaters
+   * - `top on 095202c's channel <rehearsal_fixes.rst>`_
+     - ``ddc_top``
+     - 45880d5, from 095202c's placement, 4 threads
+     - sign-off slack: FAIL (hold -0.031 ns at fast, ``seq_event[33]``); clocks pass
+     - +0.518
+     - 0
+     - -0.031
+     - 0
+     -
+     -
+   * - `third rehearsal, clean pass <signoff.rst>`_
+     - ``ddc_channel``
+     - 95ea678, 8 threads
+     - sign-off: FAIL (record only); own checks 7 of 9
+     - +0.410
+     - 0
+     - +0.012
+     - 0
+     - 0 markers with density, lvs passes
+     - 736,532 um2 cells; 2,354,920 um of wire
+   * - `third rehearsal, clean pass <signoff.rst>`_
+     - ``ddc_top``
+     - 95ea678, 8 threads
+     - sign-off: FAIL (levels, record only); own clock slew fails on one pin
+     - +0.614
+     - 0
+     - +0.033 (every mode)
+     - 0
+     - 0 markers with density, lvs passes
+     - 440,749 um2 cells; 4,021,989 um of wire
+   * - `top, constraints read after the extraction <rehearsal_fixes.rst>`_
+     - ``ddc_top``
+     - 43e9bac, ECO and final from the third rehearsal's detailed route, 6 threads
+     - final stage: hold +0.031 ns (-0.001 without)
+     - +0.614
+     - 0
+     - +0.031
+     - 0
+     -
+     -

@@ -91,11 +91,13 @@ Known limitations of the release:
 ## Since release 1.0
 
 The commits after the release prepare release 1.1. Release 1.1 needs one
-clean `make signoff` of the current flow with both levels at SIGNOFF PASS,
-`signoff run --release` and `make handoff` on that build. Two rehearsals of
-that pass ran and neither passed at both levels, so the release and its
-figures above stand. The
-changes, each shown on trials on copies of the signing run's databases:
+clean `make signoff` of the current flow with both levels at SIGNOFF PASS
+and every own check passing but RC correlation, then `signoff run
+--release` and `make handoff` on that build. The third rehearsal (below)
+signs both levels off and misses one own check on a single clock pin, so
+release 1.1 is not yet tagged and the release and its figures above stand.
+The changes, each shown on trials on copies of the signing run's
+databases:
 
 - Sample reset built as a designed tree at both levels (`reset_tree.tcl`,
   `flow/cells/reset_tree.txt`). Trial channel: the reset paths read none
@@ -155,6 +157,33 @@ changes, each shown on trials on copies of the signing run's databases:
   1.0), and one stage-margin row fails (the top's `clk_reg` setup at
   placement, 7.291 ns at sign-off).
 
+- The channel's clock tree nets that reach the east spine get repeaters
+  where their driver is already the largest buffer (`split_clock_net`,
+  commit 45880d5): the own clock-slew check at the channel passes (worst
+  0.139 ns at slow against 0.150, 12 pins over before), and sign-off's
+  port skew reads 0.482 ns against its limit of 0.5
+  (`runs/rehearsal_fixes.rst`). The same commit restores
+  `resize_clock_cell`, which 6b4054d had deleted (a clean pass of 095202c
+  stopped on it at the top), and runs setup repair again without
+  rebuffering where the resizer stops on RSZ-0074, as the channel's ECO
+  did on a reset-tree net. CI now checks that every command that the
+  flow's OpenROAD scripts call exists.
+- Stage margins: the second rehearsal is counted, so the placement setup
+  margin of the check's table is 1.75 ns (the top's `clk_reg` paths lose
+  1.612 ns to the shift-hold delay cells added from the clock tree on) and
+  the hold margins of placement and detailed route are 0.60 and 0.25 ns
+  (Project checks, Stage margins). The repair margins are unchanged.
+- Third rehearsal, a clean `make THREADS=8 signoff` of 95ea678, 02:20 to
+  05:18 on 28 December (`runs/signoff.rst`): the channel failed only the
+  record and the top only `levels` and the record. After `signoff run
+  --record` at both levels, `signoff run --release` on that build gave
+  SIGNOFF PASS at both levels (30 and 31 passed). Setup +0.410 and +0.614 ns, hold +0.012 and
+  +0.033 ns, drc with density 0 markers and lvs 11 of 11 at both levels,
+  57.13 and 254.60 mW. Own checks 7 of 9: the top fails the clock-slew
+  check on one of 4,292 clock pins (0.191 ns at slow, a leaf whose net
+  runs round the output FIFO), and RC correlation reads 24 and 63 of 500
+  (25 and 72 on the second rehearsal).
+
 ## Status
 
 Closed:
@@ -170,33 +199,31 @@ Closed:
   register file's clock-gate enable, the ECO's antenna net, clock pins
   over the limit after diodes): each passes on the second rehearsal's top,
   whose sign-off fails only on the channel's report and the record.
+- The second rehearsal's channel failures (port skew, clock pins over the
+  limit at the spine) and the stage-margin row for the top's `clk_reg`
+  setup: each passes on the third rehearsal.
 
 Open:
 
-- Release 1.1. The second rehearsal's channel fails sign-off's port skew
-  and the own clock-slew check. Both come from the channel's clock tree
-  where its nets cross an SRAM row through the east spine: the slew repair
-  could only size the loads of such a net down, which made one branch 0.6
-  ns late. Since 6b4054d it no longer does; a trial channel from that
-  pass's placement then met sign-off's clock checks with 0.045 ns to spare
-  on port skew, and 12 clock pins at spine buffers stayed over the
-  clock-path limit (up to 0.213 ns at slow, `runs/rehearsal_fixes.rst`),
-  which needs a change to how the tree reaches the spine.
-  Then one clean `make signoff`, `runs/signoff.csv` recorded from it (its
-  power, wire length, and the top's cell area moved), `signoff run
-  --release` and `make handoff` on that build, and this README's table.
-  The RC table is not refitted (a fit on the first rehearsal read 95 and
-  145 misses against 101 and 131 with the committed one).
-- The top's stage-margin row for `clk_reg` setup at placement fails on the
-  second rehearsal (stage 8.903 ns, sign-off 7.291 ns, floor 8.103 ns):
-  the shift-hold delay cells on the register port's inputs come after
-  placement. The margin table does not yet allow for them.
-- RC correlation, in `signoff/pending` with the second rehearsal's
-  figures (25 of 500 at the channel, 72 at the top) and the causes by
-  share: the lanes' long wires and the CIC outputs at the channel; the FIFO
-  read data and the sequencer's port nets at the top, whose registers
-  cannot stand at the north edge without an RTL change that registers its
-  event decode.
+- Release 1.1. The third rehearsal's top misses the clock-path limit on
+  one clock pin (`clkbuf_leaf_123_clk_sample_regs/A`, 0.191 ns at slow):
+  its net crosses the output FIFO, which the tree stage's estimate does not
+  see, and the ECO sized clock drivers only. The flow after 6557ffc lets the
+  ECO place clock repeaters too, beside a macro where the net crosses one
+  (a trial ECO on that top passed the check, worst 0.130 ns, and sign-off's
+  slack and clocks, `runs/rehearsal_fixes.rst`); then one clean `make
+  signoff`, `signoff run --release`, `make handoff`,
+  the integration notes' figures and this README's table. The constraints
+  are then also read again after the extraction in the ECO and the final
+  stage (commit 43e9bac, kept out of the third rehearsal): the top's final
+  stage read -0.001 ns of hold where sign-off read +0.033 ns, because the
+  ports' reference register was taken with no parasitics.
+- RC correlation, in `signoff/pending` with the third rehearsal's
+  figures (24 of 500 at the channel, 63 at the top) and the causes by
+  share: the lanes' long wires, the CIC outputs and the bank's write data
+  at the channel; the FIFO read data and the sequencer's port nets at the
+  top, whose registers cannot stand at the north edge without an RTL
+  change that registers its event decode.
 - Diodes beside the channels' pins stay: without them the kit's stricter
   antenna deck marks gates over a ratio of 220 on the top, 858 with the
   outputs' diffusion in the flow's abstract and 261.6 without it
