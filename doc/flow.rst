@@ -1165,8 +1165,14 @@ rehearsal (Records, runs/signoff.rst) that step put an ``sg13g2_buf_4``
 spine buffer and an ``sg13g2_buf_2`` leaf on the way to ``u_coef0.we``,
 which sign-off read 0.599 ns after the mean of the port registers against
 its limit of 0.5 ns. The procedures are in ``repair.tcl``, since the ECO
-runs the sizing again on the extraction (see `ECO on the routed
-database`_). The ECO places no repeaters.
+runs them again on the extraction (see `ECO on the routed database`_).
+
+A net that crosses a macro is routed round it, and where both of the
+repeater's points fall on one, the repeater stands 5 um outside the
+macro's halo on its nearer side, at the same height. At the third
+rehearsal's top a leaf net ran 340 um from its driver above the output
+FIFO to a leaf below it; the tree stage's estimate had it under the target,
+and routed round the FIFO it read 0.191 ns at slow.
 
 Port budgets count from the mean arrival of the built tree, so the SDC is
 read again with ``::clock_tree_built`` set to 1 before repair, which gives
@@ -1300,7 +1306,10 @@ top a leaf net with eight diodes read 0.190 ns at its registers against the
 limit of 0.150 ns. There the cells are swapped in the database, because the
 resizer's repairs stop on a database changed outside them (EST-0104), which
 is also why the sizing comes after them. As at the tree stage, only
-drivers grow. Cells that kept their master are locked around
+drivers grow, and a net whose driver is already the largest buffer gets a
+repeater (``insert_buffer``, a command of the resizer). On the third
+rehearsal's detailed route the ECO put one beside the output FIFO on the
+leaf net above (runs/rehearsal_fixes.rst). Cells that kept their master are locked around
 legalisation, so only new and resized cells move, and get their status
 back after it. The wires of every net on a new or resized cell, of every
 new net, and of every net on an SRAM pin or a port are taken up: the
