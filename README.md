@@ -208,16 +208,18 @@ Open:
 - Release 1.1. The third rehearsal's top misses the clock-path limit on
   one clock pin (`clkbuf_leaf_123_clk_sample_regs/A`, 0.191 ns at slow):
   its net crosses the output FIFO, which the tree stage's estimate does not
-  see, and the ECO sized clock drivers only. The flow after 6557ffc lets the
-  ECO place clock repeaters too, beside a macro where the net crosses one
-  (a trial ECO on that top passed the check, worst 0.130 ns, and sign-off's
-  slack and clocks, `runs/rehearsal_fixes.rst`); then one clean `make
-  signoff`, `signoff run --release`, `make handoff`,
-  the integration notes' figures and this README's table. The constraints
-  are then also read again after the extraction in the ECO and the final
-  stage (commit 43e9bac, kept out of the third rehearsal): the top's final
-  stage read -0.001 ns of hold where sign-off read +0.033 ns, because the
-  ports' reference register was taken with no parasitics.
+  see, and the ECO sized clock drivers only. Since commit 92a0793 the ECO
+  places clock repeaters too, beside a macro where the net crosses one (a
+  trial ECO on that top passed the check, worst 0.130 ns, and sign-off's
+  slack and clocks, `runs/rehearsal_fixes.rst`). Since afb406e the ECO and
+  the final stage also read the constraints again after the extraction:
+  the top's final stage read -0.001 ns of hold where sign-off read +0.033
+  ns, because the ports' reference register was taken with no parasitics.
+  Neither change has had a clean pass yet. Release 1.1 then needs one
+  clean `make signoff`, `signoff run --record` and `--release`, `make
+  handoff`, the integration notes' figures and this README's table. The
+  channel's port skew has 0.018 ns to spare (0.482 ns at `u_coef0.we`,
+  whose clock crosses the coefficient row through the spine).
 - RC correlation, in `signoff/pending` with the third rehearsal's
   figures (24 of 500 at the channel, 63 at the top) and the causes by
   share: the lanes' long wires, the CIC outputs and the bank's write data
