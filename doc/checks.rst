@@ -415,6 +415,10 @@ ended 0.067 ns apart at sign-off in one group (asynchronous setup).
      - ``ddc_channel``, ``ddc_top``
      - 1e1fa30
      - Sign-off runs, Second rehearsal
+   * - fourth rehearsal
+     - ``ddc_channel``, ``ddc_top``
+     - d1f0fd6
+     - Sign-off runs, Fourth rehearsal
 
 Three losses are not counted, because their causes have been removed from
 the flow:
@@ -449,7 +453,11 @@ repair meets the shift mode's earlier inputs at the register port
 (Physical design flow, Clock tree), and on the worst path from
 ``reg_req`` its two delay cells read 1.47 ns at slow. Repair at placement
 cannot act on delay that is added later, and the group keeps over 7 ns
-of slack.
+of slack. The fourth rehearsal lost 2.320 ns in the same group at
+placement (9.072 to 6.752 ns) for the same cause: on its worst path from
+``reg_req`` three delay cells read 2.18 ns at slow. That loss sets the
+placement setup margin of the table and is left out of the repair
+margins as well.
 
 ``flow/checks/derive_margins.py`` reads these runs and prints the table
 below, which is generated and is rewritten when a run is added. The folders
@@ -466,9 +474,9 @@ command line is in the run record Stage margins and utilization growth.
      - hold (ns)
      - reason
    * - ``place``
-     - 1.75
+     - 2.45
      - 0.60
-     - Setup 1.612 ns, the clk_reg group of ``ddc_top`` in the second
+     - Setup 2.320 ns, the clk_reg group of ``ddc_top`` in the fourth
        rehearsal. Hold 0.457 ns, the asynchronous group of
        ``ddc_channel`` in the second rehearsal.
    * - ``cts``
@@ -497,8 +505,10 @@ after detailed routing. The script also prints each level's setup margins
 from that level's runs alone, which are the margins that the flow repairs
 that level to (Physical design flow, Stage margins). From the second
 rehearsal alone they read 0.15, 0.10, 0.15 and 0.10 ns at the channel and
-0.35, 0.10, 0.15 and 0.15 ns at the top, each below the earlier margin,
-which the Makefile keeps.
+0.35, 0.10, 0.15 and 0.15 ns at the top, and from the fourth rehearsal
+alone 0.20, 0.15, 0.10 and 0.15 ns at the channel and 0.25, 0.45, 0.75
+and 0.15 ns at the top, each below the earlier margin, which the Makefile
+keeps.
 The flow repairs hold to 0.05 ns at every stage and does not repair to the
 hold margins: on the channel's clock-tree database of commit 7319f61,
 8,485 of 8,792 hold endpoints had less than 0.40 ns of slack at the fast

@@ -593,3 +593,23 @@ own global route from the first full pass on.
      - 0
      -
      -
+   * - `fourth rehearsal, clean pass <signoff.rst>`_
+     - ``ddc_channel``
+     - d1f0fd6, 8 threads
+     - sign-off: PASS (29 passed); own checks 7 of 9 with the earlier margin table
+     - +0.411
+     - 0
+     - +0.015
+     - 0
+     - 0 markers with density, lvs passes
+     - 736,626 um2 cells; 2,355,087 um of wire
+   * - `fourth rehearsal, clean pass <signoff.rst>`_
+     - ``ddc_top``
+     - d1f0fd6, 8 threads
+     - sign-off: FAIL (record only: setup 0.257 against 0.614 recorded)
+     - +0.257
+     - 0
+     - +0.037 (every mode)
+     - 0
+     - 0 markers with density, lvs passes
+     - 440,244 um2 cells; 4,014,712 um of wire

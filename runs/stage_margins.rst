@@ -386,3 +386,67 @@ No flow ran with the new margins, so what they cost in area and run time
 is not known. ``make check-cases`` and CI were not run. The targets
 checker holds the channel only, and the top's starting utilization above
 comes from ``utilization_growth.py``.
+
+Fourth rehearsal
+----------------
+
+The fourth rehearsal (a clean ``make THREADS=8 signoff`` of commit
+d1f0fd6, Sign-off runs, Fourth rehearsal) failed one row of the check
+with the table above, the same row as the second rehearsal: the top's
+``clk_reg`` setup at placement (stage 9.072 ns, sign-off 6.752 ns, floor
+7.322 ns). Its worst path at sign-off runs from ``reg_req`` to
+``u_reg_port.held_wdata[4]``, and the delay cells of the shift-mode hold
+repair on it, ``hold17941``, ``hold17666`` and ``hold17648``
+(``sg13g2_dlygate4sd3_1``), read 0.680, 0.847 and 0.649 ns at slow. The
+placement stage's worst path of the group, to
+``u_reg_port.held_wdata[15]``, has none of them. The loss is left out of
+the repair margins, as the second rehearsal's is.
+
+The rehearsal was added with ``--previous``, from the working tree of
+the change::
+
+    python3 flow/checks/derive_margins.py --previous doc/checks.rst --detail \
+      --run rehearsal4 ddc_channel /var/cache/s14/pass_build/ddc_channel /var/cache/s14/pass_build/signoff/ddc_channel/timing \
+      --run rehearsal4 ddc_top /var/cache/s14/pass_build/ddc_top /var/cache/s14/pass_build/signoff/ddc_top/timing
+
+.. list-table:: The fourth rehearsal's worst counted movement (ns)
+   :header-rows: 1
+
+   * - stage, side
+     - channel
+     - top
+   * - place setup
+     - -0.063 (clk_sample)
+     - -2.320 (clk_reg)
+   * - place hold
+     - -0.443 (asynchronous)
+     - -0.026 (asynchronous)
+   * - cts setup
+     - -0.023 (clk_sample)
+     - -0.349 (clk_reg)
+   * - cts hold
+     - -0.073 (asynchronous)
+     - -0.041 (asynchronous)
+   * - global_route setup
+     - +0.113 (clk_sample)
+     - -0.637 (clk_reg)
+   * - global_route hold
+     - -0.070 (asynchronous)
+     - -0.003 (clk_reg)
+   * - detail_route setup
+     - -0.003 (clk_sample)
+     - -0.000 (asynchronous)
+   * - detail_route hold
+     - +0.000 (asynchronous)
+     - -0.000 (clk_sample)
+
+One margin of the check's table grows: placement setup 1.75 to 2.45 ns.
+The repair margins that the script prints from this rehearsal alone are
+0.20, 0.15, 0.10 and 0.15 ns at the channel and 0.25, 0.45, 0.75 and
+0.15 ns at the top, each below the one that the Makefile keeps, so the
+flow is unchanged. With the new table ``stage_margins.py`` passes 16 of
+16 rows at the channel and 28 of 28 at the top of the rehearsal. The bad
+input of ``make check-cases`` now reads -2.300 ns at sign-off, since
+-1.900 ns lies within the new placement margin::
+
+    FAIL  stage margins case place clk_sample setup: stage 0.420 ns, margin 2.450 ns, sign-off -2.300 ns (floor -2.030 ns)
