@@ -350,7 +350,7 @@ the top (197 outside), against -4.6% (230) and -8.9% (349) with the former
 table, which was fitted on the report's lengths of an earlier trial
 channel.
 
-.. list-table:: Correlation on the signing run (fourth full pass, commit e1245a8), 500 worst setup paths, global-route estimate against OpenRCX on the final database
+.. list-table:: Correlation on the signing run of release 1.1 (fourth rehearsal, commit d1f0fd6), 500 worst setup paths, global-route estimate against OpenRCX on the final database
    :header-rows: 1
 
    * - level
@@ -358,30 +358,29 @@ channel.
      - median
      - worst
    * - ``ddc_channel``
-     - 63
-     - +1.14%
-     - +10.99% (a MAC lane's ``operand[7]`` to ``product_low[25]``, 7.127 ns
-       against 6.421 ns)
+     - 75
+     - +3.96%
+     - +24.53% (``u_bank.pipe0_band`` to ``state_wdata[79]``, 6.843 ns
+       against 5.496 ns)
    * - ``ddc_top``
-     - 254
-     - +0.01%
-     - +34.81% (``seq_event[27]`` to ``shadow_value[27]``, 0.805 ns against
-       0.598 ns)
+     - 138
+     - +0.21%
+     - +21.17% (``seq_gate[4]`` to ``u_seq_if.event_gate[4]``, 0.673 ns
+       against 0.555 ns)
 
-Both miss the target of 5% on every path, and the miss stands as an open
-item of the project. Most of the top's remaining paths start at input ports whose
-nets run along the die edge with few neighbours (``acq_ready`` at
-0.083 fF/um extracted), which a per-layer table cannot follow. The values
-differ between routed channels (8% and 11% less on Metal3 and Metal5 on
-the trial channel of commit 7319f61's flow), so the table is fitted again
-on the databases that the flow runs with.
-
-The designed reset tree, the global placer without kept repairs and the
-top's east port region took the misses to 43 at a trial channel and 132 at
-a trial top, both read at detailed routing (run record RC correlation at
-its causes). The remaining misses lie on the mixers' paths from the ADC
-sample register, the lanes' long wires, the stream arbiter, the FIFO's
-short read nets and the sequencer's port nets.
+Both miss the target of 5%, and the miss stands as an open item of the
+project. The best figures, 24 at the channel and 63 at the top, came from
+the third rehearsal, whose channel has the same layout up to detailed
+routing. The misses lie on long or lightly loaded single wires that
+extract below the layer average (the CIC outputs, the bank's write data,
+the reset tree, the sequencer's port and decode nets), on coupled nets
+that extract above it (the FIFO's read data, the register decode), and on
+the MAC lanes' short nets, which the estimate reads long. A per-layer
+table cannot follow a wire's neighbours, and the check's own global route
+of the final database moves with small changes: one net of the bank's
+write data took 1,008 um in the signing run against 734 um in the third
+rehearsal over the same detailed route (run record RC correlation at its
+causes, Misses traced net by net).
 
 Cell lists
 ----------
@@ -1390,15 +1389,15 @@ repair to the hold margins would put delay on nearly every path. A repair
 that cannot reach its margin stops with the paths that it could not fix
 (RSZ-0062), and the stage goes on.
 
-On the signing run (fourth full pass, commit e1245a8) the check passes
-every row, 16 at the channel and 28 at the top, each path group at each
-stage against sign-off's worst slack of that group. The closest rows are
-the hold rows of the final stage, 0.15 ns above their floors (for
-example the channel's ``clk_sample`` hold, floor -0.104 ns against
-+0.046 ns at sign-off), because the final stage's extraction is sign-off's
-own. The top's ``scan_out`` paths at placement, whose bound placement
-tightens (see `Placement and repair`_), stand at a floor of -0.172 ns
-against +0.634 ns.
+On the signing run of release 1.1 (fourth rehearsal, commit d1f0fd6)
+the check passes every row, 16 at the channel and 28 at the top, each
+path group at each stage against sign-off's worst slack of that group,
+with the table that counts that run. The closest row is the top's
+``clk_reg`` setup at placement, 0.13 ns above its floor (6.752 ns at
+sign-off against a floor of 6.622 ns), because that run's loss in this
+group sets the placement margin. Next come the channel's asynchronous
+hold at placement (0.157 ns above its floor) and the hold rows of the
+final stage (0.25 ns), whose extraction is sign-off's own.
 
 Final database and GDS
 ----------------------

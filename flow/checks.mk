@@ -13,7 +13,7 @@ MARGIN_STAGES ?= place=6_place cts=7_cts global_route=8_global_route detail_rout
 
 CHECKS := flat-timing scan unknown-outputs latency topmetal2 clock-slew rc margins targets
 
-.PHONY: checks check-cases rc-table $(addprefix check-,$(CHECKS))
+.PHONY: checks check-cases rc-table rc-trace $(addprefix check-,$(CHECKS))
 
 checks:
 	@mkdir -p $(CHECKS_OUT); failed=0; \
@@ -102,6 +102,15 @@ check-targets:
 			--odb build/$$level/final.odb || status=1; \
 	done; \
 	exit $$status
+
+# every path outside 5% in check-rc's reports traced arc by arc to its nets, as a diagnostic with no verdict
+RC_REPORTS ?= $(CHECKS_OUT)/rc
+rc-trace:
+	@for level in ddc_channel ddc_top; do \
+		LEVEL=$$level KIT=$(KIT) SDC=flow/sdc/$${level}_func.sdc ODB=build/$$level/final.odb ABSTRACT=$(ABSTRACT) \
+		CORRELATION=$(RC_REPORTS)/$$level/correlation.tsv SPEF=$(RC_REPORTS)/$$level/extracted_slow.spef \
+		THREADS=$(CHECKS_THREADS) REPORTS=$(CHECKS_OUT)/rc_trace/$$level timeout 3600 tclsh flow/checks/rc_trace.tcl || exit 1; \
+	done
 
 # per-layer R and C of the global-route estimate fitted to OpenRCX on each routed level, read by kit.py
 rc-table:
