@@ -45,6 +45,7 @@
       "+test=workload",
       "+test=datapath",
       "+test=starve",
+      "+test=fairness",
       "+test=overload1",
       "+test=stall +seed=3",
       "+test=reset",

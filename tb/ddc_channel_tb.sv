@@ -11,6 +11,13 @@ module ddc_channel_tb;
   localparam int DRAIN_CYCLES = 700;
   localparam int BUS_LIMIT = 64;
   localparam int MAX_ERRORS = 20;
+  localparam int FAIRNESS_SPACING = 67;
+  localparam int FAIRNESS_ACCESSES = 256;
+  localparam int FAIRNESS_START = 1000;
+  localparam int FAIRNESS_QUIET = 1024;
+  localparam int FAIRNESS_PERIOD = 256;
+  // one stage-2 job and its turnaround
+  localparam int FAIRNESS_LAG_LIMIT = 52;
 
   localparam int SHADOW = 1;
   localparam int WRITE = 2;
@@ -173,6 +180,21 @@ module ddc_channel_tb;
   int reset_length;
   bit stall_mode;
   bit skip_allowed;
+
+  // fairness case
+  bit fairness;
+  int fairness_stage;
+  int fairness_band;
+  int fairness_next_access;
+  int fairness_accesses;
+  int fairness_last_time [2];
+  int fairness_waiting_time [2];
+  int fairness_waiting_rise [2];
+  int fairness_pairs;
+  int fairness_leader;
+  int fairness_changes [3];
+  int fairness_max_lag;
+  bit fairness_done;
 
   function automatic void fail(string message);
     errors++;
@@ -496,7 +518,10 @@ module ddc_channel_tb;
           out_ready[b] = 1'b1;
           stream_pulse[b] = edge_now + 1;
           stream_state[b] = 2;
-          take_output(b);
+          if (fairness)
+            pair_output(b);
+          else
+            take_output(b);
         end else begin
           stream_wait[b]--;
         end
@@ -679,6 +704,158 @@ module ddc_channel_tb;
     end
   endtask
 
+  // both bands run at R = 64 from reset, so each job of one band is queued
+  // in the same cycle as the same job of the other
+  function automatic void pair_output(int band);
+    logic [63:0] word = stream_held[band];
+    int time9 = int'(word[8:0]);
+    int other = 1 - band;
+    int lag;
+    int leader;
+    if (word[11])
+      fail($sformatf("band %0d time %0d flagged lost", band, time9));
+    if (fairness_last_time[band] >= 0
+        && ((time9 - fairness_last_time[band]) & 511) != FAIRNESS_PERIOD)
+      fail($sformatf("band %0d time %0d follows time %0d, an output is missing", band, time9,
+                     fairness_last_time[band]));
+    fairness_last_time[band] = time9;
+    if (fairness_waiting_time[band] >= 0)
+      fail($sformatf("band %0d time %0d has no output of band %0d", band,
+                     fairness_waiting_time[band], other));
+    if (fairness_waiting_time[other] < 0) begin
+      fairness_waiting_time[band] = time9;
+      fairness_waiting_rise[band] = stream_rise[band];
+      return;
+    end
+    if (fairness_waiting_time[other] != time9)
+      fail($sformatf("band %0d time %0d paired with band %0d time %0d", band, time9, other,
+                     fairness_waiting_time[other]));
+    lag = stream_rise[band] - fairness_waiting_rise[other];
+    leader = other;
+    fairness_waiting_time[other] = -1;
+    if (lag > fairness_max_lag)
+      fairness_max_lag = lag;
+    if (lag > FAIRNESS_LAG_LIMIT)
+      fail($sformatf("band %0d time %0d came %0d cycles after band %0d", band, time9, lag,
+                     other));
+    if (fairness_pairs > 0 && leader != fairness_leader) begin
+      fairness_changes[fairness_stage]++;
+      $display("fairness: band %0d first from time %0d, edge %0d, stage %0d", leader, time9,
+               edge_now, fairness_stage);
+    end
+    fairness_leader = leader;
+    fairness_pairs++;
+  endfunction
+
+  // the spacing is odd, so 256 reads land once in every cycle of the
+  // 256-cycle job pattern
+  function automatic void drive_fairness_bus(int next);
+    bus_req = 1'b0;
+    scramble_bus();
+    if (bus_busy || fairness_stage == 0 || fairness_accesses == FAIRNESS_ACCESSES
+        || next < fairness_next_access)
+      return;
+    bus_req = 1'b1;
+    bus_write = 1'b0;
+    bus_addr = {1'b0, 1'(fairness_band), 8'(fairness_accesses)};
+    bus_busy = 1;
+    bus_req_edge = next;
+    fairness_accesses++;
+    fairness_next_access = next + FAIRNESS_SPACING;
+  endfunction
+
+  function automatic void observe_fairness_bus();
+    if (bus_busy == 0) begin
+      if (bus_ack)
+        fail("bus_ack without an access");
+    end else if (bus_ack) begin
+      bus_busy = 0;
+    end else if (edge_now - bus_req_edge > BUS_LIMIT) begin
+      fail($sformatf("coefficient read of band %0d not acknowledged in %0d cycles", fairness_band,
+                     BUS_LIMIT));
+      bus_busy = 0;
+    end
+  endfunction
+
+  // Stage 1 holds back the band that goes second, which keeps its place.
+  // Stage 2 holds back the band that goes first, which loses its turn once,
+  // when a read lands on the cycle in which both bands queue a job.
+  function automatic void step_fairness_stage();
+    if (fairness_stage == 0 && edge_now + 1 >= FAIRNESS_START) begin
+      if (fairness_pairs == 0)
+        fail("no paired output before the first stage");
+      fairness_stage = 1;
+      fairness_band = 1 - fairness_leader;
+      fairness_accesses = 0;
+      fairness_next_access = edge_now + 1;
+    end else if (fairness_stage != 0 && fairness_accesses == FAIRNESS_ACCESSES && !bus_busy
+                 && edge_now + 1 >= fairness_next_access + FAIRNESS_QUIET) begin
+      if (fairness_stage == 2) begin
+        fairness_done = 1'b1;
+      end else begin
+        fairness_stage = 2;
+        fairness_band = fairness_leader;
+        fairness_accesses = 0;
+        fairness_next_access = edge_now + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_fairness();
+    int last_edge;
+    for (int b = 0; b < 2; b++) begin
+      cfg_freq[b] = 32'h0313f2a5 * (b + 1);
+      cfg_phase[b] = '0;
+      cfg_rate[b] = 6'd63;
+      cfg_set[b] = '0;
+      cfg_shift[b] = '0;
+      stream_state[b] = 0;
+      out_ready[b] = 1'b0;
+      fairness_last_time[b] = -1;
+      fairness_waiting_time[b] = -1;
+    end
+    bus_req = 1'b0;
+    cmd_valid = 1'b0;
+    gate = 2'b11;
+    bus_busy = 0;
+    fairness_stage = 0;
+    fairness_pairs = 0;
+    fairness_changes = '{0, 0, 0};
+    fairness_max_lag = 0;
+    fairness_accesses = 0;
+    fairness_done = 1'b0;
+    hold_reset(RESET_CYCLES);
+
+    edge_now = -1;
+    rst_sample_n = 1'b1;
+    last_edge = FAIRNESS_START
+                + 2 * (FAIRNESS_ACCESSES * FAIRNESS_SPACING + FAIRNESS_QUIET + BUS_LIMIT);
+    while (edge_now < last_edge && !fairness_done) begin
+      adc_data = 14'(random_below(16384));
+      adc_ovr = 1'b0;
+      @(posedge clk_sample);
+      edge_now++;
+      @(negedge clk_sample);
+      observe_fairness_bus();
+      observe_streams();
+      step_fairness_stage();
+      drive_fairness_bus(edge_now + 1);
+      drive_streams();
+    end
+
+    if (!fairness_done)
+      fail($sformatf("fairness stages not done by edge %0d", last_edge));
+    if (fairness_changes[0] + fairness_changes[1] != 0)
+      fail($sformatf("order of the bands changed %0d times while the second band was held back",
+                     fairness_changes[0] + fairness_changes[1]));
+    if (fairness_changes[2] != 1)
+      fail($sformatf("order of the bands changed %0d times while the first band was held back",
+                     fairness_changes[2]));
+    $display("fairness: %0d pairs, longest lag %0d cycles, order changes %0d %0d %0d",
+             fairness_pairs, fairness_max_lag, fairness_changes[0], fairness_changes[1],
+             fairness_changes[2]);
+  endtask
+
   task automatic run_phase(string name, input bit in_reset, output bit reset_taken);
     load_phase(name);
     bus_req = 1'b0;
@@ -751,7 +928,10 @@ module ddc_channel_tb;
     #1;
     rst_sample_n = 1'b0;
 
-    if (test == "reset") begin
+    fairness = test == "fairness";
+    if (fairness) begin
+      run_fairness();
+    end else if (test == "reset") begin
       run_phase("reset1", 1'b0, reset_taken);
       if (!reset_taken)
         fail("reset1 ended without its reset");
