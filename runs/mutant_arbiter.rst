@@ -107,11 +107,24 @@ The design and coverage checks passed with the new run
 (``build/signoff_design``). Mutant 15 (``sum_first`` never reset) was set
 aside by rule in this run, where the release run had proved it equivalent.
 
+``signoff run signoff/ddc_channel.toml --release`` then ran on the
+fourth rehearsal's build from the project checkout at commit 65c37ac, with
+the lock compared. Gate-level simulation ran the new case on the
+synthesized and the final netlist from every start, and the mutants check
+caught mutant 36 on the release draw::
+
+    PASS  gatesim      16 of 16 items passed, 146 s
+    PASS  mutants      2 of 2 items passed, 158 s
+    36,all,caught,test=fairness,rtl/ddc_bank_arbiter.sv:30: u_bank.u_arbiter.g_shared.last_band inverted
+    SIGNOFF PASS ddc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release draw proved 5 mutants equivalent (mutant 15 among them) and
+caught 30 of 30, 100%.
+
 Not checked
 -----------
 
 ``signoff run`` refuses ``--release`` together with ``--only`` (``a release
 runs every check: drop --only``), so the mutants check ran at the ordinary
-bars on the same draw. Gatesim did not run, because this build holds no
-synthesised or final netlist. The new run must pass on both netlists at the
-next full pass. The lock of the specification's limits was not compared.
+bars on the same draw. In the clone gatesim did not run, because that build holds no
+synthesized or final netlist; the release run above ran it. The clone's runs did not compare the lock of the specification's limits.
