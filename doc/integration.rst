@@ -7,11 +7,11 @@ to ``u_channel3`` from west to east, the output FIFO's SRAM and the logic
 that they share. It has one 1.2 V supply, two functional clocks and a scan
 mode.
 
-The figures below come from the signing run, the fourth full pass:
-``make signoff`` from a clean checkout of commit e1245a8, which built both
-levels to GDS and signed both off (SIGNOFF PASS, 29 checks at the channel
-and 30 at the top; Sign-off runs, Fourth full pass from a clean checkout).
-Release 1.0 is that build. Every table names the run that made its
+The figures below come from the signing run of release 1.1, the fourth
+rehearsal: ``make signoff`` from a clean clone of commit d1f0fd6, which
+built both levels to GDS, and ``signoff run --release`` on that build,
+which signed both off (SIGNOFF PASS, 30 checks at the channel and 31 at
+the top; Sign-off runs, Fourth rehearsal). Every table names the run that made its
 figures. ``make integration-figures`` collects them from a build and its
 sign-off outputs into ``build/handoff/integration_figures.txt``.
 
@@ -45,11 +45,11 @@ it belongs to (Physical design flow, Final database and GDS).
      - the flow's constraints, and those that sign-off's timer held at each
        corner
 
-On the fourth full pass every Liberty view was compared arc by arc with
+On the fourth rehearsal every Liberty view was compared arc by arc with
 its routed level at each corner and agreed within 0.167 ns (677 arcs of
 the channel, 468 of the top), and the top's LEF has a pin with a shape for
 each of its 328 signal ports and both supplies (Hand-off views of the
-fourth full pass). ``make handoff`` also fails on a LEF pin without its
+fourth rehearsal). ``make handoff`` also fails on a LEF pin without its
 antenna figures, and at the top on an obstruction that overlaps a pin or
 leaves an opening farther than 5 um from a pin of its layer. A view of
 the top is timed with its clocks propagated from undriven clock ports, so
@@ -58,7 +58,7 @@ its arcs include the block's own clock insertion delay.
 Outline and keep-outs
 ---------------------
 
-.. list-table:: Outline (fourth full pass, commit e1245a8)
+.. list-table:: Outline (fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - item
@@ -86,7 +86,7 @@ must meet (see `Supply`_). Nothing of the block lies outside its die, and
 between the core and the die edge there are only pins, strap ends and
 routing.
 
-.. list-table:: Obstruction of the top's LEF (written from the final database of the fourth full pass)
+.. list-table:: Obstruction of the top's LEF (written from the final database of the fourth rehearsal)
    :header-rows: 1
 
    * - layer
@@ -138,7 +138,7 @@ and those on the west and east edges on Metal3 and Metal5, the two layers
 alternating pin by pin. The final DEF and the top's LEF give each pin's
 layer and place, and the table groups them.
 
-.. list-table:: Signal pins (fourth full pass, commit e1245a8)
+.. list-table:: Signal pins (fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - pins
@@ -175,16 +175,16 @@ layer and place, and the table groups them.
      - 3.84 to 4.32
    * - ``acq_data``, ``acq_ready``, ``acq_valid``
      - east
-     - y = 1215.90 to 1820.28
-     - 9.24 to 9.66
+     - y = 1534.26 to 1996.26
+     - 6.72 to 7.14
    * - ``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_wdata``,
        ``reg_write``
      - east
-     - y = 1829.52 to 2554.44
-     - 9.24 to 9.66
+     - y = 2003.40 to 2557.80
+     - 6.72 to 7.14
    * - ``clk_reg`` (Metal5)
      - east
-     - y = 2563.68
+     - y = 2564.94
      -
    * - ``rst_sample_n``, ``rst_reg_n``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
@@ -206,7 +206,7 @@ chip's supply must meet every strap at both ends. Sign-off feeds the grid
 there, 54 points a net, with the supply ideal at those points (Physical
 design flow, Top power grid).
 
-.. list-table:: Supply straps (fourth full pass, commit e1245a8)
+.. list-table:: Supply straps (fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - net
@@ -229,22 +229,22 @@ activity of the sustained workload, shared as 1.5% at the top and 1.5% in
 the channel (Specification, Power). The budget counts from the strap ends,
 so the chip's own drop up to them must be budgeted at the chip.
 
-.. list-table:: Supply figures (sign-off runs of the fourth full pass, commit e1245a8)
+.. list-table:: Supply figures (sign-off runs of the fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload, typical corner
-     - 274.7 mW, of which 62.09 mW in each channel (the channel's own
-       run); about 229 mA from 1.2 V
+     - 254.4 mW, of which 57.13 mW in each channel (the channel's own
+       run); about 212 mA from 1.2 V
    * - static drop at the top, fed at the 54 points of each net (limit 1.5%)
-     - VDD 0.571% (6.86 mV), VSS 0.534% (6.41 mV), both worst over
+     - VDD 0.526% (6.31 mV), VSS 0.492% (5.90 mV), both worst over
        ``u_channel2``
    * - static drop in a channel, fed at its 78 TopMetal1 pin shapes
        (limit 1.5%)
-     - VDD 0.048% (0.58 mV), VSS 0.082% (0.99 mV)
+     - VDD 0.043% (0.52 mV), VSS 0.054% (0.65 mV)
 
-The two levels' drops add to at most 0.62% on either rail, against the
+The two levels' drops add to at most 0.57% on either rail, against the
 3% of the specification.
 
 Clocks
@@ -263,7 +263,7 @@ on each clock pin, and each is taken midway between the early and the late
 arrival, as sign-off takes it. The mean over the top's own registers is the
 reference of every port budget.
 
-.. list-table:: Clock arrivals in ns at the rising edge (fourth full pass, commit e1245a8)
+.. list-table:: Clock arrivals in ns at the rising edge (fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - clock
@@ -276,72 +276,72 @@ reference of every port budget.
    * - ``clk_sample``
      - func
      - slow
-     - 4.424
-     - 4.213 to 4.718
-     - 0.211
-     - 2.171 to 2.330
+     - 4.749
+     - 4.441 to 5.376
+     - 0.309
+     - 2.227 to 2.621
    * - ``clk_sample``
      - func
      - fast
-     - 1.907
-     - 1.814 to 2.064
-     - 0.094
-     - 0.881 to 1.082
+     - 2.112
+     - 1.984 to 2.386
+     - 0.128
+     - 0.975 to 1.170
    * - ``clk_reg``
      - func
      - slow
-     - 4.263
-     - 4.248 to 4.526
-     - 0.017
+     - 5.119
+     - 5.099 to 5.530
+     - 0.020
      -
    * - ``clk_reg``
      - func
      - fast
-     - 1.891
-     - 1.884 to 1.996
-     - 0.008
+     - 2.292
+     - 2.276 to 2.451
+     - 0.016
      -
    * - ``scan_clk``
      - shift
      - slow
-     - 4.418
-     - 4.213 to 4.718
-     - 0.300
-     - 2.171 to 2.330
+     - 4.764
+     - 4.441 to 5.530
+     - 0.612
+     - 2.227 to 2.621
    * - ``scan_clk``
      - shift
      - fast
-     - 1.907
-     - 1.814 to 2.064
-     - 0.157
-     - 0.881 to 1.082
+     - 2.119
+     - 1.984 to 2.451
+     - 0.267
+     - 0.975 to 1.170
 
 The registers are the top's own, 2,179 on ``clk_sample`` and 90 on
 ``clk_reg``. The latest ``clk_reg`` register is the lockup latch of the
-top's first chain (``scan_lockup1``, 4.526 ns at slow, 1.996 ns at fast).
+top's first chain (``scan_lockup1``, 5.530 ns at slow, 2.451 ns at fast).
 A port register is one that a port's budget reaches. In shift every
-input has a budget against ``scan_clk``, so 1,586 registers count. The FIFO
-SRAM is clocked at 3.998 ns (slow) and 1.715 ns (fast), ahead of its read
+input has a budget against ``scan_clk``, so 1,584 registers count. The FIFO
+SRAM is clocked at 4.279 ns (slow) and 1.906 ns (fast), ahead of its read
 registers.
 
 Inside a channel its own tree adds the insertion delay of its timing views,
 counted from its ``clk_sample`` pin.
 
-.. list-table:: Channel insertion delays in ns, rising edge (the channel's timing views, fourth full pass, commit e1245a8)
+.. list-table:: Channel insertion delays in ns, rising edge (the channel's timing views, fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - corner
      - earliest
      - latest
    * - slow
-     - 1.894
-     - 2.409
+     - 1.807
+     - 2.711
    * - typical
-     - 1.209
-     - 1.551
+     - 1.159
+     - 1.749
    * - fast
-     - 0.832
-     - 1.083
+     - 0.799
+     - 1.219
 
 Port budgets
 ------------
@@ -425,29 +425,32 @@ the functional ports keep their budgets against ``scan_clk``.
 ``test_mode`` is constant in each mode, and so is ``scan_en`` in func.
 
 An input pin presents the wire of the block up to its port buffer and that
-buffer's input. Every input but the two clocks presents at most 20.4 fF.
+buffer's input. Each clock pin drives one ``sg13g2_buf_16`` at the pin, and
+every input presents at most 23.8 fF.
 
-.. list-table:: Input pin loads, slow corner extraction (fourth full pass, commit e1245a8)
+.. list-table:: Input pin loads, slow corner extraction (fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - pins
      - load
-   * - ``clk_sample``
-     - 321.5 fF
    * - ``clk_reg``
-     - 226.1 fF
+     - 23.8 fF
+   * - ``clk_sample``
+     - 18.6 fF
    * - ``seq_gate``
-     - 4.2 to 20.4 fF
-   * - ``acq_ready``
-     - 17.5 fF
-   * - ``seq_event``
-     - 3.3 to 6.0 fF
+     - 4.4 to 20.9 fF
    * - ``scan_in``
-     - 3.2 to 5.8 fF
-   * - ``scan_en``, ``test_mode``, ``rst_sample_n``, ``rst_reg_n``
-     - 5.0 fF
+     - 3.7 to 10.3 fF
+   * - ``seq_valid``, ``rst_reg_n``, ``rst_sample_n``, ``test_mode``
+     - 9.3 to 9.6 fF
+   * - ``reg_write``
+     - 8.3 fF
+   * - ``seq_event``
+     - 3.9 to 7.5 fF
+   * - ``reg_wdata``
+     - 3.4 to 6.0 fF
    * - every other input
-     - 3.1 to 4.0 fF
+     - 3.4 to 4.3 fF
 
 Resets
 ------
@@ -499,7 +502,7 @@ Test mode and scan
 clock gate, so every gated clock runs in shift. The design has full scan
 with mux-D flip-flops in 18 chains.
 
-.. list-table:: Scan chains, traced in sign-off's final netlists (fourth full pass, commit e1245a8)
+.. list-table:: Scan chains, traced in sign-off's final netlists (fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -522,8 +525,8 @@ with mux-D flip-flops in 18 chains.
 A channel's chains run from its own scan pins, which the top joins to its
 ports through buffers and one sg13g2_dlygate4sd1_1 beside each channel
 scan input for shift hold. A full load takes 1,134 shift cycles. On the
-final netlists of the fourth full pass 1,198 cycles were shifted through
-every chain and every bit came out (Own checks on the fourth full pass).
+final netlists of the fourth rehearsal 1,198 cycles were shifted through
+every chain and every bit came out (Sign-off runs, Fourth rehearsal).
 
 In shift the tester holds both reset pins high and drives them like
 ``scan_in``. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not
@@ -545,65 +548,62 @@ gives), and every pin the area of its net's metal inside the block on
 each metal layer and of its vias on each via layer
 (``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``).
 
-Each input pin of the top drives one cell input, its port buffer (two
-buffers on ``clk_sample``), and each output is driven by a port buffer.
-On a net without a diode the kit allows a cumulative metal-to-gate area
-ratio of 200. On the smallest gate at a pin (0.1807 um2) that is 36.1 um2
-of metal, about 180 um of Metal2 at minimum width, with the block's own
-wire from the pin counted. A diode on the net raises the limit above
+Each input pin of the top drives one cell input, its port buffer, and
+each output is driven by a port buffer. No diode stands on a port net of
+the top. On a net without a diode the kit allows a cumulative
+metal-to-gate area ratio of 200. On the smallest gate at a pin (0.2132
+um2) that is 42.6 um2 of metal, about 210 um of Metal2 at minimum width,
+with the block's own wire from the pin counted. A diode on the net raises the limit above
 3,200.
 
-.. list-table:: Antenna figures at the top's pins (LEF written from the final database of the fourth full pass)
+.. list-table:: Antenna figures at the top's pins (LEF written from the final database of the fourth rehearsal)
    :header-rows: 1
 
    * - pins
      - gate area (um2)
      - diffusion area (um2)
      - metal inside the block, all layers (um2)
-   * - ``adc*_data``, ``adc*_ovr``, ``reg_addr``
-     - 0.1807
-     - none
-     - 2.42 to 4.11
-   * - ``reg_req``, ``reg_write``, ``seq_valid``
+   * - ``adc*_data``, ``adc*_ovr``, ``acq_ready``, ``reg_addr``, ``reg_req``
      - 0.2132
      - none
-     - 2.77 to 3.01
-   * - ``reg_wdata``
-     - 0.1807 to 0.2132
+     - 2.23 to 3.54
+   * - ``reg_wdata``, ``reg_write``, ``scan_en``
+     - 0.2132
      - none
-     - 2.33 to 3.26
+     - 2.26 to 9.97
    * - ``seq_event``, ``scan_in``
-     - 0.1807 to 0.3146
+     - 0.2132 to 0.7254
      - none
-     - 2.35 to 6.86
+     - 2.61 to 6.03
    * - ``seq_gate``
-     - 0.1807 to 1.4508
+     - 0.2132 to 1.4508
      - none
-     - 3.97 to 6.57
-   * - ``test_mode``, ``scan_en``, ``rst_sample_n``, ``rst_reg_n``
-     - 0.3146
+     - 3.45 to 7.83
+   * - ``test_mode``, ``seq_valid``, ``rst_sample_n``, ``rst_reg_n``
+     - 0.7254
      - none
-     - 3.00 to 3.21
-   * - ``acq_ready``
-     - 1.4508
-     - none
-     - 2.61
+     - 2.61 to 3.26
    * - ``clk_reg``
      - 1.4508
-     - 2.0154 (one diode)
-     - 345.32
-   * - ``clk_sample``
-     - 2.9016
-     - 6.0462 (three diodes)
-     - 1,566.78
-   * - every output
      - none
-     - 0.7086 (sg13g2_buf_1)
-     - 2.14 to 4.20
+     - 10.68
+   * - ``clk_sample``
+     - 1.4508
+     - none
+     - 4.89
+   * - every output but one
+     - none
+     - 0.7068 (sg13g2_buf_2)
+     - 2.33 to 4.52
+   * - ``scan_out[12]``
+     - none
+     - 5.6544 (sg13g2_buf_16)
+     - 2.53
 
-The channel's abstract gives a gate area at 260 of its 261 inputs (0.1807
+The channel's abstract gives a gate area at 260 of its 261 inputs (0.2132
 to 1.4508 um2). ``test_mode`` reaches no cell in the channel and has none.
-Its 159 outputs give 0.7086 to 5.6544 um2 of diffusion.
+Its 159 outputs give 0.7068 to 5.6544 um2 of diffusion, and the 6 inputs
+with a diode on their net give its diffusion as well.
 
 Sign-off's antenna check at the top reads the channel's abstract, so it
 counts the channel inputs. The top still places a diode beside each
@@ -623,19 +623,19 @@ outputs alone.
    :header-rows: 1
 
    * - placed
-     - fourth full pass (commit e1245a8)
+     - fourth rehearsal (commit d1f0fd6)
      - trial top without them (run record Antenna figures in the abstracts)
    * - beside channel pins and the loads of channel outputs, before routing
-     - 1,536
+     - 1,608
      - none
    * - by antenna repair after detailed routing
-     - 356
+     - 265
      - 470
    * - by antenna repair in the ECO
-     - 31
+     - 33
      - 24
    * - in all, and on nets that reach a channel pin
-     - 1,923 and 1,550
+     - 1,906 and 1,603
      - 494 and 123
 
 Timing views
@@ -648,7 +648,7 @@ written by ``write_timing_model`` from the routed channel with its tree
 built and from the corner's extraction (Physical design flow, Channel
 abstract). The top's own views are written in the same way.
 
-.. list-table:: Channel timing views (fourth full pass, commit e1245a8)
+.. list-table:: Channel timing views (fourth rehearsal, commit d1f0fd6)
    :header-rows: 1
 
    * - item
@@ -683,9 +683,9 @@ The views leave out:
 
 The top's views also include the SDC's sg13g2_buf_4 on every input but the
 clocks, and list ``VDD`` and ``VSS`` as plain input pins. Sign-off of the
-top on the channel views (fourth full pass) reads a func setup slack of +0.198 ns at slow
-and a hold slack of +0.046 ns at fast, in both modes. Timed flat instead,
-with both levels as one design (Project checks, Flat timing), the same
-layout reads a func setup slack of +0.198 ns at slow and hold slacks of
-+0.181 ns at slow and +0.046 ns at fast in both modes (Own checks on the
-fourth full pass).
+top on the channel views (fourth rehearsal) reads a func setup slack of
++0.257 ns at slow and a hold slack of +0.037 ns at fast, over both modes.
+Timed flat instead, with both levels as one design (Project checks, Flat
+timing), the same layout reads a func setup slack of +0.257 ns at slow and
+hold slacks of +0.196 ns at slow and +0.015 ns at fast in both modes
+(Sign-off runs, Fourth rehearsal).

@@ -1,3 +1,41 @@
+Hand-off views of the fourth rehearsal
+======================================
+
+``make THREADS=8 handoff`` wrote the hand-off folders of both levels from
+the build of the fourth rehearsal (``make signoff`` from a clean clone of
+commit d1f0fd6, `signoff.rst <signoff.rst>`_), after ``signoff run
+--release`` at both levels, in the project checkout at commit 37f664d with
+a clean tree, in 4 min 25 s::
+
+    PASS  hand-off ddc_channel: 15 files as sign-off read them
+    PASS  views ddc_channel: LEF with 420 ports, their antenna figures and both supplies, slow typ fast Liberty with 679 arcs each, clock to output faster at each faster corner
+    PASS  view ddc_channel slow: 677 arcs within 0.167 ns
+    PASS  view ddc_channel typ: 677 arcs within 0.167 ns
+    PASS  view ddc_channel fast: 677 arcs within 0.167 ns
+    PASS  manifest ddc_channel: 18 files, 234.6 MB, commit 37f664d
+    PASS  hand-off ddc_top: 14 files as sign-off read them
+    PASS  views ddc_top: LEF with 328 ports, their antenna figures and both supplies, obstructed over the die, slow typ fast Liberty with 514 arcs each, clock to output faster at each faster corner
+    PASS  view ddc_top slow: 468 arcs within 0.167 ns
+    PASS  view ddc_top typ: 468 arcs within 0.167 ns
+    PASS  view ddc_top fast: 468 arcs within 0.167 ns
+    PASS  manifest ddc_top: 18 files, 335.0 MB, commit 37f664d
+
+Both abstract LEFs carry the antenna figures of their pins. The channel's
+has 3,017 ``ANTENNA`` statements (a gate area at 260 of its 261 inputs,
+``test_mode`` reaching no cell, and a diffusion area at each of its 159
+outputs), the top's 2,073 (a gate area at each of its 204 inputs and a
+diffusion area at each of its 124 outputs). The top's LEF obstructs every
+layer over the die with 1, 147, 96, 139, 96, 1 and 28 rectangles on
+Metal1 to TopMetal2, as on release 1.0. Each manifest names its sign-off
+report, both from ``signoff run --release`` and both PASS.
+
+``make integration-figures`` then collected the figures of the
+integration notes from the same build in 57 s, and the notes carry them.
+A trial ``make handoff`` on the same build, with changes of the
+checkout not yet committed, wrote the same views with manifests that read
+"tree not clean".
+
+
 Hand-off views of the fourth full pass
 ======================================
 
