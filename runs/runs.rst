@@ -613,3 +613,23 @@ own global route from the first full pass on.
      - 0
      - 0 markers with density, lvs passes
      - 440,244 um2 cells; 4,014,712 um of wire
+   * - `fifth rehearsal, clean pass <signoff.rst>`_
+     - ``ddc_channel``
+     - cb058a1, 8 threads
+     - sign-off: PASS (29 passed); own checks 8 of 9; layout equal to the fourth rehearsal's
+     - +0.411
+     - 0
+     - +0.015
+     - 0
+     - 0 markers with density, lvs passes
+     - 736,626 um2 cells; 2,355,087 um of wire
+   * - `fifth rehearsal, clean pass <signoff.rst>`_
+     - ``ddc_top``
+     - cb058a1, 8 threads
+     - sign-off: PASS (30 passed); layout equal to the fourth rehearsal's
+     - +0.257
+     - 0
+     - +0.037 (every mode)
+     - 0
+     - 0 markers with density, lvs passes
+     - 440,244 um2 cells; 4,014,712 um of wire

@@ -53,7 +53,7 @@ row says otherwise.
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. Its design, constraints and flow are those
+Release 1.1 is commit dd88a7c, tagged `v1.1`. Its design, constraints and flow are those
 of commit d1f0fd6. The later commits add records, the stage-margin table
 of the project's check, the RC tracer and the channel testbench's
 `fairness` case. The signing run is the fourth rehearsal: `make THREADS=8
@@ -71,7 +71,15 @@ run --release` on that build, with the lock compared and the testbench's
     SIGNOFF PASS ddc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-Of the own checks, 7 of 9 passed at the end of that `make signoff`. RC
+A fifth rehearsal, `make THREADS=8 signoff` from a clean clone of
+cb058a1 (the same flow with the renewed record and stage-margin table),
+14:33 to 17:37 on 28 December, rebuilt the same layout byte for byte and
+gave SIGNOFF PASS at both levels in `make signoff` itself (29 and 30
+passed), with 8 of 9 own checks passing and RC correlation failing with
+the same figures.
+
+Of the own checks, 7 of 9 passed at the end of the fourth rehearsal's
+`make signoff`. RC
 correlation fails and stays pending. The stage-margin check failed one
 row, the top's `clk_reg` setup at placement, which lost 2.320 ns to the
 shift-hold delay cells added from the clock tree on (the cause of the
@@ -93,7 +101,10 @@ Known limitations of the release:
   not the signed layout.
 - The top's worst setup path (+0.257 ns), from `access_wdata[0]` to a
   clock gate's enable in the register file, carries a hold-repair delay
-  cell of 0.677 ns at slow right after its launching register. The
+  cell of 0.677 ns at slow right after its launching register, which the
+  short path from the same register to `cfg_freq[192]` needs (its capture
+  clock arrives 0.49 ns later in shift at the fast corner, read by a
+  timing probe of the final top). The
   register port's inputs carry shift-mode hold delay cells of about 0.7 ns
   each on functional `clk_reg` paths, which keep over 6.7 ns of slack.
 - Diodes beside the channels' pins stay: without them the kit's stricter
@@ -191,6 +202,9 @@ Closed:
 - Release 1.0 and release 1.1, each signed off by `signoff run --release`
   at both levels on the build of one clean `make signoff`, with their
   hand-off views and integration figures.
+- The fifth rehearsal (clean pass of cb058a1, after the tag) repeats the
+  signing run's layout byte for byte with SIGNOFF PASS at both levels in
+  `make signoff` itself.
 
 Open:
 
@@ -199,11 +213,6 @@ Open:
   run's (75 and 138) and the causes by share. At the top the sequencer's
   port and decode nets cannot stand at the north edge without an RTL
   change that registers the event decode.
-- A fifth rehearsal, `make THREADS=8 signoff` from a clean clone of
-  cb058a1 (the flow of d1f0fd6 with the renewed record and stage-margin
-  table), was still running when release 1.1 was tagged. It is meant to
-  show `make signoff` itself passing at both levels; its channel's
-  `final.odb` equals the fourth rehearsal's byte for byte.
 - The channel's port skew has 0.018 ns to spare (0.482 ns at
   `u_coef0.we`, whose clock crosses the coefficient row through the
   spine).
