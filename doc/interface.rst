@@ -441,6 +441,13 @@ other address reads 0 and ignores a write.
      - 0
      - a write issues a measure of ``[15:0]`` periods (0 is refused);
        reads the last count written
+   * - ``0x343``
+     - ``OVERRANGE``
+     - r, w1c
+     - 0
+     - release 1.2: bit n set when a sample word of band n with the
+       overrange flag is taken by the packer, see `Overrange by band`_;
+       bits ``[31:8]`` read 0
    * - ``k·0x400 + 0x000`` to ``+ 0x0FF``
      - ``COEF0``
      - rw
@@ -530,6 +537,41 @@ registered and follows a change one edge later than ``STATUS``.
      - sticky
      - a sequencer event had a reserved bit set
 
+Overrange by band
+~~~~~~~~~~~~~~~~~
+
+From release 1.2, ``OVERRANGE`` (0x343) keeps a sticky overrange bit for
+each band, so that software can find which receive coil clipped. Bit n
+belongs to band n, where n = 2k + b is the band number of the sample word
+(channel k, band b). It is set at the ``clk_sample`` edge at which the
+packer takes a sample word of band n with the overrange flag. This is the
+edge at which status bit 6 is set and the FIFO level first counts the word.
+The word is written into the FIFO's SRAM one edge later. The packer takes
+at most one word an edge, so at most one bit is set an edge.
+
+A write of 1 to bit n clears it, and a write of 0 leaves it. A set and a
+clear of the same bit on one edge leave it set, as for the sticky status
+bits. A read performed on the edge of a set returns the value before the
+set. Bits ``[31:8]`` read 0 and ignore a write.
+
+Status bit 6 and ``seq_status`` keep their meaning and are cleared only by
+a write to ``STATUS``, so the two registers can disagree. To read them
+without losing an overrange, software must work in this order:
+
+#. write ``0x40`` to ``STATUS``, which clears status bit 6;
+#. read ``OVERRANGE``;
+#. write the value read back to ``OVERRANGE``, which clears exactly the bits
+   that were read.
+
+An overrange word taken between steps 1 and 3 sets status bit 6 again, and
+its band's bit is either read in step 2 or left set after step 3. In the
+opposite order (``OVERRANGE`` first, ``STATUS`` second) a word taken between
+the two writes leaves its band's bit set while status bit 6 is clear.
+
+A sample word that is dropped in its channel because the FIFO was full
+never reaches the packer, so its overrange is not recorded in either
+register. The band's next word carries the lost flag.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -557,6 +599,16 @@ Where requests meet
      - the marker goes first (see `Output words`_)
    * - measure command while a measure runs
      - the new measure restarts the counters at the next boundary
+   * - overrange word taken and a write of 1 to its ``OVERRANGE`` bit,
+       same edge (release 1.2)
+     - the bit stays set
+   * - ``OVERRANGE`` read and an overrange word taken, same edge
+       (release 1.2)
+     - the read returns the value before the set, and the bit is set
+       after the edge
+   * - ``STATUS`` clear and ``OVERRANGE`` clear with an overrange word
+       between them (release 1.2)
+     - see `Overrange by band`_ for the order that loses nothing
 
 Resets
 ------
@@ -578,7 +630,8 @@ handshake that it clears needs.
      - leaves running
    * - ``rst_sample_n``
      - the four channels, sequencer interface, time stamp, shadow
-       configuration, stream arbiter, packer, FIFO pointers, the sample
+       configuration, status, ``OVERRANGE`` (release 1.2), stream
+       arbiter, packer, FIFO pointers, the sample
        half of the register crossing, and (through its synchronizer in
        the register domain) the register half
      - nothing in the sample domain
@@ -586,7 +639,8 @@ handshake that it clears needs.
      - the register half of the crossing, and (through a synchronizer in
        the sample domain that times assertion and release) the sample
        half
-     - the channels, the shadow configuration and all sample traffic
+     - the channels, the shadow configuration, status, ``OVERRANGE``
+       (release 1.2) and all sample traffic
 
 A reset of the other domain reaches each half of the crossing as a
 synchronous clear. A write that has started in the sample domain is

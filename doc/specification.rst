@@ -1066,3 +1066,52 @@ top, both with ABC buffers.
 
 The cell areas in `Outlines`_ were computed from the first synthesis. The
 height of the lane channel is computed again from each synthesis.
+
+Release 1.2: overrange by band
+------------------------------
+
+Release 1.2 adds the register ``OVERRANGE``, which keeps one sticky
+overrange bit for each band (Interface manual, sections Register map and
+Overrange by band). Status bit 6 says only that some band's word carried
+the overrange flag. The change is made as a functional ECO on the routed
+top of release 1.1, and the channels do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``ddc_packer``
+     - gives the band number of the word that it takes (``overrange_band``,
+       3 bits) beside its ``overrange_entered`` pulse
+   * - ``ddc_top``
+     - carries the band number to ``u_reg_file`` on a new 3-bit net
+   * - ``ddc_reg_file``
+     - eight flip-flops with their set and clear, the decode of offset
+       0x43 and one more leg of the read multiplexer
+   * - ``ddc_out_fifo``, ``ddc_stream_arbiter``, the channels
+     - none
+
+The eight flip-flops are in the sample domain and are reset by the sample
+reset alone, like the status. They are set from the packer's decision, at
+the edge at which the packer takes the word, so the set needs no more
+pipeline. Their read leg joins the register read multiplexer at
+``access_rdata[7:0]``, where an address at offset 0x43 read 0 before, so
+every other read is unchanged. No port, SRAM, clock or constraint changes.
+
+In the layout the flip-flops and their read leg stand beside the
+``access_rdata`` registers, because the read multiplexer holds the top's
+critical paths, while the set path from the packer starts at registers and
+ends at the new flip-flops alone. They are new ``clk_sample`` sinks, clocked from a leaf with room
+under the Liberty fanout limit of 8 or from a new leaf buffer, and new scan
+cells in one top chain, which grows from at most 1,134 to at most 1,142
+flip-flops, under the limit of 1,200.
+
+The RTL, constraints, cell lists and flow scripts of release 1.1 are kept as
+they are, so that ``make`` still rebuilds release 1.1. The RTL, model and
+testbench changes are patches in ``eco/`` that ``make`` applies to a copy.
+The ECO is a script on the top's routed database. It obstructs the channels
+before any incremental routing, as the top's routing stages do, and takes the
+obstructions away again before writing, as the final stage does. The
+ECO's sign-off configuration has the same limits as the top, a ``[frozen]``
+table against the routed database of release 1.1, and its own targets.
