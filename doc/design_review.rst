@@ -226,3 +226,151 @@ recorded in ``runs/``.
      - The scan table gives about 1,134.
      - the flow's chain-length limit of 1,200 at stitching, and the scan
        shift check
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds the register ``OVERRANGE`` as a functional ECO on the
+routed top of release 1.1 (Specification, Release 1.2: overrange by band).
+Findings E1 to E7 come from a review of the plan for the change. Findings
+E8 to E14 come from a review of the changed Interface manual and
+Specification against the requirements, made before the RTL patch by a
+reader who had no part in the change, with the released RTL and a short
+simulation of the released register port and register file. That reader
+found the overrange logic itself sound: one word an edge at most, set
+beats clear, a read on a set edge returns the old value, decoding in all
+four pages, bits [31:8] ignored, each reset alone, and the chain length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The own checks and the hand-off read the top's final layout and
+       sign-off folder of release 1.1, so an ECO netlist with a scan output
+       forked into two chain links would pass: sign-off has no scan check,
+       and its equivalence holds ``scan_en`` at 0.
+     - serious
+     - ``make signoff`` runs every own check and the hand-off a second
+       time on the ECO's netlist, database, GDS and sign-off folder.
+     - the ECO's signing run, and the scan check's bad input with a forked
+       scan output on an ECO netlist
+   * - E2
+     - The final stage removes the top's Metal1 to Metal5 obstructions over
+       the channels, and the routed channel abstract alone does not keep
+       the router out of the channels' interior. Top DRC and LVS treat the
+       channels as black boxes, so a short there would pass sign-off.
+     - serious
+     - The ECO obstructs the channels before incremental routing, and the
+       final stage removes the obstructions before writing.
+     - the keep-out check on the ECO's database, seen failing on a bad
+       input
+   * - E3
+     - The band number has no path from ``u_packer`` to ``u_reg_file``.
+     - moderate
+     - The patch adds a 3-bit net in ``ddc_top``.
+     - the patch, and equivalence against the synthesized patched RTL
+   * - E4
+     - "Enters the FIFO" could mean the edge at which the packer takes the
+       word or the FIFO SRAM write one edge later, and a read at the edge
+       between tells them apart.
+     - moderate
+     - The bit is set at the edge at which the packer takes the word.
+     - the top testbench's read on the edge after the word is taken
+   * - E5
+     - Clearing ``OVERRANGE`` first and status bit 6 second loses an
+       overrange taken between the two writes from status bit 6.
+     - moderate
+     - The Interface manual gives software's order.
+     - the top testbench's case with a set between the steps, in both
+       orders
+   * - E6
+     - The eight flip-flops need ``clk_sample`` sinks. A full leaf breaks
+       the fanout limit of 8, and extra load moves a leaf against the top's
+       hold and clock-path transition.
+     - moderate
+     - The ECO clocks them from a leaf with room or a new leaf buffer on
+       the register file's branch, and repairs hold there.
+     - the ECO's sign-off (clocks, electrical, slack) and the own clock-slew
+       check on the ECO's database
+   * - E7
+     - The read leg lands on the register read multiplexer, which holds
+       the top's critical paths. New cells sized with no wire load left
+       ``access_addr`` to ``access_rdata`` 2.0 ns short in an earlier ECO.
+     - moderate
+     - The flip-flops and read leg stand beside ``access_rdata``, and
+       parasitics are estimated at placement before any sizing.
+     - the ECO's run record, with that path's slack before and after
+   * - E8
+     - The Interface manual gave the edge of a write to a top register but
+       not of a read. With the synchronized request rising at edge A, the
+       register file reads at A + 2, so a word taken at A + 1 reads as set
+       and one taken at A + 2 as clear, while "the cycle after the request
+       rises" suggests A + 1.
+     - moderate
+     - A read of a top register is performed at the edge at which a write
+       would be, the second edge after the synchronized request rises, and
+       returns the value before it. The set edge is tied to status bit 6,
+       one edge before ``seq_status[6]`` follows.
+     - the top testbench's reads of ``OVERRANGE`` and ``STATUS`` on and
+       after the edge at which an overrange word is taken
+   * - E9
+     - "As for the sticky status bits" referred to a rule that neither
+       document gave: the outcome of a ``STATUS`` clear or read on the edge
+       of a sticky set.
+     - moderate
+     - Two rows in Where requests meet: a set beats a clear on one edge,
+       and a read on the edge of a set returns the value before it.
+     - the top testbench's same-edge cases on ``STATUS`` bit 6
+   * - E10
+     - ``rst_reg_n`` asserted after step 1 of the clearing order has been
+       performed leaves status bit 6 clear while ``OVERRANGE`` holds a
+       band's bit, the state that the order is meant to prevent, because
+       ``rst_reg_n`` clears neither register.
+     - moderate
+     - After every ``rst_reg_n`` software reads ``OVERRANGE`` and writes
+       the value back once, whatever status bit 6 holds.
+     - the top testbench's register reset in mid-traffic, which reads
+       ``OVERRANGE`` unchanged after the reset
+   * - E11
+     - The clearing order's outcomes were stated loosely: step 3 does not
+       clear a bit set on its own edge, a band read in step 2 that
+       overranges again before step 3 leaves status bit 6 set with
+       ``OVERRANGE`` at 0, and the wrong order's window runs from the
+       ``OVERRANGE`` read, not from its write.
+     - minor
+     - The Interface manual states the three outcomes.
+     - the top testbench's clearing-order case with a set between the
+       steps
+   * - E12
+     - "Cleared only by a write to STATUS" contradicted the Resets table,
+       and the Status table still said that bits 2, 4 and 6 count from a
+       word entering the FIFO.
+     - minor
+     - Status bit 6 is cleared by a write to ``STATUS`` or by
+       ``rst_sample_n``, and the Status table counts from the edge at which
+       the packer takes the word.
+     - E8's cases
+   * - E13
+     - The Specification's table of a reset of one domain alone named
+       neither the status nor ``OVERRANGE``.
+     - minor
+     - Both are added, restarted by ``rst_sample_n`` and kept by
+       ``rst_reg_n``.
+     - the top testbench's reset cases, reading ``OVERRANGE`` after each
+       reset
+   * - E14
+     - The new section gave the chain as "at most 1,134 to at most 1,142"
+       without naming the chain, while sign-off traced exactly 1,134 on
+       both top chains and the integration notes give a full load of 1,134
+       shift cycles.
+     - minor
+     - The Specification names the ``clk_sample`` part of one top chain
+       and 1,142 flip-flops, and the integration notes give release 1.2's
+       load length.
+     - the scan check on the ECO's netlist

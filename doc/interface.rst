@@ -374,7 +374,10 @@ filter job of that band (at most 48 taps and the turnaround, about 52
 ``clk_sample`` cycles).
 
 A write is performed at one ``clk_sample`` edge, whole. For a top register
-that is the edge at which the register takes the value. For a channel
+that is the edge at which the register takes the value, the second
+``clk_sample`` edge after the synchronized request rises. A read of a top
+register is performed at that same edge, and returns the value that the
+register held before it. For a channel
 access under ``rst_reg_n`` it is the edge at which ``bus_req`` is issued:
 once issued the channel completes it, whatever happens to the crossing
 afterwards. Under ``rst_sample_n`` it is the edge at which the channel
@@ -514,8 +517,8 @@ registered and follows a change one edge later than ``STATUS``.
    * - 2
      - FIFO full
      - level
-     - the output FIFO holds 512 words (a word counts from its write into
-       the FIFO to its transfer on ``acq_data``)
+     - the output FIFO holds 512 words (a word counts from the edge at
+       which the packer takes it to its transfer on ``acq_data``)
    * - 3
      - refusal
      - sticky
@@ -523,7 +526,7 @@ registered and follows a change one edge later than ``STATUS``.
    * - 4
      - lost
      - sticky
-     - a sample word with the lost flag entered the FIFO
+     - a sample word with the lost flag was taken by the packer
    * - 5
      - marker lost
      - sticky
@@ -531,7 +534,7 @@ registered and follows a change one edge later than ``STATUS``.
    * - 6
      - overrange
      - sticky
-     - a sample word with the overrange flag entered the FIFO
+     - a sample word with the overrange flag was taken by the packer
    * - 7
      - event refused
      - sticky
@@ -545,28 +548,38 @@ each band, so that software can find which receive coil clipped. Bit n
 belongs to band n, where n = 2k + b is the band number of the sample word
 (channel k, band b). It is set at the ``clk_sample`` edge at which the
 packer takes a sample word of band n with the overrange flag. This is the
-edge at which status bit 6 is set and the FIFO level first counts the word.
-The word is written into the FIFO's SRAM one edge later. The packer takes
-at most one word an edge, so at most one bit is set an edge.
+edge at which status bit 6 is set, one edge before ``seq_status[6]``
+follows, and at which the FIFO level first counts the word. The word is
+written into the FIFO's SRAM one edge later. The packer takes at most one
+word an edge, so at most one bit is set an edge.
 
 A write of 1 to bit n clears it, and a write of 0 leaves it. A set and a
-clear of the same bit on one edge leave it set, as for the sticky status
-bits. A read performed on the edge of a set returns the value before the
-set. Bits ``[31:8]`` read 0 and ignore a write.
+clear of the same bit on one edge leave it set, and a read performed on the
+edge of a set returns the value before the set (see `Where requests
+meet`_). Bits ``[31:8]`` read 0 and ignore a write.
 
-Status bit 6 and ``seq_status`` keep their meaning and are cleared only by
-a write to ``STATUS``, so the two registers can disagree. To read them
+Status bit 6 and ``seq_status[6]`` keep their meaning. They are cleared
+only by a write to ``STATUS`` or by ``rst_sample_n``, and a write to
+``OVERRANGE`` leaves them, so the two registers can disagree. To read them
 without losing an overrange, software must work in this order:
 
 #. write ``0x40`` to ``STATUS``, which clears status bit 6;
 #. read ``OVERRANGE``;
-#. write the value read back to ``OVERRANGE``, which clears exactly the bits
-   that were read.
+#. write the value read back to ``OVERRANGE``, which clears the bits that
+   were read, except one set on that write's edge.
 
-An overrange word taken between steps 1 and 3 sets status bit 6 again, and
-its band's bit is either read in step 2 or left set after step 3. In the
-opposite order (``OVERRANGE`` first, ``STATUS`` second) a word taken between
-the two writes leaves its band's bit set while status bit 6 is clear.
+An overrange word taken from step 1 on sets status bit 6 again, and its
+band's bit is either read in step 2 or left set after step 3. A band whose
+bit was read in step 2 and which overranges again before step 3 leaves
+status bit 6 set while ``OVERRANGE`` reads 0 at the next pass, which then
+has no band to report. In the opposite order (``OVERRANGE`` first,
+``STATUS`` second) a word taken from the ``OVERRANGE`` read to the
+``STATUS`` write leaves its band's bit set while status bit 6 is clear.
+
+A register reset can end the order after step 1 has been performed, and
+leave status bit 6 clear while ``OVERRANGE`` holds bits. After every
+``rst_reg_n`` software reads ``OVERRANGE`` and writes the value back once,
+whatever status bit 6 holds.
 
 A sample word that is dropped in its channel because the FIFO was full
 never reaches the packer, so its overrange is not recorded in either
@@ -599,6 +612,10 @@ Where requests meet
      - the marker goes first (see `Output words`_)
    * - measure command while a measure runs
      - the new measure restarts the counters at the next boundary
+   * - sticky status bit set and a write of 1 to it, same edge
+     - the bit stays set
+   * - ``STATUS`` read and a sticky status bit set, same edge
+     - the read returns the value before the set
    * - overrange word taken and a write of 1 to its ``OVERRANGE`` bit,
        same edge (release 1.2)
      - the bit stays set

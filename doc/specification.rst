@@ -280,15 +280,17 @@ assert is given in the Interface manual, section Resets.
    * - ``rst_sample_n`` alone
      - every part on ``clk_sample``: the channels, the sequencer interface
        (ready low until edge ``r``), the time stamp, the shadow
-       configuration (back to its reset values), the stream arbiter, the
+       configuration (back to its reset values), the status and
+       ``OVERRANGE`` (release 1.2), the stream arbiter, the
        packer, the FIFO pointers (the words in the FIFO are lost) and the
        sample half of the crossing, and the register half through its clear
      - nothing on ``clk_sample``
    * - ``rst_reg_n`` alone
      - the register half of the crossing, and the sample half through its
        clear
-     - the channels, the shadow configuration, the sequencer interface and
-       the output stream, and an issued channel bus access, whose
+     - the channels, the shadow configuration, the status and
+       ``OVERRANGE`` (release 1.2), the sequencer interface and the output
+       stream, and an issued channel bus access, whose
        acknowledge is discarded
 
 After either reset the register half serves a request only once it has
@@ -1104,8 +1106,10 @@ In the layout the flip-flops and their read leg stand beside the
 critical paths, while the set path from the packer starts at registers and
 ends at the new flip-flops alone. They are new ``clk_sample`` sinks, clocked from a leaf with room
 under the Liberty fanout limit of 8 or from a new leaf buffer, and new scan
-cells in one top chain, which grows from at most 1,134 to at most 1,142
-flip-flops, under the limit of 1,200.
+cells. They join the ``clk_sample`` part of one top chain, after its lockup
+latch, which grows by 8 flip-flops from the 1,134 that release 1.1's
+final netlist holds on each top chain, to 1,142, under the limit of 1,200.
+A full scan load of release 1.2 then takes 1,142 shift cycles.
 
 The RTL, constraints, cell lists and flow scripts of release 1.1 are kept as
 they are, so that ``make`` still rebuilds release 1.1. The RTL, model and
