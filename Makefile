@@ -210,7 +210,8 @@ ci-place:
 clean-level:
 	rm -rf build/$(LEVEL)
 
-# Both levels rebuilt to GDS and signed off, then the project's own checks. This takes hours and is run
+# Both levels rebuilt to GDS, release 1.2's ECO applied to the top, all three signed off, then the project's own
+# checks. This takes hours and is run
 # outside CI. PROJECT_CHECKS names the target that runs the own checks, and is empty while none exists.
 SIGNOFF_OUT ?= build/signoff
 PROJECT_CHECKS ?= $(if $(wildcard flow/checks.mk),checks)
@@ -219,9 +220,11 @@ signoff:
 	$(MAKE) LEVEL=ddc_channel final
 	$(MAKE) CHANNEL_ABSTRACT=routed abstract
 	$(MAKE) LEVEL=ddc_top CHANNEL_ABSTRACT=routed final
+	$(MAKE) CHANNEL_ABSTRACT=routed eco
 	status=0; \
 	signoff run signoff/ddc_channel.toml --out $(SIGNOFF_OUT)/ddc_channel || status=1; \
 	signoff run signoff/ddc_top.toml --out $(SIGNOFF_OUT)/ddc_top || status=1; \
+	signoff run signoff/ddc_top_eco.toml --out $(SIGNOFF_OUT)/ddc_top_eco || status=1; \
 	$(if $(PROJECT_CHECKS),$(MAKE) --no-print-directory $(PROJECT_CHECKS) || status=1;) \
 	exit $$status
 
@@ -229,3 +232,4 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/formal.mk
+include flow/eco.mk
