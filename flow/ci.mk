@@ -10,8 +10,8 @@ comma := ,
 # line and branch coverage of both benches
 CI_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
-CI_STEPS := tools flow-commands bench-channel bench-top synth-top place timing-func timing-shift early-channel early-top \
-	targets target-cases
+CI_STEPS := tools flow-commands bench-channel bench-top bench-top-eco synth-top place timing-func timing-shift early-channel \
+	early-top early-top-eco targets target-cases
 
 .PHONY: test $(addprefix test-,$(CI_STEPS))
 
@@ -43,6 +43,11 @@ test-bench-channel:
 test-bench-top:
 	signoff run signoff/ddc_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/signoff_ddc_top
 
+# release 1.2's patched RTL, model and testbench, applied to a copy under build/eco
+test-bench-top-eco:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/ddc_top_eco.toml --only $(CI_CHECKS) --out $(CI_OUT)/signoff_ddc_top_eco
+
 # the channel floorplan reads the top netlist too, for the width of the row of channels
 test-synth-top:
 	$(MAKE) --no-print-directory LEVEL=ddc_top synth
@@ -68,6 +73,10 @@ test-early-channel:
 
 test-early-top:
 	signoff run signoff/ddc_top.toml --early build/ddc_top/1_synth.v --out $(CI_OUT)/early_ddc_top
+
+test-early-top-eco:
+	$(MAKE) --no-print-directory eco-synth
+	signoff run signoff/ddc_top_eco.toml --early build/eco/ddc_top/1_synth.v --out $(CI_OUT)/early_ddc_top_eco
 
 # Floorplan and scan targets, and each bad variant that the checker must refuse. CI places the channel alone, so it
 # holds that level; TARGET_LEVELS="ddc_channel ddc_top" adds the top on a build that has placed it.
