@@ -5,7 +5,7 @@ SBY ?= sby
 FORMAL_OUT ?= build/formal
 export FORMAL_OUT
 FORMAL_TIMEOUT := 1200
-FORMAL_UNITS := mac-lane fir-bank coef-path
+FORMAL_UNITS := mac-lane fir-bank coef-sram coef-path
 
 FORMAL_BANK_RTL := rtl/ddc_fir_bank.sv rtl/ddc_mac_lane.sv rtl/ddc_bank_arbiter.sv rtl/ddc_clock_gate.sv \
 	tests/formal/sg13g2_slgcp_1.sv
@@ -59,13 +59,32 @@ check-formal-fir-bank:
 	@$(call formal_task,fir_bank,drop_accept2_stuck,equivalent expected)
 	@$(call formal_task,fir_bank,drop_accept1_stuck,counterexample expected)
 
-# ddc_top mutant 22 (all): '~we' stuck at 1 at A_REN of u_channel2.u_coef0
+# ddc_top mutant 23 in the wrapper alone, with free inputs. Its read register
+# differs after a write, so the outputs task must fail.
+check-formal-coef-sram:
+	$(PYTHON) tests/formal/mutate.py wrapper_not_we_stuck1 $(FORMAL_OUT)/coef_sram/not_we_stuck1.sv
+	$(PYTHON) tests/formal/mutate.py wrapper_not_we_inverted $(FORMAL_OUT)/coef_sram/not_we_inverted.sv
+	@$(call formal_task,coef_sram,not_we_stuck1,equal unless the last access was a write)
+	@$(call formal_task,coef_sram,not_we_inverted,counterexample expected)
+	@$(call formal_task,coef_sram,outputs,counterexample expected after a write)
+
+# ddc_top mutant 23 (all, 22 in release 1.0): '~we' stuck at 1 at A_REN of a
+# coefficient SRAM in u_channel2, at u_coef0, at u_coef1 and at both
 check-formal-coef-path:
 	$(PYTHON) tests/formal/mutate.py coef0_not_we_stuck1 $(FORMAL_OUT)/coef_path/coef0_not_we_stuck1.sv
 	$(PYTHON) tests/formal/mutate.py coef0_not_we_inverted $(FORMAL_OUT)/coef_path/coef0_not_we_inverted.sv
+	$(PYTHON) tests/formal/mutate.py coef1_not_we_stuck1 $(FORMAL_OUT)/coef_path/coef1_not_we_stuck1.sv
+	$(PYTHON) tests/formal/mutate.py coef1_not_we_inverted $(FORMAL_OUT)/coef_path/coef1_not_we_inverted.sv
+	$(PYTHON) tests/formal/mutate.py coef_both_not_we_stuck1 $(FORMAL_OUT)/coef_path/both_not_we_stuck1.sv
+	$(PYTHON) tests/formal/mutate.py coef_both_not_we_inverted $(FORMAL_OUT)/coef_path/both_not_we_inverted.sv
 	$(PYTHON) tests/formal/registers.py --top coef_path --verilog tests/formal/free_word.v --correspond \
-		--exclude u_coef0.u_macro.read_word --exclude u_bank.coef_word --exclude 'u_bank.g_pair[0].coef_tap' \
+		--exclude u_coef0.u_macro.read_word --exclude u_coef1.u_macro.read_word \
+		--exclude u_bank.coef_word --exclude 'u_bank.g_pair[0].coef_tap' \
 		--skip 'u_bank.g_pair[0].u_lane_' --output $(FORMAL_OUT)/coef_path/registers.svh $(FORMAL_PATH_RTL)
 	@$(call formal_task,coef_path,coef0_not_we_stuck1,equivalent expected)
 	@$(call formal_task,coef_path,coef0_not_we_inverted,counterexample expected)
 	@$(call formal_task,coef_path,overlap,counterexample expected without the bus rule)
+	@$(call formal_task,coef_path,coef1_not_we_stuck1,equivalent expected)
+	@$(call formal_task,coef_path,coef1_not_we_inverted,counterexample expected)
+	@$(call formal_task,coef_path,both_not_we_stuck1,equivalent expected)
+	@$(call formal_task,coef_path,both_not_we_inverted,counterexample expected)

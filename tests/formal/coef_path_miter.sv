@@ -148,6 +148,7 @@ module coef_path_miter (
     if (start) begin
       assume (!rst_n);
       assume (u_mutant.u_coef0.u_macro.read_word == u_written.u_coef0.u_macro.read_word);
+      assume (u_mutant.u_coef1.u_macro.read_word == u_written.u_coef1.u_macro.read_word);
       assume (u_mutant.u_bank.coef_word == u_written.u_bank.coef_word);
       assume (u_mutant.u_bank.g_pair[0].coef_tap == u_written.u_bank.g_pair[0].coef_tap);
     end
@@ -167,62 +168,77 @@ module coef_path_miter (
     `MIRROR_LANES(u_written.u_bank.g_pair[0], u_mutant.u_bank.g_pair[0])
   end
 
-  // The read register of u_coef0 may differ after a write, and the
-  // difference moves on to coef_word[0] and to coef_tap, one edge each.
-  logic last_write;
-  logic word_dirty;
-  logic tap_dirty;
+  // The read register of a coefficient SRAM may differ after a write, and
+  // the difference moves on to its coef_word and to coef_tap, one edge each.
+  // Both bands are tracked, because a mutant wrapper may sit in either.
+  logic [1:0] last_write;
+  logic [1:0] word_dirty;
+  logic       tap_dirty;
+  logic       pipe1_band;
+  logic       pipe2_band;
+
+  assign pipe1_band = u_written.u_bank.g_pair[0].pipe1_band;
+  assign pipe2_band = u_written.u_bank.g_pair[0].pipe2_band;
 
   always_ff @(posedge clk) begin
-    if (u_written.u_bank.coef_en[0]) begin
-      last_write <= u_written.u_bank.coef_we[0];
+    for (int b = 0; b < 2; b++) begin
+      if (u_written.u_bank.coef_en[b]) begin
+        last_write[b] <= u_written.u_bank.coef_we[b];
+      end
     end
     word_dirty <= last_write;
-    tap_dirty <= word_dirty & ~u_written.u_bank.g_pair[0].pipe2_band;
+    tap_dirty <= word_dirty[pipe2_band];
   end
 
   always_comb begin
     if (start) begin
-      assume (!last_write);
-      assume (!word_dirty);
+      assume (last_write == 2'b00);
+      assume (word_dirty == 2'b00);
       assume (!tap_dirty);
     end
   end
 
   logic        bus_read;
+  logic        bus_band;
   logic [2:0]  bus_wait;
 
-  assign bus_read = ~u_written.u_bus.held_write & ~u_written.u_bus.held_band;
+  assign bus_read = ~u_written.u_bus.held_write;
+  assign bus_band = u_written.u_bus.held_band;
   assign bus_wait = u_written.u_bus.access_wait;
 
   always_comb begin
-    if (!last_write) begin
+    if (!last_write[0]) begin
       assert (u_mutant.u_coef0.u_macro.read_word == u_written.u_coef0.u_macro.read_word);
     end
-    if (!word_dirty) begin
-      assert (u_mutant.u_bank.coef_word[0] == u_written.u_bank.coef_word[0]);
+    if (!last_write[1]) begin
+      assert (u_mutant.u_coef1.u_macro.read_word == u_written.u_coef1.u_macro.read_word);
     end
-    assert (u_mutant.u_bank.coef_word[1] == u_written.u_bank.coef_word[1]);
+    for (int b = 0; b < 2; b++) begin
+      if (!word_dirty[b]) begin
+        assert (u_mutant.u_bank.coef_word[b] == u_written.u_bank.coef_word[b]);
+      end
+    end
     if (!tap_dirty) begin
       assert (u_mutant.u_bank.g_pair[0].coef_tap == u_written.u_bank.g_pair[0].coef_tap);
     end
 
-    // taps of band 0 read their coefficient word, never a written one
-    if (u_written.u_bank.pipe0_valid[0] & ~u_written.u_bank.pipe0_band[0]) begin
-      assert (u_written.u_bank.coef_en[0] & ~u_written.u_bank.coef_we[0]);
+    // taps read their coefficient word, never a written one
+    if (u_written.u_bank.pipe0_valid[0]) begin
+      assert (u_written.u_bank.coef_en[u_written.u_bank.pipe0_band[0]]);
+      assert (!u_written.u_bank.coef_we[u_written.u_bank.pipe0_band[0]]);
     end
-    if (u_written.u_bank.g_pair[0].pipe1_valid & ~u_written.u_bank.g_pair[0].pipe1_band) begin
-      assert (!last_write);
+    if (u_written.u_bank.g_pair[0].pipe1_valid) begin
+      assert (!last_write[pipe1_band]);
     end
-    if (u_written.u_bank.g_pair[0].pipe2_valid & ~u_written.u_bank.g_pair[0].pipe2_band) begin
-      assert (!word_dirty);
+    if (u_written.u_bank.g_pair[0].pipe2_valid) begin
+      assert (!word_dirty[pipe2_band]);
     end
     if (u_written.u_bank.g_pair[0].pipe3_valid) begin
       assert (!tap_dirty);
     end
 
 `ifndef OVERLAP
-    // so do bus reads of band 0, and the held request stays until answered
+    // so do bus reads, and the held request stays until answered
     if (u_written.u_bus.access_req != 2'b00) begin
       assert (outstanding);
       assert (!u_written.u_bus.ack);
@@ -235,13 +251,13 @@ module coef_path_miter (
       assert ((bus_wait & (bus_wait - 3'd1)) == 3'd0);
     end
     if (bus_wait[0] & bus_read) begin
-      assert (u_written.u_bank.coef_en[0] & ~u_written.u_bank.coef_we[0]);
+      assert (u_written.u_bank.coef_en[bus_band] & ~u_written.u_bank.coef_we[bus_band]);
     end
     if (bus_wait[1] & bus_read) begin
-      assert (!last_write);
+      assert (!last_write[bus_band]);
     end
     if (bus_wait[2] & bus_read) begin
-      assert (!word_dirty);
+      assert (!word_dirty[bus_band]);
     end
 `endif
   end

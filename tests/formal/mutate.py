@@ -43,12 +43,17 @@ def dropped_input(stage):
     ]
 
 
-def coefficient_pin(old, new):
-    return [
-        ("rtl/ddc_sram_256x32.sv", "ddc_sram_256x32", [(old, new)]),
+def wrapper_pin(old, new):
+    return [("rtl/ddc_sram_256x32.sv", "ddc_sram_256x32", [(old, new)])]
+
+
+def coefficient_pin(old, new, instances=("u_coef0",)):
+    return wrapper_pin(old, new) + [
         ("rtl/ddc_fir_bank.sv", "ddc_fir_bank", MIRROR_LANES),
         ("tests/formal/coef_path.sv", "coef_path", [
-            ("  ddc_sram_256x32 u_coef0 (", "  ddc_sram_256x32_mutant u_coef0 ("),
+            (f"  ddc_sram_256x32 {instance} (", f"  ddc_sram_256x32_mutant {instance} (")
+            for instance in instances
+        ] + [
             ("  ddc_fir_bank u_bank (", "  ddc_fir_bank_mutant u_bank ("),
         ]),
     ]
@@ -63,6 +68,16 @@ MUTATIONS = {
     "drop_accept1_stuck": dropped_input(1),
     "coef0_not_we_stuck1": coefficient_pin("    .A_REN      (en & ~we),", "    .A_REN      (en),"),
     "coef0_not_we_inverted": coefficient_pin("    .A_REN      (en & ~we),", "    .A_REN      (en & we),"),
+    "coef1_not_we_stuck1": coefficient_pin(
+        "    .A_REN      (en & ~we),", "    .A_REN      (en),", ("u_coef1",)),
+    "coef1_not_we_inverted": coefficient_pin(
+        "    .A_REN      (en & ~we),", "    .A_REN      (en & we),", ("u_coef1",)),
+    "coef_both_not_we_stuck1": coefficient_pin(
+        "    .A_REN      (en & ~we),", "    .A_REN      (en),", ("u_coef0", "u_coef1")),
+    "coef_both_not_we_inverted": coefficient_pin(
+        "    .A_REN      (en & ~we),", "    .A_REN      (en & we),", ("u_coef0", "u_coef1")),
+    "wrapper_not_we_stuck1": wrapper_pin("    .A_REN      (en & ~we),", "    .A_REN      (en),"),
+    "wrapper_not_we_inverted": wrapper_pin("    .A_REN      (en & ~we),", "    .A_REN      (en & we),"),
 }
 
 
