@@ -37,11 +37,10 @@ The fix has four parts:
   hand-off sets ``--antenna`` at both levels and ``--whole-obstruction 5``
   at the top.
 
-Every run below is in the clone ``/var/cache/s11/ant/repo`` at commit
-f450b70 with these changes uncommitted, with ``build`` at
-``/var/cache/s11/ant/build``, which started as a copy of the signing run's
-build (fourth full pass, commit e1245a8). Trial outputs are in
-``build/antenna_trial``. OpenROAD ran at 4 threads.
+Every run below is in a clone at commit f450b70 with these changes
+uncommitted, with the build folder ``build/``, which started as a copy
+of the signing run's build (fourth full pass, commit e1245a8). Trial
+outputs are in ``build/antenna_trial``. OpenROAD ran at 4 threads.
 
 Channel abstract
 ----------------

@@ -129,7 +129,7 @@ Own checks on trial F (top) with the third pass's channel
 
 Trial F (`trials_closure.rst <trials_closure.rst>`_) routed the top of
 the flow of commit 7299a30 on the third full pass's channel, in a folder
-of its own (``/var/cache/s9/t1``). Its sign-off folder held the
+of its own. Its sign-off folder held the
 channel's complete sign-off run of the third pass (``build/signoff/
 ddc_channel``, copied) and the top's complete run of the trial
 (``build/signoff/ddc_top``, `signoff.rst <signoff.rst>`_). Every check of
@@ -197,7 +197,7 @@ The pass of commit c400494 (`signoff.rst <signoff.rst>`_) had not reached
 ``make checks`` when this was written. The channel's share of the checks
 was run by hand on that pass's build, with the command lines of
 ``flow/checks.mk`` and the channel's sign-off run beside the pass as the
-sign-off folder (``/var/cache/s8/chan2_early``). The checks that need the
+sign-off folder. The checks that need the
 top (flat timing, latency on netlists, TopMetal2, the top's scan chains,
 RC correlation, margins and clock slew at the top) were not run.
 

@@ -3,15 +3,15 @@ Density fill at both levels
 
 The GDS of release 1.0 (commit e1245a8) has no fill, and its sign-off
 checked no density rule. With ``density = true`` under ``[decks]``, the
-channel's drc on the signing build failed (``/var/cache/s11/dens_chan``)::
+channel's drc on the signing build failed::
 
     fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
     fail rule/M2Fil.h: 9 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
     fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
 
 together with M1.j to M5.j, M3Fil.h to M5Fil.h and TM1.c. The top failed
-in the same way (``/var/cache/s11/dens_top``), with AFil.g, M1.j to M5.j,
-TM1.c and TM2.c, and M1Fil.h to M5Fil.h in 47 to 78 of its windows.
+in the same way, with AFil.g, M1.j to M5.j, TM1.c and TM2.c, and M1Fil.h
+to M5Fil.h in 47 to 78 of its windows.
 
 Cause
 -----
@@ -46,8 +46,9 @@ Runs
 ----
 
 All runs used the working tree on commit f450b70 with these changes, in
-a copy of the signing build (``cp -a /var/cache/s10/full/build/.``) at
-``/var/cache/s11/fill/build``, at 4 threads.
+a copy of the signing build (``cp -a`` of the fourth full pass's
+``build/``, commit e1245a8) as the build folder ``build/``, at 4 threads.
+The top's drc and lvs wrote into a folder outside the build (``<out>``).
 
 .. list-table::
    :header-rows: 1
@@ -69,11 +70,11 @@ a copy of the signing build (``cp -a /var/cache/s10/full/build/.``) at
      - drc pass (3 of 3 items, 0 markers), lvs pass (11 of 11)
      - drc 474 s (density deck 317 s), lvs 368 s, 8 min in all
    * - top drc
-     - ``signoff run signoff/ddc_top.toml --only drc --out /var/cache/s11/fill/runs/top_drc``
+     - ``signoff run signoff/ddc_top.toml --only drc --out <out>/top_drc``
      - drc pass (3 of 3 items, 0 markers)
      - 1,469 s (density deck 1,085 s), 24 min 32 s in all
    * - top lvs
-     - ``signoff run signoff/ddc_top.toml --only lvs --out /var/cache/s11/fill/runs/top_lvs``
+     - ``signoff run signoff/ddc_top.toml --only lvs --out <out>/top_lvs``
      - lvs pass (11 of 11 items, no opens or shorts)
      - 653 s
 
@@ -85,10 +86,9 @@ the top's floorplan, so ``-o`` kept the routed abstract as it was. Its
 content comes from ``final.odb``, which the fill does not change.
 
 Before the fill, the runs with the density rules on the signing build's
-GDS took 629 s of drc at the channel (density deck 444 s,
-``/var/cache/s11/dens_chan``) and 3,312 s at the top (density deck
-2,848 s, ``/var/cache/s11/dens_top``). The machine was shared with other
-jobs throughout, so these times are rough.
+GDS took 629 s of drc at the channel (density deck 444 s) and 3,312 s at
+the top (density deck 2,848 s). The machine was shared with other jobs
+throughout, so these times are rough.
 
 The densities below come from the density deck's table in each run,
 ``drc/density.log``.

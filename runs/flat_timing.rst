@@ -2,12 +2,11 @@ Flat timing with sign-off's port budgets
 ========================================
 
 The flat timing check (``make check-flat-timing``) was run again on the
-build of the second full pass (commit 8b6ac36, sign-off outputs in
-``/var/cache/ddc-clean5/build/signoff``), with the check of the working
-tree on commit b88bec2 that counts the port budgets as sign-off counts
-them. It ran at 2 threads in 6 min 6 s, into
-``/var/cache/h2flat/after/flat_timing``. The earlier figures are those of
-the pass itself (``/var/cache/ddc-clean5/build/checks/flat-timing.log``).
+build of the second full pass (commit 8b6ac36, sign-off outputs in its
+``build/signoff``), with the check of the working tree on commit b88bec2
+that counts the port budgets as sign-off counts them. It ran at 2 threads
+in 6 min 6 s, into a folder of its own. The earlier figures are those of
+the pass itself (``build/checks/flat-timing.log``).
 
 Cause
 -----
@@ -109,7 +108,7 @@ Results
 The column with sign-off's Liberty is the same check run by hand, one
 session a mode and corner at 1 thread, with a run-time copy of the kit
 set-up that names the ORFS platform's standard-cell Liberty and sign-off's
-copies of the SRAM views (``/var/cache/h2flat/orfs``). There the reference
+copies of the SRAM views. There the reference
 registers are sign-off's in every session, and the top's paths read
 sign-off's slack to within 0.1 ps (``shadow_value[16]`` to
 ``cfg_phase[14]``, +0.0132 ns at fast against +0.013224 ns). The sign-off

@@ -68,8 +68,8 @@ at most 52 cycles after the first, one stage-2 job and its turnaround
 Runs
 ----
 
-All runs are in the clone ``/var/cache/s14/h2/repo`` at commit cb058a1 with
-these changes uncommitted, with ``build`` at ``/var/cache/s14/h2/build``.
+All runs are in a clone at commit cb058a1 with these changes uncommitted,
+with the build folder ``build/``.
 ``signoff run signoff/ddc_channel.toml --only bench -j 4 --out
 build/signoff_bench`` passed all 11 items in 9 s, with
 ``rtl_simulation_s`` at 0.372 s for the eight runs. The new run on the

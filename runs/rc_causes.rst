@@ -656,13 +656,13 @@ by default ``build/checks/rc``)::
       REPORTS=<out> tclsh flow/checks/rc_trace.tcl
 
 The tracer stops with an error, and writes no table, on an input that it
-cannot read. On copies of the fourth rehearsal's channel report it
-stopped on each of these::
+cannot read. On copies of the fourth rehearsal's channel report, in a
+folder outside the build (``<cases>``), it stopped on each of these::
 
-    ERROR rc trace ddc_channel: unparsed line 5 of /var/cache/s14/tracecases/mangled.tsv: u_bank.g_pair[0].u_lane_q/operand_coef[8]$_DFFE_PP_/Q ... abc
-    ERROR rc trace ddc_channel: 499 paths in /var/cache/s14/tracecases/short.tsv, not 500
-    ERROR rc trace ddc_channel: /var/cache/s14/tracecases/missing.tsv does not exist
-    ERROR rc trace ddc_channel: the session stopped (Error: session.tcl, 174 rc trace: u_missing_cell/Q or state_wdata[79]$_DFFE_PP_/D is not in the design), see /var/cache/s14/tracecases/out_unknown/session.log
+    ERROR rc trace ddc_channel: unparsed line 5 of <cases>/mangled.tsv: u_bank.g_pair[0].u_lane_q/operand_coef[8]$_DFFE_PP_/Q ... abc
+    ERROR rc trace ddc_channel: 499 paths in <cases>/short.tsv, not 500
+    ERROR rc trace ddc_channel: <cases>/missing.tsv does not exist
+    ERROR rc trace ddc_channel: the session stopped (Error: session.tcl, 174 rc trace: u_missing_cell/Q or state_wdata[79]$_DFFE_PP_/D is not in the design), see <cases>/out_unknown/session.log
 
 The tracer writes ``traced.tsv`` (each path with its leading nets, their
 shares, lengths per layer, wire C and resistance to the sink on both
@@ -924,9 +924,10 @@ The fourth rehearsal (a clean ``make THREADS=8 signoff`` of commit
 d1f0fd6, the signing run of release 1.1) read 75 of 500 paths outside 5%
 at the channel and 138 at the top. Its misses were traced the same way
 from the check's own reports of that build, at 4 threads beside other
-runs, in 33 min 4 s for both levels (329 and 653 nets swapped)::
+runs, in 33 min 4 s for both levels (329 and 653 nets swapped), into a
+folder outside the build (``<out>``)::
 
-    make rc-trace CHECKS_OUT=/var/cache/s14/trace4 RC_REPORTS=build/checks/rc CHECKS_THREADS=4
+    make rc-trace CHECKS_OUT=<out> RC_REPORTS=build/checks/rc CHECKS_THREADS=4
 
 The estimate delays and the extracted worst delays again equal the
 check's figures on every path. Off the path the paths read -5 to +20 ps

@@ -214,8 +214,8 @@ final extraction). The driver could not grow, and loads are no longer
 sized down, so nothing was done. Since commit 45880d5 such a net gets a
 repeater ahead of its far loads (Physical design flow, Clock tree).
 
-Trial channel from the second rehearsal's placement, 6 threads
-(``/var/cache/s13/t2``), commit 45880d5's flow:
+Trial channel from the second rehearsal's placement, 6 threads, commit
+45880d5's flow:
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ the stop, repaired the remaining 3 endpoints by sizing and pin swaps
 (RSZ-0062, the repair margin of 0.55 ns is not met) and went on; the
 final stage read setup +0.528 ns and hold +0.014 ns.
 
-A clean ``make THREADS=8 signoff`` of commit 095202c (``/var/cache/s13/base``)
+A clean ``make THREADS=8 signoff`` of commit 095202c (build folder ``build/``)
 stopped at the top's tree stage with ``invalid command name
 "resize_clock_cell"``: commit 6b4054d had deleted the procedure along with
 the sizing of loads, and the channels of earlier runs had needed no
@@ -272,8 +272,8 @@ Hold at the sequencer inputs
 ----------------------------
 
 A trial top of commit 45880d5 on the channel of the clean pass of
-095202c, from that pass's placement at 4 threads (``/var/cache/s13/t3``),
-met setup (+0.518 ns) and failed sign-off's hold at the fast corner by
+095202c, from that pass's placement at 4 threads, met setup (+0.518 ns)
+and failed sign-off's hold at the fast corner by
 0.031 ns on one endpoint, ``seq_event[33]`` to
 ``u_seq_if.event_word[33]`` (shift -0.024 ns). Its final stage had read
 -0.001 ns on the same endpoint after the ECO had repaired hold to
@@ -287,7 +287,7 @@ rehearsal's top, ``u_reg_port.req_synced`` against
 The third rehearsal's top read -0.001 ns at its final stage on the
 neighbouring ``event_word[34]`` and +0.033 ns at sign-off. Its ECO and
 final stage, run again with the constraints read once more after the
-extraction (commit 43e9bac, ``/var/cache/s13/t4``), repaired the same 54
+extraction (commit 43e9bac), repaired the same 54
 hold endpoints with the same 4 buffers, and the final stage then read
 +0.031 ns. The change is kept out of the third rehearsal's flow (reverted
 in 6557ffc) and goes into the next clean pass.
@@ -304,7 +304,7 @@ and is routed round the FIFO. The tree stage's estimate had it under the
 target; the ECO read 0.190 ns and could only size drivers.
 
 Trial ECO and final stage on that pass's detailed route, 4 threads
-(``/var/cache/s13/t5``), with the ECO placing repeaters as the tree stage
+(a trial build), with the ECO placing repeaters as the tree stage
 does and a repeater whose two points fall on a macro standing beside the
 macro's nearer side (the flow after 6557ffc). A first try without the
 second rule placed no repeater on that net, since both points lay on the

@@ -16,18 +16,43 @@ Stage margins
 The runs and their folders (stage reports, then sign-off's timing)::
 
     python3 flow/checks/derive_margins.py \
-      --run pass1 ddc_channel /var/cache/ddc-build/ddc_channel /var/cache/keep/signoff_channel_ff409f5/timing \
-      --run pass1_clean ddc_channel /var/cache/ddc-clean/build/ddc_channel /var/cache/ddc-clean/build/so/ddc_channel/timing \
-      --run pass1_clean ddc_top /var/cache/ddc-clean/build/ddc_top /var/cache/ddc-clean/build/so/ddc_top/timing \
-      --run pass2 ddc_channel /var/cache/ddc-clean5/build/ddc_channel /var/cache/ddc-clean5/build/signoff/ddc_channel/timing \
-      --run pass2 ddc_top /var/cache/ddc-clean5/build/ddc_top /var/cache/ddc-clean5/build/signoff/ddc_top/timing \
-      --run trial_7319f61 ddc_channel /var/cache/trial5/build/ddc_channel /var/cache/trial5_so/timing
+      --run pass1 ddc_channel <pass1_build>/ddc_channel <pass1_signoff>/timing \
+      --run pass1_clean ddc_channel <pass1_clean>/build/ddc_channel <pass1_clean>/build/so/ddc_channel/timing \
+      --run pass1_clean ddc_top <pass1_clean>/build/ddc_top <pass1_clean>/build/so/ddc_top/timing \
+      --run pass2 ddc_channel <pass2>/build/ddc_channel <pass2>/build/signoff/ddc_channel/timing \
+      --run pass2 ddc_top <pass2>/build/ddc_top <pass2>/build/signoff/ddc_top/timing \
+      --run trial_7319f61 ddc_channel <trial_7319f61>/build/ddc_channel <trial_signoff>/timing
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - run
+     - commit
+   * - ``<pass1_build>``
+     - build folder of the first full pass
+     - b7f93dd (to detailed route), ff409f5
+   * - ``<pass1_signoff>``
+     - a kept copy of that pass's channel sign-off
+     - ff409f5
+   * - ``<pass1_clean>``
+     - clean clone of the first full pass
+     - d72c338 (stages), 00c1033 (configuration)
+   * - ``<pass2>``
+     - clean clone of the second full pass
+     - 8b6ac36
+   * - ``<trial_7319f61>``
+     - folder of the trial of CIC regions and ECO estimate
+     - 7319f61
+   * - ``<trial_signoff>``
+     - that trial's sign-off run, outside its build
+     - 7319f61
 
 Each sign-off run's ``final.odb`` checksum in ``report.json`` equals that
 of the build's ``final.odb``, so every pair of folders is one layout. The
 first full pass (``pass1``) has no sign-off of the top, whose flow stopped
-at global route. Its channel's sign-off in ``/var/cache/keep`` is the same
-as ``/var/cache/ddc-build/signoff/ddc_channel``.
+at global route. Its channel's kept sign-off is the same as
+``<pass1_build>/signoff/ddc_channel``.
 
 The worst movement of any group from each stage to sign-off (ns, the
 group in brackets, excluded rows after the slash):
@@ -151,8 +176,8 @@ and no run has yet repaired to it.
 
 ``stage_margins.py`` with the new table on the second full pass, as
 ``make check-margins`` runs it (``--final
-/var/cache/ddc-clean5/build/signoff/LEVEL/timing`` and the stage folders
-of ``/var/cache/ddc-clean5/build/LEVEL``)::
+<pass2>/build/signoff/LEVEL/timing`` and the stage folders of
+``<pass2>/build/LEVEL``)::
 
     FAIL  stage margins ddc_channel cts clk_sample setup: stage -0.124 ns, margin 0.800 ns, sign-off -1.084 ns (floor -0.924 ns)
     PASS  stage margins ddc_channel global_route clk_sample setup: stage -0.205 ns, margin 1.150 ns, sign-off -1.084 ns (floor -1.355 ns)
@@ -199,11 +224,12 @@ The placement stage has neither the tree nor that repair.
 
 The folders of the earlier runs are no longer on the build machine, so the
 rehearsal was added with ``--previous`` (earlier margins kept where
-larger), from the working tree of the change::
+larger), from the working tree of the change, with ``<rehearsal2>`` for the
+rehearsal's clean clone::
 
     python3 flow/checks/derive_margins.py --previous doc/checks.rst \
-      --run rehearsal2 ddc_channel /var/cache/s12/pass_build/ddc_channel /var/cache/s12/pass_build/signoff/ddc_channel/timing \
-      --run rehearsal2 ddc_top /var/cache/s12/pass_build/ddc_top /var/cache/s12/pass_build/signoff/ddc_top/timing
+      --run rehearsal2 ddc_channel <rehearsal2>/build/ddc_channel <rehearsal2>/build/signoff/ddc_channel/timing \
+      --run rehearsal2 ddc_top <rehearsal2>/build/ddc_top <rehearsal2>/build/signoff/ddc_top/timing
 
 .. list-table:: The rehearsal's worst counted movement (ns)
    :header-rows: 1
@@ -293,7 +319,7 @@ the second pass it reads 48.26%.
 ``--outline`` and ``--layers`` from the same build)::
 
     PASS  utilization: floorplan 51.95% of the core (610411 um2 cells, 285338 um2 macros), plan 52%; 59.15% in final.odb
-    targets: 7 of 7 checks passed on /var/cache/ddc-clean5/build/ddc_channel/final.odb
+    targets: 7 of 7 checks passed on <pass2>/build/ddc_channel/final.odb
 
 On ``5_global_place.odb`` of the same build, as CI runs it, 7 of 7 pass
 (53.45% in the placed database). Every bad variant under
@@ -307,7 +333,7 @@ added to the floorplan)::
 Utilization growth
 ------------------
 
-``utilization_growth.py --build /var/cache/ddc-clean5/build/LEVEL`` reads
+``utilization_growth.py --build <pass2>/build/LEVEL`` reads
 every stage database from ``3_scan`` to ``final`` and assigns each new,
 removed or resized cell to a cause by its name and master. Timing repair
 holds every buffer and resizing of ``repair_design`` and ``repair_timing``,
@@ -403,11 +429,11 @@ placement stage's worst path of the group, to
 the repair margins, as the second rehearsal's is.
 
 The rehearsal was added with ``--previous``, from the working tree of
-the change::
+the change, with ``<rehearsal4>`` for the rehearsal's clean clone::
 
     python3 flow/checks/derive_margins.py --previous doc/checks.rst --detail \
-      --run rehearsal4 ddc_channel /var/cache/s14/pass_build/ddc_channel /var/cache/s14/pass_build/signoff/ddc_channel/timing \
-      --run rehearsal4 ddc_top /var/cache/s14/pass_build/ddc_top /var/cache/s14/pass_build/signoff/ddc_top/timing
+      --run rehearsal4 ddc_channel <rehearsal4>/build/ddc_channel <rehearsal4>/build/signoff/ddc_channel/timing \
+      --run rehearsal4 ddc_top <rehearsal4>/build/ddc_top <rehearsal4>/build/signoff/ddc_top/timing
 
 .. list-table:: The fourth rehearsal's worst counted movement (ns)
    :header-rows: 1

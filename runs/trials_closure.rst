@@ -94,7 +94,7 @@ corner east of the spine beside row A (x 809 to 1,282 um, y 1,194 to
 85 to 132%: 218 input buffers, 164 hold delays (``sg13g2_dlygate4sd3_1``)
 and the spine buffers of the 57 nets that cross row A went in beside the
 input registers there. C is commit 3da1be6's flow in a clean clone
-(``/var/cache/s7/run1``, 8 threads), in which global placement sees 40% of
+(8 threads), in which global placement sees 40% of
 that corner as occupied (2,058 fixed ``sg13g2_fill_8`` cells, removed
 after it). A partial placement blockage was tried first and diverged
 (GPL-0305), since the placer charged it to every group, ``coef_band`` at
@@ -329,7 +329,7 @@ five minutes each on one busy core, which points to one crowded area, and
 
 The same stage was run again on the pass's global-route database (commit
 c400494's scripts with ``-drc_report_iter_step 1`` on the antenna rounds'
-router, 8 threads, ``/var/cache/s8/dtrial``). It gave the same 316 nets
+router, 8 threads, a trial build). It gave the same 316 nets
 and the same counts. The report of the sixth iteration places all 1,582
 markers over the FIFO's west part (x 2,400 to 2,600 um, y 1,500 to 1,800
 um; the SRAM spans x 2,270.9 to 3,055.4 um, y 1,553.6 to 1,744.9 um):
@@ -348,7 +348,7 @@ grid.
 
 A second run from the pass's clock-tree database let ``repair_antennas``
 work at the top's global route, as at the channel (``top.tcl`` without its
-replacement of the command, 8 threads, ``/var/cache/s8/dtrial2``). On the
+replacement of the command, 8 threads, a trial build). On the
 routed estimate it found 325 violations, put 322 jumpers on 287 nets, then
 50, 8 and 2 diodes, and left none, in a few minutes. Setup read +0.424 ns
 and hold -0.149 ns after it (+0.481 and -0.096 ns without). The detailed
@@ -371,7 +371,7 @@ and the logic that feeds them) a halo above the channels' interface
 regions, the FIFO's read-cone region above it, and turns ``u_fifo`` back
 to ``R0`` a halo above both, so that its pins face south onto them. The
 trial ran the top of commit a4031f9's flow on the third pass's routed
-channel and its abstract (``/var/cache/s9/t1``, 8 threads, the channel's
+channel and its abstract (a folder of its own, 8 threads, the channel's
 files copied from the pass, whose channel stages are the same).
 
 Two faults of the first attempts were found at placement and fixed before
