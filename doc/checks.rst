@@ -14,7 +14,9 @@ fails, whether a file, a tool, a report section or a verdict line is
 missing or a run times out.
 
 ``SIGNOFF_OUT`` (default ``build/signoff``) names the folder of the
-signing run, and ``MARGIN_STAGES`` names the flow's stage reports.
+signing run, and ``MARGIN_STAGES`` names the flow's stage reports. After
+both levels, ``make checks`` runs every check again on release 1.2's ECO
+layout (see `ECO layout`_).
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +47,11 @@ signing run, and ``MARGIN_STAGES`` names the flow's stage reports.
      - TM2.bR on the top's GDS
      - 5 um beside TopMetal2 wider than 5 um over a run of more than 50 um
      - ``build/ddc_top/final.gds``
+   * - ``check-keep-out``
+     - top wires and vias on Metal1 to Metal5 over the channels
+     - none outside the 3 um bands along each channel's north and south
+       edges
+     - ``build/ddc_top/final.odb``
    * - ``check-clock-slew``
      - slew at every clock-tree pin, each corner and mode
      - the SDC's ``set_max_transition -clock_path``
@@ -234,6 +241,64 @@ layer by 2.5 um and growing it back. Every space under 5 um whose
 facing edges project onto each other over more than 50 um is found, and it
 counts where a wide part forms one side. Markers are written to
 ``build/checks/topmetal2.lyrdb``.
+
+Channel keep-out
+----------------
+
+Metal1 to Metal5 over a channel belong to the channel. The flow obstructs
+them for the top's router except in 3 um bands along each channel's north
+and south edges, where the pins are, so the top crosses a channel on
+TopMetal1 (Physical design flow, Global route). The obstructions are
+removed before the final database is written. A later step that routes on
+that database, such as the ECO, is held to them by this check alone.
+
+``keep_out.py`` reads the top's ``final.odb`` in OpenROAD and decodes the
+routing of every signal net as OpenDB stores it: segments with their
+extensions, vias, and patches (``RECT``), which OpenDB's path iterator
+leaves out. The check fails when a wire, or the Metal1 to Metal5 part of a
+via, overlaps a channel's outline outside the bands, that is (x1, y1 + 3)
+to (x2, y2 - 3) um for an outline from (x1, y1) to (x2, y2). A shape that
+only meets that area's edge does not overlap it. It also fails on a cell
+over a channel, filler cells included, and when it finds no route into a
+channel pin, which would show that the routes were not read.
+
+Inside the bands every shape is allowed. A shape that touches a pin
+shape of the same channel, on the same layer and of the same net, is
+counted as pin access, and the others as routing in the band. Pin access
+alone cannot be the rule, because release 1.1's top routes in the bands as
+the flow allows. Its 1,236 other shapes in the bands reach 2.665 um into a
+channel from the north edge and 0.52 um from the south edge, and 340 of
+them belong to 57 nets that join no pin of that channel.
+
+The power grid is left out, and its shapes inside the outlines are
+counted in a note. The VSS rail along the row of channels overlaps their
+south edges by 0.22 um, and in the gap between ``u_channel2`` and
+``u_channel3`` the rails and their via stacks up to Metal5 reach 1.9 um
+into ``u_channel2``. These are pdngen's, judged by sign-off's DRC and LVS,
+and are not wires of the ECO. Every signal shape inside an outline is
+listed with its kind in ``build/checks/keep_out/ddc_top.tsv``.
+
+.. list-table:: Shapes inside the outlines of release 1.1's routed top
+   :header-rows: 1
+
+   * - channel
+     - pin access
+   * - ``u_channel0``
+     - 33
+   * - ``u_channel1``
+     - 39
+   * - ``u_channel2``
+     - 37
+   * - ``u_channel3``
+     - 43
+   * - all four, other shapes in the bands
+     - 1,236
+   * - all four, power grid (VSS)
+     - 2,013
+   * - all four, in the keep-out
+     - 0
+   * - cells over a channel
+     - 0
 
 Clock-pin slew
 --------------
@@ -692,6 +757,75 @@ channel's cases are in ``tests/cases/targets`` and the top's in
      - ``scan_en`` on TopMetal2 at the west edge
      - ``layers``
 
+ECO layout
+----------
+
+Release 1.2 adds its register to the top by a functional ECO on release
+1.1's routed database. The ECO's stage writes ``build/ddc_top_eco/`` with
+the file names of the top's final stage, and ``signoff run
+signoff/ddc_top_eco.toml --out build/signoff/ddc_top_eco`` signs it off.
+``make checks`` runs every check of the table a second time on it, after
+those of both levels, and prints the results as ``eco-NAME``, with logs
+under ``build/checks/ddc_top_eco/``. ``make checks-eco`` runs that round
+alone and ``make check-eco-NAME`` one check of it. The last line of ``make
+checks`` counts the failures of both rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - reads on the ECO
+   * - flat timing, clock slew
+     - the netlist, database and SPEF of ``build/signoff/ddc_top_eco``,
+       with the channel's as for release 1.1
+   * - scan, latency on the netlist
+     - ``build/signoff/ddc_top_eco/layout/final.v`` and the channel's
+       netlist
+   * - unknown outputs, latency on the RTL
+     - the RTL of ``designs/ddc_top_eco.json``, which ``make eco-sources``
+       writes under ``build/eco/`` and each run makes first
+   * - TopMetal2 spacing, keep-out, RC correlation
+     - ``final.gds`` and ``final.odb`` of ``build/ddc_top_eco/``
+   * - stage margins
+     - the timing of ``build/signoff/ddc_top_eco``, against release 1.1's
+       stage reports of the top
+   * - floorplan targets
+     - ``build/ddc_top_eco/final.odb``, with release 1.1's
+       ``3_scan.odb`` and outline of the top
+
+The ECO leaves the channel as it is, so the channel's own parts of the
+scan, clock-slew, RC, margin and target checks are not run again.
+
+The ECO has no placement, clock tree or routing stage of its own. Its
+stage margins are therefore judged on release 1.1's stage reports of the
+top (``6_place``, ``7_cts``, ``8_global_route`` and ``10_final`` under
+``build/ddc_top/``) against the ECO's sign-off timing, with the margins of
+`Stage margins`_. A group fails when the ECO's sign-off slack is below
+release 1.1's slack at a stage less that stage's margin. The targets
+check counts the starting utilization on release 1.1's floorplan, so the
+ECO's cells appear only in the final utilization that it prints.
+
+Every check of the round fails when ``build/ddc_top_eco`` or
+``build/signoff/ddc_top_eco`` is missing, those on the RTL included.
+Release 1.1's own run leaves the round out with ``make signoff
+ECO_CHECKS=0``, and the last line of ``make checks`` then says that the
+ECO's checks were not run.
+
+Hand-off source
+---------------
+
+``make handoff`` writes the top's views (Integration, Hand-off views)
+from the ECO under the name ``ddc_top``: the LEF from
+``build/ddc_top_eco/final.odb``, and the GDS, netlists, SPEF, SDC and
+Liberty from the sign-off run in ``build/signoff/ddc_top_eco`` under
+``signoff/ddc_top_eco.toml``. The manifest names the database that each
+written view comes from. The channel's views are written as before, and
+its LEF is held to the ECO's sign-off run, which reads it. ``make
+handoff HANDOFF_TOP=ddc_top`` writes release 1.1's top. The copy fails
+when the sign-off run did not read the files that the configuration
+names, as they are now, so a sign-off folder of release 1.1 is refused
+under the ECO's configuration.
+
 Equivalent mutants
 ------------------
 
@@ -726,10 +860,10 @@ than 1,200 s. It prints one line per task.
        band's previous stage-2 job waits for its grant, because that job
        goes first in the band and no job is queued while the band's state
        SRAM is read, so no stage-2 input is ever refused
-   * - ``ddc_top`` 22, ``~we`` stuck at 1 at ``A_REN`` of
-       ``u_channel2.u_coef0``
-     - the coefficient path of ``ddc_channel``: the bank, the channel bus
-       and both coefficient SRAMs
+   * - ``ddc_top`` 23 (22 in release 1.0's draw), ``~we`` stuck at 1 at
+       ``A_REN`` of a coefficient SRAM in ``u_channel2``
+     - ``ddc_sram_256x32`` alone, then the coefficient path of
+       ``ddc_channel``: the bank, the channel bus and both coefficient SRAMs
      - after a write the read register holds the written word
        (write-through), and no tap or bus read uses it before the next read
 
@@ -770,6 +904,56 @@ it. The proof does not show that the top keeps the rule. Without the rule,
 a register read issued while a coefficient write is outstanding makes the
 channel answer with the written word.
 
+Survivor 23 is not equivalent at the wrapper's own outputs. With ``A_REN``
+high during a write, the read register takes the written word, so
+``rdata`` differs from the written wrapper's after a write until the next
+read. The wrapper is therefore proved alone with free inputs, which covers
+every instance, for what it can show without its surroundings: the array
+pins other than ``A_REN`` are equal, and ``rdata`` is equal unless the
+last access was a write. That the differing word never reaches an output
+depends on the bank and the bus, so it is proved in the coefficient path,
+with the mutant wrapper at ``u_coef0``, at ``u_coef1`` and at both.
+Sign-off's mutant list places the survivor in the logic of
+``u_channel2.u_bank.coef_rdata``, which does not say which of the two
+SRAMs it is in. ``u_coef0`` and ``u_coef1`` are the only instances of the
+wrapper, and the four channels of the top are the same module at the
+size proved (LANES = 2), so every instance is covered. Only the bus rule
+above is left unproved, for each of the four channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - task
+     - mutation
+     - expected
+   * - coefficient SRAM
+     - ``not_we_stuck1``
+     - survivor 23
+     - pass
+   * - coefficient SRAM
+     - ``not_we_inverted``
+     - ``A_REN`` at ``en & we``
+     - counterexample
+   * - coefficient SRAM
+     - ``outputs``
+     - survivor 23, ``rdata`` compared in every step
+     - counterexample
+   * - coefficient path
+     - ``coef0_not_we_stuck1``, ``coef1_not_we_stuck1``,
+       ``both_not_we_stuck1``
+     - survivor 23 at ``u_coef0``, at ``u_coef1`` and at both
+     - pass
+   * - coefficient path
+     - ``coef0_not_we_inverted``, ``coef1_not_we_inverted``,
+       ``both_not_we_inverted``
+     - ``A_REN`` at ``en & we`` at the same places
+     - counterexample
+   * - coefficient path
+     - ``overlap``
+     - survivor 23 at ``u_coef0`` without the bus rule
+     - counterexample
+
 Flow commands
 -------------
 
@@ -794,7 +978,9 @@ Bad inputs
 ----------
 
 Every check has been shown to fail on an input from ``tests/cases/checks/``
-(``make check-cases``).
+(``make check-cases``). The scan case on the ECO's netlist and the keep-out
+case can be run alone (``make check-cases-scan-fork`` and ``make
+check-cases-keep-out``).
 
 .. list-table::
    :header-rows: 1
@@ -814,8 +1000,12 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
        -0.408 ns on ``d_top`` to ``sample``
    * - scan
      - ``scan_netlist.py --fault sce``, one flop's ``SCE`` tied low, and
-       ``--fault cut``, one chain cut
-     - bits come out wrong, chain reaches no scan element
+       ``--fault cut``, one chain cut; and ``scan_fork.py``, the ECO's
+       final netlist with one flop's ``Q`` also driving the ``SCD`` of the
+       flop two links further on, checked as the top with 18 chains (the
+       unchanged netlist must pass)
+     - bits come out wrong, chain reaches no scan element; the chain
+       forks
    * - unknown outputs
      - ``acq_valid_without_reset.patch``
      - ``acq_valid`` unknown after reset
@@ -825,6 +1015,11 @@ Every check has been shown to fail on an input from ``tests/cases/checks/``
    * - TopMetal2 spacing
      - ``topmetal2_pairs.py --space 4.5``
      - one marker
+   * - channel keep-out
+     - ``keep_out_wire.py``, release 1.1's routed top with a Metal4 wire
+       from a pin of ``u_channel1`` 20 um into the channel (the database
+       as routed must pass)
+     - one shape in the keep-out
    * - clock-pin slew
      - ``clock_path_limit.sdc``, 50 ps on every clock path; the channel's
        func SDC without its clock-path limit; and

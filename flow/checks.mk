@@ -3,30 +3,74 @@ SIGNOFF_OUT ?= build/signoff
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECKS_THREADS := 2
 
-CHANNEL_SIGNOFF := $(SIGNOFF_OUT)/ddc_channel
+# the top that the checks read, and the levels whose own checks run
+TOP_BUILD := build/ddc_top
 TOP_SIGNOFF := $(SIGNOFF_OUT)/ddc_top
+TOP_DESIGN := designs/ddc_top.json
+TOP_SOURCES :=
+TOP_STAGES := $(TOP_BUILD)
+CHECK_LEVELS := ddc_channel ddc_top
+CHANNEL_SIGNOFF := $(SIGNOFF_OUT)/ddc_channel
 SLOW_SPEF := slow_1p08V_125C.spef
 FAST_SPEF := fast_1p32V_m40C.spef
 
-# stage report folders under build/LEVEL/, each with setup_paths.txt and hold_paths.txt
+level_build = $(if $(filter ddc_top,$(1)),$(TOP_BUILD),build/$(1))
+level_signoff = $(if $(filter ddc_top,$(1)),$(TOP_SIGNOFF),$(SIGNOFF_OUT)/$(1))
+level_stages = $(if $(filter ddc_top,$(1)),$(TOP_STAGES),build/$(1))
+
+# stage report folders under the level's build, each with setup_paths.txt and hold_paths.txt
 MARGIN_STAGES ?= place=6_place cts=7_cts global_route=8_global_route detail_route=10_final
 
-CHECKS := flat-timing scan unknown-outputs latency topmetal2 clock-slew rc margins targets
+CHECKS := flat-timing scan unknown-outputs latency topmetal2 keep-out clock-slew rc margins targets
 
-.PHONY: checks check-cases rc-table rc-trace $(addprefix check-,$(CHECKS))
+# Release 1.2's ECO is checked as a top of its own, on its layout and sign-off run and on the patched RTL. It has no
+# stages before its final one, and its margins are judged on release 1.1's stage reports. The channel's own checks
+# are not run again, because the ECO leaves the channel as it is.
+ECO_CHECKS ?= 1
+CHECKS_ECO_BUILD := build/eco/ddc_top
+CHECKS_ECO_SIGNOFF := $(SIGNOFF_OUT)/ddc_top_eco
+CHECKS_ECO_OUT := $(CHECKS_OUT)/ddc_top_eco
+ECO_CHECK_SETTINGS = TOP_BUILD=$(CHECKS_ECO_BUILD) TOP_SIGNOFF=$(CHECKS_ECO_SIGNOFF) TOP_DESIGN=designs/ddc_top_eco.json \
+	TOP_SOURCES=eco-sources TOP_STAGES=build/ddc_top CHECK_LEVELS=ddc_top CHECKS_OUT=$(CHECKS_ECO_OUT)
+
+.PHONY: checks checks-eco check-cases check-cases-scan-fork check-cases-keep-out rc-table rc-trace \
+	$(addprefix check-,$(CHECKS)) $(addprefix check-eco-,$(CHECKS))
+
+# one line for each check of a round, its own PASS, FAIL and note lines below it, the failures counted in $$failed
+check_round = for check in $(CHECKS); do \
+		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$(1)$$check > $(2)/$$check.log 2>&1; then \
+			echo "PASS  $(1)$$check"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL  $(1)$$check ($(2)/$$check.log)"; \
+		fi; \
+		grep -E '^(PASS|FAIL|note:) ' $(2)/$$check.log | sed 's/^/      /'; \
+	done
+
+ifeq ($(ECO_CHECKS),0)
+ECO_ROUND = echo "checks: $$failed of $(words $(CHECKS)) failed, the $(words $(CHECKS)) checks of ddc_top_eco not run (ECO_CHECKS=0)"
+else
+ECO_ROUND = $(call check_round,eco-,$(CHECKS_ECO_OUT)); \
+	echo "checks: $$failed of $(words $(CHECKS) $(CHECKS)) failed, $(words $(CHECKS)) on ddc_channel and ddc_top and $(words $(CHECKS)) on ddc_top_eco"
+endif
 
 checks:
-	@mkdir -p $(CHECKS_OUT); failed=0; \
-	for check in $(CHECKS); do \
-		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check > $(CHECKS_OUT)/$$check.log 2>&1; then \
-			echo "PASS  $$check"; \
-		else \
-			failed=$$((failed + 1)); echo "FAIL  $$check ($(CHECKS_OUT)/$$check.log)"; \
-		fi; \
-		grep -E '^(PASS|FAIL|note:) ' $(CHECKS_OUT)/$$check.log | sed 's/^/      /'; \
-	done; \
-	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
+	@mkdir -p $(CHECKS_OUT) $(CHECKS_ECO_OUT); failed=0; \
+	$(call check_round,,$(CHECKS_OUT)); \
+	$(ECO_ROUND); \
 	test $$failed -eq 0
+
+checks-eco:
+	@mkdir -p $(CHECKS_ECO_OUT); failed=0; \
+	$(call check_round,eco-,$(CHECKS_ECO_OUT)); \
+	echo "checks-eco: $$failed of $(words $(CHECKS)) failed"; \
+	test $$failed -eq 0
+
+# A missing ECO fails every check, including those on the RTL alone.
+$(addprefix check-eco-,$(CHECKS)): check-eco-%:
+	@for folder in $(CHECKS_ECO_BUILD) $(CHECKS_ECO_SIGNOFF); do \
+		test -d $$folder || { echo "FAIL  $* on ddc_top_eco: $$folder does not exist"; exit 1; }; \
+	done
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$* $(ECO_CHECK_SETTINGS)
 
 # flat timing, setup and hold at slow and hold at fast, in each mode
 check-flat-timing:
@@ -45,62 +89,62 @@ check-flat-timing:
 
 # scan shift through every chain of the final netlists
 check-scan:
-	python3 flow/checks/scan_chains.py --top ddc_channel --chains 4 --netlist $(CHANNEL_SIGNOFF)/layout/final.v \
-		--out $(CHECKS_OUT)/scan/ddc_channel
+	$(if $(filter ddc_channel,$(CHECK_LEVELS)),python3 flow/checks/scan_chains.py --top ddc_channel --chains 4 \
+		--netlist $(CHANNEL_SIGNOFF)/layout/final.v --out $(CHECKS_OUT)/scan/ddc_channel)
 	python3 flow/checks/scan_chains.py --top ddc_top --chains 18 --netlist $(TOP_SIGNOFF)/layout/final.v \
 		--channel-netlist $(CHANNEL_SIGNOFF)/layout/final.v --out $(CHECKS_OUT)/scan/ddc_top --timeout 2400
 
 # four-state simulation of the top's RTL
 check-unknown-outputs:
-	python3 flow/checks/unknown_outputs.py --out $(CHECKS_OUT)/unknown_outputs
+	$(if $(TOP_SOURCES),$(MAKE) --no-print-directory $(TOP_SOURCES))
+	python3 flow/checks/unknown_outputs.py --design $(TOP_DESIGN) --out $(CHECKS_OUT)/unknown_outputs
 
 # command to mixer latency, RTL and final netlists
 check-latency:
-	python3 flow/checks/latency.py --out $(CHECKS_OUT)/latency/rtl
+	$(if $(TOP_SOURCES),$(MAKE) --no-print-directory $(TOP_SOURCES))
+	python3 flow/checks/latency.py --design $(TOP_DESIGN) --out $(CHECKS_OUT)/latency/rtl
 	python3 flow/checks/latency.py --netlist $(TOP_SIGNOFF)/layout/final.v \
 		--channel-netlist $(CHANNEL_SIGNOFF)/layout/final.v --out $(CHECKS_OUT)/latency/netlist
 
 check-topmetal2:
 	mkdir -p $(CHECKS_OUT)
-	$(KLAYOUT_PYTHON) flow/checks/topmetal2_spacing.py --gds build/ddc_top/final.gds \
+	$(KLAYOUT_PYTHON) flow/checks/topmetal2_spacing.py --gds $(TOP_BUILD)/final.gds \
 		--report $(CHECKS_OUT)/topmetal2.lyrdb
+
+# top-level wires and vias on Metal1 to Metal5 over the channels, outside the bands along their north and south edges
+check-keep-out:
+	$(OPENROAD) -python -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/keep_out.py \
+		--odb $(TOP_BUILD)/final.odb --report $(CHECKS_OUT)/keep_out/ddc_top.tsv
 
 # slew at every clock-tree pin against the SDC's clock-path limit, each mode and corner
 check-clock-slew:
 	@status=0; \
-	LEVEL=ddc_channel KIT=$(KIT) MODES="func flow/sdc/ddc_channel_func.sdc shift flow/sdc/ddc_channel_shift.sdc" \
-		ODB=$(CHANNEL_SIGNOFF)/layout/final.odb SPEF_DIR=$(CHANNEL_SIGNOFF)/parasitics \
-		REPORTS=$(CHECKS_OUT)/clock_slew/ddc_channel tclsh flow/checks/clock_slew.tcl || status=1; \
-	LEVEL=ddc_top KIT=$(KIT) ABSTRACT=$(ABSTRACT) MODES="func flow/sdc/ddc_top_func.sdc shift flow/sdc/ddc_top_shift.sdc" \
-		ODB=$(TOP_SIGNOFF)/layout/final.odb SPEF_DIR=$(TOP_SIGNOFF)/parasitics \
-		REPORTS=$(CHECKS_OUT)/clock_slew/ddc_top tclsh flow/checks/clock_slew.tcl || status=1; \
+	$(foreach level,$(CHECK_LEVELS),LEVEL=$(level) KIT=$(KIT) $(if $(filter ddc_top,$(level)),ABSTRACT=$(ABSTRACT)) \
+		MODES="func flow/sdc/$(level)_func.sdc shift flow/sdc/$(level)_shift.sdc" \
+		ODB=$(call level_signoff,$(level))/layout/final.odb SPEF_DIR=$(call level_signoff,$(level))/parasitics \
+		REPORTS=$(CHECKS_OUT)/clock_slew/$(level) tclsh flow/checks/clock_slew.tcl || status=1;) \
 	exit $$status
 
 # 500 worst setup paths of the global-route estimate against OpenRCX, both on the final database
 check-rc:
 	@status=0; \
-	for level in ddc_channel ddc_top; do \
-		LEVEL=$$level KIT=$(KIT) SDC=flow/sdc/$${level}_func.sdc ODB=build/$$level/final.odb ABSTRACT=$(ABSTRACT) \
-		THREADS=$(CHECKS_THREADS) REPORTS=$(CHECKS_OUT)/rc/$$level timeout 3600 tclsh flow/checks/rc_correlation.tcl || status=1; \
-	done; \
+	$(foreach level,$(CHECK_LEVELS),LEVEL=$(level) KIT=$(KIT) SDC=flow/sdc/$(level)_func.sdc \
+		ODB=$(call level_build,$(level))/final.odb ABSTRACT=$(ABSTRACT) THREADS=$(CHECKS_THREADS) \
+		REPORTS=$(CHECKS_OUT)/rc/$(level) timeout 3600 tclsh flow/checks/rc_correlation.tcl || status=1;) \
 	exit $$status
 
 check-margins:
 	@status=0; \
-	for level in ddc_channel ddc_top; do \
-		python3 flow/checks/stage_margins.py --level $$level --final $(SIGNOFF_OUT)/$$level/timing \
-			$(foreach stage,$(MARGIN_STAGES),--stage $(word 1,$(subst =, ,$(stage)))=build/$$level/$(word 2,$(subst =, ,$(stage)))) \
-			|| status=1; \
-	done; \
+	$(foreach level,$(CHECK_LEVELS),python3 flow/checks/stage_margins.py --level $(level) \
+		--final $(call level_signoff,$(level))/timing \
+		$(foreach stage,$(MARGIN_STAGES),--stage $(subst =,=$(call level_stages,$(level))/,$(stage))) || status=1;) \
 	exit $$status
 
 # utilization and floorplan targets of both levels, held by the flow's own checker
 check-targets:
 	@status=0; \
-	for level in ddc_channel ddc_top; do \
-		$(OPENROAD) -python -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/check_targets.py --level $$level \
-			--odb build/$$level/final.odb || status=1; \
-	done; \
+	$(foreach level,$(CHECK_LEVELS),$(OPENROAD) -python -no_init -no_splash -threads $(CHECKS_THREADS) -exit \
+		flow/check_targets.py --level $(level) --odb $(call level_build,$(level))/final.odb || status=1;) \
 	exit $$status
 
 # every path outside 5% in check-rc's reports traced arc by arc to its nets, as a diagnostic with no verdict
@@ -162,6 +206,7 @@ check-cases:
 		$(call must_fail,python3 flow/checks/scan_chains.py --netlist $(CASES_OUT)/scan_$$fault.v --top ddc_channel --chains 4 \
 			--out $(CASES_OUT)/scan_$$fault,scan $$fault); \
 	done
+	$(MAKE) --no-print-directory check-cases-scan-fork
 	@for patch in acq_valid_without_reset command_two_edges_late; do \
 		rm -rf $(CASES_OUT)/$$patch && mkdir -p $(CASES_OUT)/$$patch && cp -r rtl $(CASES_OUT)/$$patch/ && \
 		patch -s -p1 -d $(CASES_OUT)/$$patch < $(CASES)/$$patch.patch || exit 1; \
@@ -175,6 +220,7 @@ check-cases:
 		--report $(CASES_OUT)/topmetal2_5.0.lyrdb,TopMetal2 at 5.0 um)
 	@$(call must_fail,$(KLAYOUT_PYTHON) flow/checks/topmetal2_spacing.py --gds $(CASES_OUT)/topmetal2_4.5.gds \
 		--report $(CASES_OUT)/topmetal2_4.5.lyrdb,TopMetal2 at 4.5 um)
+	$(MAKE) --no-print-directory check-cases-keep-out
 	mkdir -p $(CASES_OUT)/clock_slew
 	printf '%s\n' 'source $(KIT)/kit.tcl' 'define_corners slow fast' \
 		'foreach corner {slow fast} { foreach lib $$kit_libs($$corner) { read_liberty -corner $$corner $$lib } }' \
@@ -224,3 +270,22 @@ check-cases:
 		$(call must_fail,python3 flow/checks/fit_rc.py --refit --odb ddc_channel=none --kit $(KIT) --work $(CASES_OUT)/rc_fit_$$fault \
 			--table $(CASES_OUT)/rc_fit_$$fault.tcl,rc fit with $$fault); \
 	done
+
+# one flop's scan output forked into the scan inputs of two links, on the ECO's final netlist
+check-cases-scan-fork:
+	mkdir -p $(CASES_OUT)
+	python3 $(CASES)/scan_fork.py --netlist $(CHECKS_ECO_BUILD)/final.v --out $(CASES_OUT)/scan_fork.v
+	@$(call must_fail,python3 flow/checks/scan_chains.py --top ddc_top --chains 18 --netlist $(CASES_OUT)/scan_fork.v \
+		--channel-netlist $(CHANNEL_SIGNOFF)/layout/final.v --out $(CASES_OUT)/scan_fork,scan with a forked scan output)
+	@$(call must_pass,python3 flow/checks/scan_chains.py --top ddc_top --chains 18 --netlist $(CHECKS_ECO_BUILD)/final.v \
+		--channel-netlist $(CHANNEL_SIGNOFF)/layout/final.v --out $(CASES_OUT)/scan_eco --timeout 2400,scan of the ECO's netlist)
+
+# one wire from a channel pin 20 um into the channel, on a copy of the top's routed database
+check-cases-keep-out:
+	mkdir -p $(CASES_OUT)/keep_out
+	$(OPENROAD) -python -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CASES)/keep_out_wire.py \
+		--odb build/ddc_top/final.odb --out $(CASES_OUT)/keep_out/wire.odb
+	@$(call must_fail,$(OPENROAD) -python -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/keep_out.py \
+		--odb $(CASES_OUT)/keep_out/wire.odb --report $(CASES_OUT)/keep_out/wire.tsv,keep-out with a wire into u_channel1)
+	@$(call must_pass,$(OPENROAD) -python -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/keep_out.py \
+		--odb build/ddc_top/final.odb --report $(CASES_OUT)/keep_out/whole.tsv,keep-out of the top as routed)

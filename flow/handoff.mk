@@ -1,6 +1,14 @@
 # hand-off of both levels to chip integration, in $(HANDOFF_OUT)/LEVEL
 # HANDOFF_BUILD and SIGNOFF_OUT may name the build of another checkout.
 HANDOFF_BUILD ?= build
+# The top is handed off from release 1.2's ECO layout and its sign-off run, under the name ddc_top. HANDOFF_TOP=ddc_top
+# writes release 1.1's top instead. The channel is the same in both.
+HANDOFF_TOP ?= ddc_top_eco
+ddc_channel_HANDOFF_SOURCE := ddc_channel
+ddc_top_HANDOFF_SOURCE = $(HANDOFF_TOP)
+# the build folder of each source
+ddc_channel_HANDOFF_FOLDER := ddc_channel
+ddc_top_HANDOFF_FOLDER = $(if $(filter ddc_top_eco,$(HANDOFF_TOP)),eco/ddc_top,ddc_top)
 HANDOFF_OUT ?= build/handoff
 HANDOFF_KIT ?= $(HANDOFF_BUILD)/kit
 HANDOFF_THREADS ?= 2
@@ -21,10 +29,12 @@ ddc_top_HANDOFF_EXCLUDE :=
 ddc_top_HANDOFF_LOAD := 0.020
 
 # the channel's LEF is the flow's, which the top's sign-off read; the top's LEF and every view are written here
-ddc_channel_HANDOFF_COLLECT := --lef build/ddc_channel/11_abstract.lef --lef-signoff $(SIGNOFF_OUT)/ddc_top
+ddc_channel_HANDOFF_COLLECT = --lef build/ddc_channel/11_abstract.lef --lef-signoff $(SIGNOFF_OUT)/$(HANDOFF_TOP)
 ddc_top_HANDOFF_COLLECT :=
-ddc_channel_HANDOFF_WRITTEN := --written 'lib/*.lib=flow/handoff/view.tcl'
-ddc_top_HANDOFF_WRITTEN := --written 'lib/*.lib=flow/handoff/view.tcl' --written 'ddc_top.lef=flow/handoff/lef.tcl flow/scripts/antenna_lef.py'
+# the manifest names the database that each written view comes from
+ddc_channel_HANDOFF_WRITTEN = --written 'lib/*.lib=flow/handoff/view.tcl on $(HANDOFF_SIGNED)/layout/final.odb'
+ddc_top_HANDOFF_WRITTEN = --written 'lib/*.lib=flow/handoff/view.tcl on $(HANDOFF_SIGNED)/layout/final.odb' \
+	--written 'ddc_top.lef=flow/handoff/lef.tcl flow/scripts/antenna_lef.py on $(HANDOFF_SOURCE)/final.odb'
 # The top's LEF obstructs the die on every layer in use, open only around its pins: 5 um is the spacing of the
 # 10 um TopMetal2 supply straps.
 ddc_channel_HANDOFF_VIEWS := --antenna
@@ -33,7 +43,8 @@ ddc_top_HANDOFF_VIEWS := --antenna --whole-obstruction 5
 # a level's folders and its blocks' views, for the recipes below ($$name is the corner's sign-off name)
 HANDOFF_WORK = $(HANDOFF_OUT)/work/$*
 HANDOFF_FILES = $(HANDOFF_WORK)/files
-HANDOFF_SIGNED = $(SIGNOFF_OUT)/$*
+HANDOFF_SOURCE = $(HANDOFF_BUILD)/$($*_HANDOFF_FOLDER)
+HANDOFF_SIGNED = $(SIGNOFF_OUT)/$($*_HANDOFF_SOURCE)
 HANDOFF_BLOCKS = $(if $(filter ddc_top,$*),$(HANDOFF_OUT)/ddc_channel/lib/ddc_channel_$$name.lib)
 HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
@@ -49,14 +60,14 @@ handoff-ddc_top: handoff-ddc_channel
 handoff-ddc_channel handoff-ddc_top: handoff-%:
 	rm -rf $(HANDOFF_OUT)/$* $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)
-	$(PYTHON) flow/handoff/collect.py --level $* --config signoff/$*.toml --build $(HANDOFF_BUILD) \
+	$(PYTHON) flow/handoff/collect.py --level $* --config signoff/$($*_HANDOFF_SOURCE).toml --build $(HANDOFF_BUILD) \
 		--signoff $(HANDOFF_SIGNED) --corners "$(foreach pair,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(pair))))" \
 		$($*_HANDOFF_COLLECT) --out $(HANDOFF_FILES) --sources $(HANDOFF_WORK)/sources.json
 
-	$(if $(filter ddc_top,$*),ODB=$(HANDOFF_BUILD)/$*/final.odb LEF=$(HANDOFF_FILES)/$*.lef \
+	$(if $(filter ddc_top,$*),ODB=$(HANDOFF_SOURCE)/final.odb LEF=$(HANDOFF_FILES)/$*.lef \
 		$(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/lef.log flow/handoff/lef.tcl && \
 		$(PYTHON) $(SCRIPTS)/check_log.py $(HANDOFF_WORK)/lef.log)
-	$(if $(filter ddc_top,$*),ODB=$(HANDOFF_BUILD)/$*/final.odb LEF=$(HANDOFF_FILES)/$*.lef \
+	$(if $(filter ddc_top,$*),ODB=$(HANDOFF_SOURCE)/final.odb LEF=$(HANDOFF_FILES)/$*.lef \
 		$(OPENROAD) -python -no_init -exit -log $(HANDOFF_WORK)/lef_antenna.log $(SCRIPTS)/antenna_lef.py && \
 		$(PYTHON) $(SCRIPTS)/check_log.py $(HANDOFF_WORK)/lef_antenna.log)
 
