@@ -211,7 +211,7 @@ clean-level:
 	rm -rf build/$(LEVEL)
 
 # Both levels rebuilt to GDS, release 1.2's ECO applied to the top, all three signed off, then the project's own
-# checks. This takes hours and is run
+# checks. The top and the ECO are signed off side by side once the channel, whose report both read, is done. This takes hours and is run
 # outside CI. PROJECT_CHECKS names the target that runs the own checks, and is empty while none exists.
 SIGNOFF_OUT ?= build/signoff
 PROJECT_CHECKS ?= $(if $(wildcard flow/checks.mk),checks)
@@ -223,8 +223,11 @@ signoff:
 	$(MAKE) CHANNEL_ABSTRACT=routed eco
 	status=0; \
 	signoff run signoff/ddc_channel.toml --out $(SIGNOFF_OUT)/ddc_channel || status=1; \
-	signoff run signoff/ddc_top.toml --out $(SIGNOFF_OUT)/ddc_top || status=1; \
-	signoff run signoff/ddc_top_eco.toml --out $(SIGNOFF_OUT)/ddc_top_eco || status=1; \
+	signoff run signoff/ddc_top.toml --out $(SIGNOFF_OUT)/ddc_top > $(SIGNOFF_OUT)/ddc_top.txt 2>&1 & top=$$!; \
+	signoff run signoff/ddc_top_eco.toml --out $(SIGNOFF_OUT)/ddc_top_eco > $(SIGNOFF_OUT)/ddc_top_eco.txt 2>&1 & eco=$$!; \
+	wait $$top || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_OUT)/ddc_top.txt $(SIGNOFF_OUT)/ddc_top_eco.txt; \
 	$(if $(PROJECT_CHECKS),$(MAKE) --no-print-directory $(PROJECT_CHECKS) || status=1;) \
 	exit $$status
 

@@ -15,7 +15,7 @@ def read(folder):
     slacks = {}
     for line in table.read_text().splitlines():
         fields = line.split("\t")
-        if fields[:3] == ["slack", "max", "setup"] and fields[5].startswith("access_rdata["):
+        if fields[:3] == ["slack", "max", "setup"] and fields[5].startswith("access_rdata[") and fields[5].endswith("/D"):
             bit = int(fields[5].split("[")[1].split("]")[0])
             slacks[bit] = (float(fields[4]), fields[6].split("$")[0])
     if len(slacks) != 32:

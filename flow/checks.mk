@@ -46,17 +46,24 @@ check_round = for check in $(CHECKS); do \
 		grep -E '^(PASS|FAIL|note:) ' $(2)/$$check.log | sed 's/^/      /'; \
 	done
 
+# The two rounds run side by side, each into a summary of its own, which is printed once both have ended.
 ifeq ($(ECO_CHECKS),0)
-ECO_ROUND = echo "checks: $$failed of $(words $(CHECKS)) failed, the $(words $(CHECKS)) checks of ddc_top_eco not run (ECO_CHECKS=0)"
+ECO_ROUND = echo 0 > $(CHECKS_ECO_OUT)/failed
+ECO_SUMMARY = echo "checks: $$failed of $(words $(CHECKS)) failed, the $(words $(CHECKS)) checks of ddc_top_eco not run (ECO_CHECKS=0)"
 else
-ECO_ROUND = $(call check_round,eco-,$(CHECKS_ECO_OUT)); \
-	echo "checks: $$failed of $(words $(CHECKS) $(CHECKS)) failed, $(words $(CHECKS)) on ddc_channel and ddc_top and $(words $(CHECKS)) on ddc_top_eco"
+ECO_ROUND = failed=0; $(call check_round,eco-,$(CHECKS_ECO_OUT)); echo $$failed > $(CHECKS_ECO_OUT)/failed
+ECO_SUMMARY = echo "checks: $$failed of $(words $(CHECKS) $(CHECKS)) failed, $(words $(CHECKS)) on ddc_channel and ddc_top and $(words $(CHECKS)) on ddc_top_eco"
 endif
 
 checks:
-	@mkdir -p $(CHECKS_OUT) $(CHECKS_ECO_OUT); failed=0; \
-	$(call check_round,,$(CHECKS_OUT)); \
-	$(ECO_ROUND); \
+	@mkdir -p $(CHECKS_OUT) $(CHECKS_ECO_OUT); rm -f $(CHECKS_OUT)/failed $(CHECKS_ECO_OUT)/failed; \
+	( failed=0; $(call check_round,,$(CHECKS_OUT)); echo $$failed > $(CHECKS_OUT)/failed ) > $(CHECKS_OUT)/summary.txt 2>&1 & \
+	( $(ECO_ROUND) ) > $(CHECKS_ECO_OUT)/summary.txt 2>&1 & \
+	wait; \
+	cat $(CHECKS_OUT)/summary.txt $(CHECKS_ECO_OUT)/summary.txt; \
+	test -f $(CHECKS_OUT)/failed && test -f $(CHECKS_ECO_OUT)/failed || { echo "checks: a round ended without its count"; exit 1; }; \
+	failed=$$(( $$(cat $(CHECKS_OUT)/failed) + $$(cat $(CHECKS_ECO_OUT)/failed) )); \
+	$(ECO_SUMMARY); \
 	test $$failed -eq 0
 
 checks-eco:
@@ -274,7 +281,8 @@ check-cases:
 # one flop's scan output forked into the scan inputs of two links, on the ECO's final netlist
 check-cases-scan-fork:
 	mkdir -p $(CASES_OUT)
-	python3 $(CASES)/scan_fork.py --netlist $(CHECKS_ECO_BUILD)/final.v --out $(CASES_OUT)/scan_fork.v
+	python3 $(CASES)/scan_fork.py --netlist $(CHECKS_ECO_BUILD)/final.v --first u_reg_file.overrange_by_band \
+		--out $(CASES_OUT)/scan_fork.v
 	@$(call must_fail,python3 flow/checks/scan_chains.py --top ddc_top --chains 18 --netlist $(CASES_OUT)/scan_fork.v \
 		--channel-netlist $(CHANNEL_SIGNOFF)/layout/final.v --out $(CASES_OUT)/scan_fork,scan with a forked scan output)
 	@$(call must_pass,python3 flow/checks/scan_chains.py --top ddc_top --chains 18 --netlist $(CHECKS_ECO_BUILD)/final.v \

@@ -18,8 +18,6 @@ gds = "build/eco/ddc_top/final.gds"
 [frozen]
 start = "build/ddc_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are taken out before the change and placed again after it, so the fill of the changed rows has other names and places"
 
 [[mode]]
 name = "func"

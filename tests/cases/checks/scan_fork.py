@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser(description="the top's final netlist with one f
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", default="ddc_top")
 parser.add_argument("--out", required=True)
+parser.add_argument("--first", default="", help="the first link's name starts with this")
 args = parser.parse_args()
 
 text = Path(args.netlist).read_text()
@@ -29,7 +30,7 @@ def next_link(name):
 
 
 # three links in a row, first, second and third, each Q straight into the next SCD
-for first in sorted(flops):
+for first in sorted(name for name in flops if name.startswith(args.first)):
     second = next_link(first)
     third = second and next_link(second)
     if third and third != first:
