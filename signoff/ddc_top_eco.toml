@@ -19,6 +19,31 @@ gds = "build/eco/ddc_top/final.gds"
 start = "build/ddc_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# The ECO script places 86 cells by query: the eight flip-flops, 32 gates of their set, clear, next value and
+# read leg, 7 of the address decode and the read and write selects, 36 buffers that tap released nets beside their
+# drivers, and 3 tree buffers (clock leaf, reset, scan enable). Sizing, repair and antenna diodes may add at most
+# half as many again. No released cell is removed, resized or moved. The script routes again the nets on its new
+# cells, and the router may move as many neighbours aside (runs/eco_overrange.rst, Bounds).
+[[goal]]
+figure = "cells_added"
+max = 129
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 322
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/ddc_top_func.sdc"]
