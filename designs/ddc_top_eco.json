@@ -61,9 +61,9 @@
       "+test=workload +cases=build/eco/tests/cases",
       "+test=timing +cases=build/eco/tests/cases",
       "+test=starve +cases=build/eco/tests/cases",
-      "+test=config +cases=build/eco/tests/cases",
+      "+test=config +overrange +cases=build/eco/tests/cases",
       "+test=command +cases=build/eco/tests/cases",
-      "+test=saturate +cases=build/eco/tests/cases",
+      "+test=saturate +overrange +cases=build/eco/tests/cases",
       "+test=reset_sample +cases=build/eco/tests/cases",
       "+test=reset_register +cases=build/eco/tests/cases",
       "+test=reset_sweep +cases=build/eco/tests/cases",

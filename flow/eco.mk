@@ -15,6 +15,7 @@ $(ECO_SOURCES)/applied: $(ECO_SOURCES)/sources.sum
 	cp -r rtl tb model $(ECO_SOURCES)/
 	cp -r tests/cases $(ECO_SOURCES)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	$(PYTHON) $(ECO_SOURCES)/model/cases_top.py overrange
 	touch $@
 
 eco-sources: $(ECO_SOURCES)/applied
