@@ -67,6 +67,11 @@ writes its own under ``build/LEVEL/``, with its log and short reports.
      - ``abstract.tcl``
      - ``11_abstract.lef`` and ``11_abstract_CORNER.lib`` (routed), or
        ``6_abstract.*`` (placed)
+   * - release 1.2's functional ECO on the top's final database
+     - ``eco`` (no ``LEVEL``)
+     - ``eco/overrange.tcl``, then ``final.tcl``, ``gds.py``, ``fill.py``
+     - ``build/eco/ddc_top/``: ``12_eco_place.odb``, ``9_eco.odb``,
+       ``final.*``, ``eco/``
 
 Running the flow
 ----------------
@@ -1649,3 +1654,67 @@ The TopMetal2 straps end on the west and east die edges. Sign-off feeds
 each supply at both ends of every strap (``[power]`` in the top's sign-off
 configuration), and ``power_sources.py`` prints those points from the
 layout.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the register ``OVERRANGE`` to release 1.1's routed top
+as a functional ECO (Specification, Release 1.2: overrange by band). The
+RTL, constraints, cell lists and flow scripts of release 1.1 are kept as
+they are, so the stages above still rebuild release 1.1 byte for byte. The
+patches in ``eco/`` are applied to a copy under ``build/eco``
+(``make eco-sources``), and the patched RTL is synthesized as the top is
+(``make eco-synth``, ``build/eco/ddc_top/1_synth.v``) for sign-off's
+equivalence check. ``make eco`` then runs ``eco/overrange.tcl`` on
+``build/ddc_top/final.odb``, and the flow's own final stage, GDS and fill
+in ``build/eco/ddc_top``. That folder takes the top's name, because the
+fill script names the GDS's top cell after its folder.
+
+The ECO script works in this order:
+
+#. The channels are obstructed on Metal1 to Metal5 as the top's routing
+   stages obstruct them (``obstruct_channels``), because the routed
+   abstract alone does not keep the router out of their interior. The final
+   stage removes the obstructions before it writes the database.
+#. Fillers are removed and the incremental global route is opened.
+#. The cells are added by query. The eight flip-flops
+   (``u_reg_file.overrange_by_band[n]``) and their next-value gates stand
+   beside ``access_rdata[7:0]``, and each bit's read leg (an ``a21o``) sits
+   at its ``access_rdata`` register and ORs the bit into that register's
+   next value, since offset 0x43 read 0 before. The address decode and the
+   read and write selects stand at the address registers, each clear gate at
+   its ``access_wdata`` register, and each set gate between the band's
+   ``band_ready`` register, whose next value is the packer's acceptance of
+   that band, and the band's overrange flag register in the stream arbiter.
+#. Every released net that the change reads is tapped by a buffer beside
+   its driver, so that its own wire and load stay as they were. On a trial
+   without the taps the clear gate's wire on ``access_wdata[0]`` took
+   0.6 ns from the top's worst path.
+#. Tree nets with no room under the fanout limit of 8 (the clock leaf, the
+   reset tree net and the scan-enable net of ``access_rdata[0]``) get a copy
+   of their driver on the same parent net, which drives the eight new
+   flip-flops alone. The new clock leaf is a copy of a leaf buffer of the
+   register file's branch, so its arrival follows its neighbours'.
+#. After legalization, with every released cell locked, the flip-flops are
+   stitched into the ``clk_sample`` part of the top chain that holds
+   ``access_rdata[7]``, ahead of it, ordered from the east.
+#. Placement parasitics are estimated on every net, and release 1.1's
+   extraction is read back on every net that the change did not touch
+   (``eco/spef_without.py`` drops the touched nets from it). Only then are
+   the new cells sized and repaired: ``repair_design``, setup repair to 0
+   and hold repair to the flow's hold margin, which repair violations only,
+   so the released cells, which met timing, are left as they are.
+#. The nets on new cells and the new nets lose any wires and are routed
+   incrementally, with the flow ECO's antenna rounds. The result is written
+   as ``9_eco.odb``, the name that the final stage reads.
+
+The script writes ``eco/cells_changed.txt`` (every added, resized or moved
+cell with its place), ``eco/touched_nets.txt``, ``eco/rerouted_nets.txt``
+and the read leg's path at placement (``read_leg_placed.txt``) and after
+sizing (``read_leg_sized.txt``). ``eco/picture.py`` draws the ECO region
+and the die with the new cells marked. The ECO's sign-off configuration
+(``signoff/ddc_top_eco.toml``) has the top's limits, a ``[frozen]`` table
+against ``build/ddc_top/final.odb`` that keeps ports, pins, pin order,
+outline and placement, and bounds on the frozen figures, derived in the
+ECO's run record.
+
