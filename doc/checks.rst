@@ -79,7 +79,7 @@ layout (see `ECO layout`_).
      - the RTL, ``tests/formal/``
 
 ``check-mutants-equivalent`` reads no layout, so it is not part of ``make
-checks``. It is run by hand (``make check-mutants-equivalent``, about 7
+checks``. It is run by hand (``make check-mutants-equivalent``, about 1.5
 minutes on two cores, into ``FORMAL_OUT``, by default ``build/formal``) and
 is not in CI.
 
@@ -1001,7 +1001,8 @@ check-cases-keep-out``).
    * - scan
      - ``scan_netlist.py --fault sce``, one flop's ``SCE`` tied low, and
        ``--fault cut``, one chain cut; and ``scan_fork.py``, the ECO's
-       final netlist with one flop's ``Q`` also driving the ``SCD`` of the
+       final netlist with the ``Q`` of the new flip-flop
+       ``u_reg_file.overrange_by_band[0]`` also driving the ``SCD`` of the
        flop two links further on, checked as the top with 18 chains (the
        unchanged netlist must pass)
      - bits come out wrong, chain reaches no scan element; the chain
@@ -1056,7 +1057,10 @@ check-cases-keep-out``).
        ``write1`` stuck at 1 in ``accept1`` of band 1 (``fir_bank
        accept1_write1_stuck``), ``accept1`` stuck at 1 in the ``drop``
        logic of band 1 (``fir_bank drop_accept1_stuck``), ``A_REN`` of
-       ``u_coef0`` at ``en & we`` (``coef_path coef0_not_we_inverted``),
-       and survivor 22 without the bus rule (``coef_path overlap``)
-     - counterexamples at steps 1, 12, 9, 7 and 11, each task run by ``make
-       check-mutants-equivalent``
+       ``u_coef0`` at ``en & we`` (``coef_path coef0_not_we_inverted``), the
+       same at ``u_coef1`` and at both, the wrapper alone at ``en & we``
+       and survivor 23 with every output compared (``coef_sram
+       not_we_inverted``, ``outputs``), and survivor 23 without the bus rule
+       (``coef_path overlap``)
+     - counterexamples at steps 1, 12, 9, 7, 7, 7, 1, 1 and 11, each task
+       run by ``make check-mutants-equivalent``
