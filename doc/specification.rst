@@ -1106,10 +1106,11 @@ In the layout the flip-flops and their read leg stand beside the
 critical paths, while the set path from the packer starts at registers and
 ends at the new flip-flops alone. They are new ``clk_sample`` sinks, clocked from a leaf with room
 under the Liberty fanout limit of 8 or from a new leaf buffer, and new scan
-cells. They join the ``clk_sample`` part of one top chain, after its lockup
-latch, which grows by 8 flip-flops from the 1,134 that release 1.1's
-final netlist holds on each top chain, to 1,142, under the limit of 1,200.
-A full scan load of release 1.2 then takes 1,142 shift cycles.
+cells. They join the ``clk_sample`` flip-flops of one top chain, the chain
+of ``scan_in[17]`` in the layout, which grows by 8 flip-flops from the
+1,134 that release 1.1's final netlist holds on each top chain, to 1,142,
+under the limit of 1,200. A full scan load of release 1.2 then takes 1,142
+shift cycles.
 
 The RTL, constraints, cell lists and flow scripts of release 1.1 are kept as
 they are, so that ``make`` still rebuilds release 1.1. The RTL, model and

@@ -4,7 +4,7 @@ ECO_SOURCES := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests/cases
 
-.PHONY: eco-sources eco-synth eco
+.PHONY: eco-sources eco-synth eco eco-picture
 
 $(ECO_SOURCES)/sources.sum: FORCE
 	@$(STAMP) $@ $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort)
@@ -61,3 +61,10 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/10_final.sum $(ECO_BUILD)/9_eco.odb build/d
 	klayout -zz -r $(SCRIPTS)/fill.py -rd build=$(ECO_BUILD) > $(ECO_BUILD)/10_fill.log 2>&1 || { cat $(ECO_BUILD)/10_fill.log; exit 1; }
 
 eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
+
+# the ECO region and the die with every changed cell marked, for the run record
+$(ECO_BUILD)/eco_region.png: $(ECO_BUILD)/final.gds eco/picture.py
+	klayout -zz -r eco/picture.py -rd build=$(ECO_BUILD) -rd abstract=$(ABSTRACT).lef -rd out=$@ > $(ECO_BUILD)/eco_picture.log 2>&1 \
+		|| { cat $(ECO_BUILD)/eco_picture.log; exit 1; }
+
+eco-picture: $(ECO_BUILD)/eco_region.png
