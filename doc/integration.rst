@@ -15,6 +15,40 @@ the top; Sign-off runs, Fourth rehearsal). Every table names the run that made i
 figures. ``make integration-figures`` collects them from a build and its
 sign-off outputs into ``build/handoff/integration_figures.txt``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register, ``OVERRANGE`` at 0x343 and its page aliases
+0x743, 0xB43 and 0xF43 (Interface manual, Register map and Overrange by
+band), by an ECO on the top's routed layout (Physical design flow, Release
+1.2 ECO). The ports, pins, outline, supply, SRAMs, constraints and the
+channels are those of release 1.1, and so are the figures of this manual
+unless a table names the ECO's run. ``make handoff`` writes the top's views
+from the ECO's layout and sign-off run (``HANDOFF_TOP=ddc_top`` writes
+release 1.1's). For the chip these change:
+
+.. list-table:: Release 1.2 against release 1.1 (ECO's sign-off on the layout of runs/eco_overrange.rst)
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - top chain on ``scan_in[17]``
+     - 1,134 flip-flops
+     - 1,142, and a full load takes 1,142 shift cycles
+   * - top's worst setup slack (slow, 8.333 ns)
+     - +0.257 ns
+     - +0.189 ns, ``access_addr[3]`` to ``access_rdata[6]``
+   * - top's worst hold slack (fast)
+     - +0.037 ns
+     - +0.048 ns
+   * - power on the workload
+     - 254.44 mW
+     - 254.54 mW
+   * - cells in the top
+     - release 1.1's
+     - 109 more (none removed, resized or moved)
+
 Hand-off views
 --------------
 
@@ -524,7 +558,8 @@ with mux-D flip-flops in 18 chains.
 
 A channel's chains run from its own scan pins, which the top joins to its
 ports through buffers and one sg13g2_dlygate4sd1_1 beside each channel
-scan input for shift hold. A full load takes 1,134 shift cycles. On the
+scan input for shift hold. A full load takes 1,134 shift cycles in
+release 1.1 and 1,142 in release 1.2 (section Release 1.2). On the
 final netlists of the fourth rehearsal 1,198 cycles were shifted through
 every chain and every bit came out (Sign-off runs, Fourth rehearsal).
 

@@ -633,3 +633,43 @@ own global route from the first full pass on.
      - 0
      - 0 markers with density, lvs passes
      - 440,244 um2 cells; 4,014,712 um of wire
+   * - `ECO trial without taps <eco_overrange.rst>`_
+     - ``ddc_top_eco``
+     - the script before its taps (not committed), 4 threads, on the fifth rehearsal's top
+     - ECO sizing: stopped (ODB-0372, repair on a held net)
+     - -0.332 (placement estimate)
+     -
+     -
+     -
+     -
+     - clear gate's wire on ``access_wdata[0]`` slowed the clock-gate enable path
+   * - `ECO trial <eco_overrange.rst>`_
+     - ``ddc_top_eco``
+     - d56c0fb, 4 threads, on the fifth rehearsal's top
+     - sign-off: FAIL on frozen (an unmatched exception) and record only (30 passed)
+     - +0.189
+     - 0
+     - +0.048 (every mode)
+     - 0
+     - 0 markers with density, lvs passes
+     - 442,445 um2 cells; 109 cells added, 243 nets rerouted
+   * - `release 1.2 signing run <signoff.rst>`_
+     - ``ddc_channel``, ``ddc_top``
+     - d433aac then ad1aa83, 8 threads
+     - sign-off: PASS (29 and 30 passed); layout equal to the fifth rehearsal's
+     - +0.411, +0.257
+     - 0
+     - +0.015, +0.037
+     - 0
+     - 0 markers with density, lvs passes
+     - 736,626 and 440,244 um2 cells
+   * - `release 1.2 signing run <signoff.rst>`_
+     - ``ddc_top_eco``
+     - ad1aa83, 8 threads
+     - sign-off: FAIL on record only (30 passed); layout equal to the 4-thread trial's
+     - +0.189
+     - 0
+     - +0.048 (every mode)
+     - 0
+     - 0 markers with density, lvs passes
+     - 442,445 um2 cells; 109 cells added, 243 nets rerouted
