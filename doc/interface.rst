@@ -667,15 +667,25 @@ Each half sees the other domain's reset through a two-stage synchronizer,
 so the synchronous clear acts at the second or third edge of its own clock
 after the pin falls. An access in flight when either reset asserts is
 abandoned. Within three ``clk_reg`` edges after the assertion ``reg_ack``
-can still rise, and then only for a write that was performed. After that
+can still rise, and then only for an access that the sample half
+completed before the assertion: a write that was performed or refused, or
+a read, which returns the value that it read. After that
 ``reg_ack`` stays low and ``reg_req`` is ignored until both halves are out of reset and
 any channel bus access that the sample half has issued has been
-acknowledged. That acknowledge is discarded. The port then serves a
-request only after it has sampled ``reg_req`` low at a ``clk_reg`` edge,
-and edges during the reset count. A master that holds ``reg_req`` low
-during the reset and raises it in the first cycle after is served once the
-port opens. A master whose request stays high through the reset is not
-served until it lowers it.
+acknowledged. That acknowledge is discarded.
+
+The port serves a request only after it has sampled ``reg_req`` low at a
+``clk_reg`` edge after the edge that captured the previous request. The
+edges before and during a ``rst_sample_n`` reset count. ``rst_reg_n``
+clears this record, and the register half leaves its reset at the second
+or third ``clk_reg`` edge after ``rst_reg_n`` rises. Of that reset only the
+edge at which the register half leaves it, the two edges before and the
+edge after count. A master that holds
+``reg_req`` low during a reset and raises it in the first cycle after is
+served once the port opens. A request that the port captured before a
+reset and that stays high through it is not served until the master
+lowers it, and neither is a request raised earlier in a ``rst_reg_n``
+reset than those edges.
 
 .. list-table:: Outcome of a write by the cycle in which a reset asserts
    :header-rows: 1

@@ -293,9 +293,13 @@ assert is given in the Interface manual, section Resets.
        stream, and an issued channel bus access, whose
        acknowledge is discarded
 
-After either reset the register half serves a request only once it has
-sampled ``reg_req`` low. A master that keeps ``reg_req`` high through the
-reset is therefore not served twice for one request.
+The register half serves a request only once it has sampled ``reg_req``
+low since it captured the previous one, so a request that it captured
+before a reset is never served twice. The Interface manual, section
+Resets, gives the edges that count around each reset. A register reset
+clears the record and holds it, since every flip-flop that the record
+could keep through that reset is in an unknown state after power-up, and
+``reg_req`` counts only at the edges around the reset's release.
 
 Data path
 ---------

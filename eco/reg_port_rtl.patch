@@ -1,0 +1,45 @@
+diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
+--- a/rtl/ddc_reg_port.sv	2026-12-29 21:26:06.457781063 +0000
++++ b/rtl/ddc_reg_port.sv	2026-12-29 21:26:12.160486618 +0000
+@@ -58,20 +58,30 @@
+     .q    (open_synced)
+   );
+ 
+-  // a request is served only after reg_req has been sampled low since the last reset began, edges in reset
+-  // included, so these two flops have no reset and restart the record at the first edge of a reset
+-  logic in_reset;
+-  logic reset_last;
+-  logic low_seen;
+-
+-  assign in_reset = ~reg_reset_n | ~sample_alive;
++  // A request is served only after reg_req has been sampled low since the port last captured one. The register
++  // reset clears the record, which must not sample that reset as data; at the first edge after it the record
++  // takes the last three samples, all of them taken in the reset.
++  logic       opened;
++  logic [2:0] low_history;
++  logic       low_seen;
+ 
+   always_ff @(posedge clk_reg) begin
+-    reset_last <= in_reset;
+-    if (in_reset & ~reset_last) begin
+-      low_seen <= ~reg_req;
++    low_history <= {low_history[1:0], ~reg_req};
++  end
++
++  always_ff @(posedge clk_reg or negedge reg_reset_n) begin
++    if (!reg_reset_n) begin
++      opened <= 1'b0;
++      low_seen <= 1'b0;
+     end else begin
+-      low_seen <= low_seen | ~reg_req;
++      opened <= 1'b1;
++      if (!opened) begin
++        low_seen <= ~reg_req | (|low_history);
++      end else if (capture) begin
++        low_seen <= 1'b0;
++      end else begin
++        low_seen <= low_seen | ~reg_req;
++      end
+     end
+   end
+ 
