@@ -675,7 +675,7 @@ any channel bus access that the sample half has issued has been
 acknowledged. That acknowledge is discarded.
 
 The port serves a request only after it has sampled ``reg_req`` low at a
-``clk_reg`` edge after the edge that captured the previous request. The
+``clk_reg`` edge at which it held no captured request. The
 edges before and during a ``rst_sample_n`` reset count. ``rst_reg_n``
 clears this record, and the register half leaves its reset at the second
 or third ``clk_reg`` edge after ``rst_reg_n`` rises. Of that reset only the

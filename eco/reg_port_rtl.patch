@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
 --- a/rtl/ddc_reg_port.sv	2026-12-29 21:26:06.457781063 +0000
-+++ b/rtl/ddc_reg_port.sv	2026-12-29 21:26:12.160486618 +0000
-@@ -58,20 +58,30 @@
++++ b/rtl/ddc_reg_port.sv	2026-12-29 21:41:10.854294640 +0000
+@@ -58,20 +58,28 @@
      .q    (open_synced)
    );
  
@@ -12,9 +12,9 @@ diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
 -  logic low_seen;
 -
 -  assign in_reset = ~reg_reset_n | ~sample_alive;
-+  // A request is served only after reg_req has been sampled low since the port last captured one. The register
-+  // reset clears the record, which must not sample that reset as data; at the first edge after it the record
-+  // takes the last three samples, all of them taken in the reset.
++  // A request is served only after reg_req has been sampled low at an edge at which no request was held. The
++  // register reset clears the record, which must not sample that reset as data; at the first edge after it the
++  // record takes the last three samples, all of them taken in the reset.
 +  logic       opened;
 +  logic [2:0] low_history;
 +  logic       low_seen;
@@ -35,10 +35,8 @@ diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
 +      opened <= 1'b1;
 +      if (!opened) begin
 +        low_seen <= ~reg_req | (|low_history);
-+      end else if (capture) begin
-+        low_seen <= 1'b0;
 +      end else begin
-+        low_seen <= low_seen | ~reg_req;
++        low_seen <= (low_seen | ~reg_req) & ~req_held;
 +      end
      end
    end
