@@ -22,6 +22,9 @@ level_stages = $(if $(filter ddc_top,$(1)),$(TOP_STAGES),build/$(1))
 MARGIN_STAGES ?= place=6_place cts=7_cts global_route=8_global_route detail_route=10_final
 
 CHECKS := flat-timing scan unknown-outputs latency topmetal2 keep-out clock-slew rc margins targets
+# Release 1.1's register port samples the register reset as data in two flops without reset, which release 1.2
+# mends, so this check runs on the ECO alone.
+ECO_OWN_CHECKS := reset-data
 
 # Release 1.2's ECO is checked as a top of its own, on its layout and sign-off run and on the patched RTL. It has no
 # stages before its final one, and its margins are judged on release 1.1's stage reports. The channel's own checks
@@ -33,11 +36,11 @@ CHECKS_ECO_OUT := $(CHECKS_OUT)/ddc_top_eco
 ECO_CHECK_SETTINGS = TOP_BUILD=$(CHECKS_ECO_BUILD) TOP_SIGNOFF=$(CHECKS_ECO_SIGNOFF) TOP_DESIGN=designs/ddc_top_eco.json \
 	TOP_SOURCES=eco-sources TOP_STAGES=build/ddc_top CHECK_LEVELS=ddc_top CHECKS_OUT=$(CHECKS_ECO_OUT)
 
-.PHONY: checks checks-eco check-cases check-cases-scan-fork check-cases-keep-out rc-table rc-trace \
-	$(addprefix check-,$(CHECKS)) $(addprefix check-eco-,$(CHECKS))
+.PHONY: checks checks-eco check-cases check-cases-scan-fork check-cases-keep-out check-cases-reset-data rc-table rc-trace \
+	$(addprefix check-,$(CHECKS) $(ECO_OWN_CHECKS)) $(addprefix check-eco-,$(CHECKS) $(ECO_OWN_CHECKS))
 
 # one line for each check of a round, its own PASS, FAIL and note lines below it, the failures counted in $$failed
-check_round = for check in $(CHECKS); do \
+check_round = for check in $(CHECKS) $(3); do \
 		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$(1)$$check > $(2)/$$check.log 2>&1; then \
 			echo "PASS  $(1)$$check"; \
 		else \
@@ -49,10 +52,10 @@ check_round = for check in $(CHECKS); do \
 # The two rounds run side by side, each into a summary of its own, which is printed once both have ended.
 ifeq ($(ECO_CHECKS),0)
 ECO_ROUND = echo 0 > $(CHECKS_ECO_OUT)/failed
-ECO_SUMMARY = echo "checks: $$failed of $(words $(CHECKS)) failed, the $(words $(CHECKS)) checks of ddc_top_eco not run (ECO_CHECKS=0)"
+ECO_SUMMARY = echo "checks: $$failed of $(words $(CHECKS)) failed, the $(words $(CHECKS) $(ECO_OWN_CHECKS)) checks of ddc_top_eco not run (ECO_CHECKS=0)"
 else
-ECO_ROUND = failed=0; $(call check_round,eco-,$(CHECKS_ECO_OUT)); echo $$failed > $(CHECKS_ECO_OUT)/failed
-ECO_SUMMARY = echo "checks: $$failed of $(words $(CHECKS) $(CHECKS)) failed, $(words $(CHECKS)) on ddc_channel and ddc_top and $(words $(CHECKS)) on ddc_top_eco"
+ECO_ROUND = failed=0; $(call check_round,eco-,$(CHECKS_ECO_OUT),$(ECO_OWN_CHECKS)); echo $$failed > $(CHECKS_ECO_OUT)/failed
+ECO_SUMMARY = echo "checks: $$failed of $(words $(CHECKS) $(CHECKS) $(ECO_OWN_CHECKS)) failed, $(words $(CHECKS)) on ddc_channel and ddc_top and $(words $(CHECKS) $(ECO_OWN_CHECKS)) on ddc_top_eco"
 endif
 
 checks:
@@ -68,12 +71,12 @@ checks:
 
 checks-eco:
 	@mkdir -p $(CHECKS_ECO_OUT); failed=0; \
-	$(call check_round,eco-,$(CHECKS_ECO_OUT)); \
-	echo "checks-eco: $$failed of $(words $(CHECKS)) failed"; \
+	$(call check_round,eco-,$(CHECKS_ECO_OUT),$(ECO_OWN_CHECKS)); \
+	echo "checks-eco: $$failed of $(words $(CHECKS) $(ECO_OWN_CHECKS)) failed"; \
 	test $$failed -eq 0
 
 # A missing ECO fails every check, including those on the RTL alone.
-$(addprefix check-eco-,$(CHECKS)): check-eco-%:
+$(addprefix check-eco-,$(CHECKS) $(ECO_OWN_CHECKS)): check-eco-%:
 	@for folder in $(CHECKS_ECO_BUILD) $(CHECKS_ECO_SIGNOFF); do \
 		test -d $$folder || { echo "FAIL  $* on ddc_top_eco: $$folder does not exist"; exit 1; }; \
 	done
@@ -146,6 +149,11 @@ check-margins:
 		--final $(call level_signoff,$(level))/timing \
 		$(foreach stage,$(MARGIN_STAGES),--stage $(subst =,=$(call level_stages,$(level))/,$(stage))) || status=1;) \
 	exit $$status
+
+# flip-flops without reset that take a reset net or reset port into their data, on the synthesized top
+check-reset-data:
+	$(if $(TOP_SOURCES),$(MAKE) --no-print-directory $(TOP_SOURCES))
+	python3 flow/checks/reset_data.py --top ddc_top --netlist $(TOP_BUILD)/1_synth.v --design $(TOP_DESIGN)
 
 # utilization and floorplan targets of both levels, held by the flow's own checker
 check-targets:
@@ -228,6 +236,7 @@ check-cases:
 	@$(call must_fail,$(KLAYOUT_PYTHON) flow/checks/topmetal2_spacing.py --gds $(CASES_OUT)/topmetal2_4.5.gds \
 		--report $(CASES_OUT)/topmetal2_4.5.lyrdb,TopMetal2 at 4.5 um)
 	$(MAKE) --no-print-directory check-cases-keep-out
+	$(MAKE) --no-print-directory check-cases-reset-data
 	mkdir -p $(CASES_OUT)/clock_slew
 	printf '%s\n' 'source $(KIT)/kit.tcl' 'define_corners slow fast' \
 		'foreach corner {slow fast} { foreach lib $$kit_libs($$corner) { read_liberty -corner $$corner $$lib } }' \
@@ -297,3 +306,14 @@ check-cases-keep-out:
 		--odb $(CASES_OUT)/keep_out/wire.odb --report $(CASES_OUT)/keep_out/wire.tsv,keep-out with a wire into u_channel1)
 	@$(call must_pass,$(OPENROAD) -python -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/keep_out.py \
 		--odb build/ddc_top/final.odb --report $(CASES_OUT)/keep_out/whole.tsv,keep-out of the top as routed)
+
+# a few cells around one reset port, and release 1.1's synthesized top, whose register port takes the register reset
+RESET_DATA_CASE := python3 flow/checks/reset_data.py --top rdc_case --reset-port rst_n --sync-instance u_alive \
+	--blackbox ddc_block:rst_n
+check-cases-reset-data:
+	@$(call must_pass,$(RESET_DATA_CASE) --netlist $(CASES)/reset_data/good.v,reset data of good.v)
+	@$(call must_fail,$(RESET_DATA_CASE) --netlist $(CASES)/reset_data/bad.v,reset data with three flops without reset taking rst_n)
+	@$(call must_fail,$(RESET_DATA_CASE) --netlist $(CASES)/reset_data/unknown.v,reset data with a cell the Liberty lacks)
+	@$(call must_fail,$(RESET_DATA_CASE) --netlist $(CASES)/reset_data/none.v,reset data without its netlist)
+	@$(call must_fail,$(RESET_DATA_CASE) --netlist $(CASES)/reset_data/good.v --liberty $(CASES)/reset_data/none.lib,reset data without its Liberty)
+	@$(call must_fail,python3 flow/checks/reset_data.py --top ddc_top --netlist build/ddc_top/1_synth.v --design designs/ddc_top.json,reset data of release 1.1's synthesized top)
