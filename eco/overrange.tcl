@@ -1,5 +1,6 @@
-# Release 1.2's OVERRANGE register added to the routed top of release 1.1: new cells by query, placed beside
-# access_rdata, sized on placement parasitics, and routed incrementally with the channels obstructed.
+# Release 1.2's OVERRANGE register and the register port's record of reg_req low (reg_port.tcl), changed on the
+# routed top of release 1.1: new cells by query, placed beside the registers that they join, sized on placement
+# parasitics, and routed incrementally with the channels obstructed.
 set input_db $::env(START_DB)
 # the tree is built, so port budgets count from its mean arrival
 set ::clock_tree_built 1
@@ -285,6 +286,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
   connect $read_flop($bit) D $leg_net
 }
 
+source eco/reg_port.tcl
+
 # new cells placed, every other cell locked where it stands
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -320,6 +323,9 @@ foreach cell $new_cells {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach name [dict keys $reroute_extra] {
+  dict set touched $name [$block findNet $name]
 }
 set names [open $reports/touched_nets.txt w]
 puts $names [join [dict keys $touched] \n]
@@ -374,6 +380,9 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $nets_before [$net getName]]} {
     dict set reroute [$net getName] $net
   }
+}
+foreach name [dict keys $reroute_extra] {
+  dict set reroute $name [$block findNet $name]
 }
 dict for {name net} $reroute {
   set wire [$net getWire]
@@ -483,6 +492,11 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   puts $listing [format "%s %s %s %.2f %.2f" $kind $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach name $removed_cells {
+  lassign [dict get $before $name] master status location
+  lassign $location x y
+  puts $listing [format "removed %s %s %.2f %.2f" $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 close $listing
 

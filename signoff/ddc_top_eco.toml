@@ -102,7 +102,7 @@ input_ns = [0.0, 8.0]
 scheme = "reset"
 from = ["rst_sample_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through ddc_reset_sync in its own domain, and feeds the other domain's half of the register crossing through a ddc_sync"
+reason = "each reset pin reaches its own domain's flip-flops only at their asynchronous reset pins, through ddc_reset_sync, and the other domain only at the first stage of one ddc_sync (u_reg_port.u_sample_alive in clk_reg, u_reg_port.u_reg_alive in clk_sample); no other flip-flop takes either reset as data"
 
 [[crossing]]
 scheme = "other"

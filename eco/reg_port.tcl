@@ -1,0 +1,180 @@
+# The register port's record of reg_req low (eco/reg_port_rtl.patch), sourced by overrange.tcl after its own edits
+# and before placement. It uses that script's procs, adds to new_cells, and names in removed_cells and
+# reroute_extra what it takes out.
+
+proc named_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+
+proc loads_of {net} {
+  lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }
+}
+
+# The clock leaf of the same clock nearest to x y with room for one more sink under the fanout limit, or else a
+# copy of the nearest leaf buffer whose parent has room. The register clock's leaves hold 6 or 7 sinks each.
+proc leaf_near {leaf sinks x y name} {
+  if {![regexp {(clk_[a-z_]+)$} [$leaf getName] match clock]} {
+    error "eco: no clock in the name of [$leaf getName]"
+  }
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_*_$clock [$net getName]]} continue
+    set driver [driver_of $net]
+    set flops [lmap iterm [$net getITerms] { if {[[$iterm getMTerm] getName] ne "CLK"} continue; set iterm }]
+    if {![llength $flops]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    lappend leaves [list $net [expr {abs($dx - $x) + abs($dy - $y)}]]
+  }
+  set leaves [lsort -real -index 1 $leaves]
+  foreach entry $leaves {
+    set net [lindex $entry 0]
+    if {[load_count $net] + $sinks <= 8} {
+      puts "eco: clock leaf [$net getName] for $sinks sinks, driver [expr {[lindex $entry 1] / 1000}] um away"
+      return $net
+    }
+  }
+  foreach entry $leaves {
+    if {![catch {tree_net_for [lindex $entry 0] $sinks $name} net]} {
+      return $net
+    }
+  }
+  error "eco: no leaf of $clock has room for $sinks sinks"
+}
+
+set low_seen [named_inst {u_reg_port.low_seen$_DFF_P_}]
+set reset_last [named_inst {u_reg_port.reset_last$_DFF_P_}]
+set req_held [named_inst {u_reg_port.req_held$_DFFE_PN0P_}]
+lassign [$low_seen getLocation] record_x record_y
+
+# nets that the new record reads
+set port_net [[$block findBTerm reg_req] getNet]
+set port_loads [loads_of $port_net]
+if {[llength $port_loads] != 1 || [[[lindex $port_loads 0] getMTerm] getName] ne "A"} {
+  error "eco: reg_req does not enter through one buffer"
+}
+set port_buffer [[lindex $port_loads 0] getInst]
+puts "eco: reg_req enters through [$port_buffer getName] ([[$port_buffer getMaster] getName])"
+set request [pin_net $port_buffer X]
+set held [pin_net $req_held Q]
+set kept_state [pin_net $low_seen Q]
+set old_tie [pin_net $low_seen RESET_B]
+set register_reset [tree_net_for [pin_net $req_held RESET_B] 2 reset_tree_record]
+set record_leaf [pin_net $low_seen CLK]
+set record_enable [tree_net_for [pin_net $low_seen SCE] 4 scan_enable_record]
+puts "eco: register reset [$register_reset getName], tie [[driver_of $old_tie] getName]"
+
+# the old record's next state and reset_last: cells whose every load goes, and the nets that lose a pin
+set removed_cells {}
+set reroute_extra [dict create]
+set chain_in [pin_net $reset_last SCD]
+set chain_out [pin_net $reset_last Q]
+set chain_loads [lmap iterm [loads_of $chain_out] { if {[[$iterm getMTerm] getName] ne "SCD"} continue; set iterm }]
+if {[llength $chain_loads] != 1} {
+  error "eco: reset_last drives [llength $chain_loads] scan inputs"
+}
+set chain_next [lindex $chain_loads 0]
+set orphans [list [[pin_net $low_seen D] getName] [$old_tie getName]]
+[$low_seen findITerm D] disconnect
+[$low_seen findITerm RESET_B] disconnect
+connect $low_seen RESET_B $register_reset
+foreach iterm [$reset_last getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend orphans [$net getName]
+  }
+}
+$chain_next disconnect
+lappend removed_cells [$reset_last getName]
+odb::dbInst_destroy $reset_last
+while {[llength $orphans]} {
+  set name [lindex $orphans 0]
+  set orphans [lrange $orphans 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  dict set reroute_extra $name 1
+  if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
+  set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      error "eco: [$inst getName] would be left without a load"
+    }
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        lappend orphans [$input getName]
+      }
+    }
+    lappend removed_cells [$inst getName]
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) removed"
+    odb::dbInst_destroy $inst
+  }
+  dict unset reroute_extra $name
+  odb::dbNet_destroy $net
+}
+
+# the four flip-flops, with a tie for opened's D and the history's reset
+set tie [add_cell sg13g2_tiehi u_reg_port.record_tie $record_x $record_y]
+set high [add_net u_reg_port.record_high]
+connect $tie L_HI $high
+set opened [add_cell sg13g2_sdfrbpq_1 {u_reg_port.opened$_DFF_PN0_} $record_x $record_y]
+set opened_net [add_net u_reg_port.opened]
+connect $opened D $high
+connect $opened Q $opened_net
+connect $opened RESET_B $register_reset
+set request_low [add_cell sg13g2_inv_1 u_reg_port.record_request_low $record_x $record_y]
+set low_net [add_net u_reg_port.request_low]
+connect $request_low A $request
+connect $request_low Y $low_net
+set previous $low_net
+for {set bit 0} {$bit < 3} {incr bit} {
+  set history($bit) [add_cell sg13g2_sdfrbpq_1 "u_reg_port.low_history\\\[$bit\\\]\$_DFF_P_" $record_x $record_y]
+  set history_net($bit) [add_net "u_reg_port.low_history\\\[$bit\\\]"]
+  connect $history($bit) D $previous
+  connect $history($bit) Q $history_net($bit)
+  connect $history($bit) RESET_B $high
+  set previous $history_net($bit)
+}
+foreach cell [list $opened $history(0) $history(1) $history(2)] {
+  connect $cell CLK [leaf_near $record_leaf 1 $record_x $record_y clkbuf_leaf_record]
+  connect $cell SCE $record_enable
+}
+
+# next state: the last samples at the first edge after the register reset, else kept while no request is held
+set any_low [add_cell sg13g2_or4_1 u_reg_port.record_any_low $record_x $record_y]
+set any_net [add_net u_reg_port.record_any_low_net]
+connect $any_low A $low_net
+connect $any_low B $history_net(0)
+connect $any_low C $history_net(1)
+connect $any_low D $history_net(2)
+connect $any_low X $any_net
+set kept [add_cell sg13g2_or2_1 u_reg_port.record_kept $record_x $record_y]
+set kept_net [add_net u_reg_port.record_kept_net]
+connect $kept A $kept_state
+connect $kept B $low_net
+connect $kept X $kept_net
+set free [add_cell sg13g2_nor2b_1 u_reg_port.record_free $record_x $record_y]
+set free_net [add_net u_reg_port.record_free_net]
+connect $free A $held
+connect $free B_N $kept_net
+connect $free Y $free_net
+set select [add_cell sg13g2_mux2_1 u_reg_port.record_next $record_x $record_y]
+set next_net [add_net u_reg_port.record_next_net]
+connect $select A0 $any_net
+connect $select A1 $free_net
+connect $select S $opened_net
+connect $select X $next_net
+connect $low_seen D $next_net
+
+# the four flip-flops take reset_last's place in its chain
+connect $opened SCD $chain_in
+connect $history(0) SCD $opened_net
+connect $history(1) SCD $history_net(0)
+connect $history(2) SCD $history_net(1)
+connect [$chain_next getInst] [[$chain_next getMTerm] getName] $history_net(2)
+puts "eco: chain [$chain_in getName] -> opened, low_history 0 1 2 -> [[$chain_next getInst] getName]"
+puts "eco: [llength $removed_cells] cells removed"
