@@ -65,6 +65,14 @@ layout (see `ECO layout`_).
      - slack of each path group at sign-off against each stage
      - the stage margins below
      - stage reports, sign-off's timing reports
+   * - ``check-reset-data``
+     - every flip-flop without an active reset in the synthesized top,
+       traced back through combinational cells
+     - no reset net or reset port in its data, except at the first stage
+       of a ``ddc_sync`` or ``ddc_reset_sync``; clock gates and latches
+       that take one are printed as notes
+     - ``1_synth.v`` of the ECO, the kit's Liberty, the RTL for the
+       synchronizers' names
    * - ``check-targets``
      - outline, row of channels, starting utilization, keep-outs, pins,
        macros, chains, layers, at both levels
@@ -452,6 +460,11 @@ are few. The channels of the first full pass from a clean checkout and of
 the second full pass share every stage up to detailed route, and still
 ended 0.067 ns apart at sign-off in one group (asynchronous setup).
 
+A signing run is judged with margins derived from other runs only. The
+fourth and fifth rehearsals and the signing run of release 1.2 built the
+same layout of both levels, byte for byte, and release 1.2's ECO is judged
+on that layout's stage reports, so none of these runs is counted.
+
 .. list-table:: Runs
    :header-rows: 1
 
@@ -480,10 +493,6 @@ ended 0.067 ns apart at sign-off in one group (asynchronous setup).
      - ``ddc_channel``, ``ddc_top``
      - 1e1fa30
      - Sign-off runs, Second rehearsal
-   * - fourth rehearsal
-     - ``ddc_channel``, ``ddc_top``
-     - d1f0fd6
-     - Sign-off runs, Fourth rehearsal
 
 Three losses are not counted, because their causes have been removed from
 the flow:
@@ -518,11 +527,11 @@ repair meets the shift mode's earlier inputs at the register port
 (Physical design flow, Clock tree), and on the worst path from
 ``reg_req`` its two delay cells read 1.47 ns at slow. Repair at placement
 cannot act on delay that is added later, and the group keeps over 7 ns
-of slack. The fourth rehearsal lost 2.320 ns in the same group at
-placement (9.072 to 6.752 ns) for the same cause: on its worst path from
-``reg_req`` three delay cells read 2.18 ns at slow. That loss sets the
-placement setup margin of the table and is left out of the repair
-margins as well.
+of slack. The layout of releases 1.1 and 1.2 loses 2.320 ns in the same
+group at placement (9.072 to 6.752 ns) for the same cause, with three
+delay cells of 2.18 ns at slow on its worst path from ``reg_req``. That is
+0.570 ns more than the placement margin, so this row of the check fails on
+the top and on the ECO.
 
 ``flow/checks/derive_margins.py`` reads these runs and prints the table
 below, which is generated and is rewritten when a run is added. The folders
@@ -539,9 +548,9 @@ command line is in the run record Stage margins and utilization growth.
      - hold (ns)
      - reason
    * - ``place``
-     - 2.45
+     - 1.75
      - 0.60
-     - Setup 2.320 ns, the clk_reg group of ``ddc_top`` in the fourth
+     - Setup 1.612 ns, the clk_reg group of ``ddc_top`` in the second
        rehearsal. Hold 0.457 ns, the asynchronous group of
        ``ddc_channel`` in the second rehearsal.
    * - ``cts``
@@ -570,10 +579,8 @@ after detailed routing. The script also prints each level's setup margins
 from that level's runs alone, which are the margins that the flow repairs
 that level to (Physical design flow, Stage margins). From the second
 rehearsal alone they read 0.15, 0.10, 0.15 and 0.10 ns at the channel and
-0.35, 0.10, 0.15 and 0.15 ns at the top, and from the fourth rehearsal
-alone 0.20, 0.15, 0.10 and 0.15 ns at the channel and 0.25, 0.45, 0.75
-and 0.15 ns at the top, each below the earlier margin, which the Makefile
-keeps.
+0.35, 0.10, 0.15 and 0.15 ns at the top, each below the earlier margin,
+which the Makefile keeps.
 The flow repairs hold to 0.05 ns at every stage and does not repair to the
 hold margins: on the channel's clock-tree database of commit 7319f61,
 8,485 of 8,792 hold endpoints had less than 0.40 ns of slack at the fast
@@ -760,9 +767,9 @@ channel's cases are in ``tests/cases/targets`` and the top's in
 ECO layout
 ----------
 
-Release 1.2 adds its register to the top by a functional ECO on release
-1.1's routed database. The ECO's stage writes ``build/ddc_top_eco/`` with
-the file names of the top's final stage, and ``signoff run
+Release 1.2 adds its register and mends the register port by a functional
+ECO on release 1.1's routed database. The ECO's stage writes
+``build/eco/ddc_top/`` with the file names of the top's final stage, and ``signoff run
 signoff/ddc_top_eco.toml --out build/signoff/ddc_top_eco`` signs it off.
 ``make checks`` runs every check of the table a second time on it, after
 those of both levels, and prints the results as ``eco-NAME``, with logs
@@ -785,16 +792,21 @@ checks`` counts the failures of both rounds.
      - the RTL of ``designs/ddc_top_eco.json``, which ``make eco-sources``
        writes under ``build/eco/`` and each run makes first
    * - TopMetal2 spacing, keep-out, RC correlation
-     - ``final.gds`` and ``final.odb`` of ``build/ddc_top_eco/``
+     - ``final.gds`` and ``final.odb`` of ``build/eco/ddc_top/``
    * - stage margins
      - the timing of ``build/signoff/ddc_top_eco``, against release 1.1's
        stage reports of the top
    * - floorplan targets
-     - ``build/ddc_top_eco/final.odb``, with release 1.1's
+     - ``build/eco/ddc_top/final.odb``, with release 1.1's
        ``3_scan.odb`` and outline of the top
+   * - reset as data
+     - ``build/eco/ddc_top/1_synth.v``, the patched RTL synthesized
 
 The ECO leaves the channel as it is, so the channel's own parts of the
-scan, clock-slew, RC, margin and target checks are not run again.
+scan, clock-slew, RC, margin and target checks are not run again. The
+reset-as-data check runs in the ECO's round alone, because release 1.1's
+register port takes the register reset as data in ``reset_last`` and
+``low_seen``, which the ECO mends.
 
 The ECO has no placement, clock tree or routing stage of its own. Its
 stage margins are therefore judged on release 1.1's stage reports of the
@@ -805,7 +817,7 @@ release 1.1's slack at a stage less that stage's margin. The targets
 check counts the starting utilization on release 1.1's floorplan, so the
 ECO's cells appear only in the final utilization that it prints.
 
-Every check of the round fails when ``build/ddc_top_eco`` or
+Every check of the round fails when ``build/eco/ddc_top`` or
 ``build/signoff/ddc_top_eco`` is missing, those on the RTL included.
 Release 1.1's own run leaves the round out with ``make signoff
 ECO_CHECKS=0``, and the last line of ``make checks`` then says that the
@@ -816,7 +828,7 @@ Hand-off source
 
 ``make handoff`` writes the top's views (Integration, Hand-off views)
 from the ECO under the name ``ddc_top``: the LEF from
-``build/ddc_top_eco/final.odb``, and the GDS, netlists, SPEF, SDC and
+``build/eco/ddc_top/final.odb``, and the GDS, netlists, SPEF, SDC and
 Liberty from the sign-off run in ``build/signoff/ddc_top_eco`` under
 ``signoff/ddc_top_eco.toml``. The manifest names the database that each
 written view comes from. The channel's views are written as before, and
@@ -1032,6 +1044,15 @@ check-cases-keep-out``).
    * - stage margins
      - ``stage_margins/``, a sign-off report 1.32 ns worse than placement
      - the group fails
+   * - reset as data
+     - ``reset_data/bad.v``, three flip-flops without reset that take
+       ``rst_n``: a scan flop at ``SCD`` with its scan enable live, a
+       synchronizer's second stage and a flop in a kept module (its twin
+       ``good.v`` must pass); ``unknown.v``, a cell that the Liberty lacks;
+       a missing netlist and a missing Liberty; and release 1.1's
+       synthesized top
+     - three flip-flops named; an unknown cell; no netlist; no Liberty;
+       ``u_reg_port.reset_last`` and ``u_reg_port.low_seen``
    * - flow commands
      - ``tcl_commands/bad.tcl``, undefined procs called in a ``foreach``
        body and in a command substitution; ``unclosed.tcl``, a proc

@@ -18,7 +18,6 @@ TITLES = {
     "pass2": "the second full pass",
     "trial_7319f61": "the trial of commit 7319f61",
     "rehearsal2": "the second rehearsal",
-    "rehearsal4": "the fourth rehearsal",
 }
 
 # Losses whose cause is known and removed from the flow since. The ECO round of these two channels sized and
@@ -43,7 +42,6 @@ EXCLUDED = [
 SHIFT_HOLD_CAUSE = "the register port's shift-hold delay cells, added from the clock tree on (df284d3)"
 REPAIR_EXCLUDED = [
     ("rehearsal2", "ddc_top", "clk_reg", "setup", ("place",), SHIFT_HOLD_CAUSE),
-    ("rehearsal4", "ddc_top", "clk_reg", "setup", ("place",), SHIFT_HOLD_CAUSE),
 ]
 
 parser = argparse.ArgumentParser(description="stage margins from the movement of each path group between a stage and sign-off")
