@@ -1659,13 +1659,16 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 adds the register ``OVERRANGE`` to release 1.1's routed top
-as a functional ECO (Specification, Release 1.2: overrange by band). The
+and replaces the register port's record of ``reg_req`` low, as a
+functional ECO (Specification, Release 1.2: overrange by band, and Reset
+of one domain alone). The
 RTL, constraints, cell lists and flow scripts of release 1.1 are kept as
 they are, so the stages above still rebuild release 1.1 byte for byte. The
 patches in ``eco/`` are applied to a copy under ``build/eco``
 (``make eco-sources``), and the patched RTL is synthesized as the top is
 (``make eco-synth``, ``build/eco/ddc_top/1_synth.v``) for sign-off's
-equivalence check. ``make eco`` then runs ``eco/overrange.tcl`` on
+equivalence check. ``make eco`` then runs ``eco/overrange.tcl``, which sources
+``eco/reg_port.tcl`` for the register port, on
 ``build/ddc_top/final.odb``, and the flow's own final stage, GDS and fill
 in ``build/eco/ddc_top``. That folder takes the top's name, because the
 fill script names the GDS's top cell after its folder.
@@ -1695,12 +1698,21 @@ The ECO script works in this order:
    of their driver on the same parent net, which drives the eight new
    flip-flops alone. The new clock leaf is a copy of a leaf buffer of the
    register file's branch, so its arrival follows its neighbours'.
+#. The register port's old record goes: ``reset_last`` and every cell
+   that only fed it or ``low_seen``'s old next state (8 cells on release
+   1.1's database, among them two ties and a hold delay cell). ``low_seen``
+   moves from its tie to the register reset, and the script adds
+   ``opened``, ``low_history[2:0]``, a tie and five gates beside it. The
+   register clock's leaves hold 6 or 7 sinks, so each new flip-flop takes
+   the nearest leaf with room. The four flip-flops take ``reset_last``'s
+   place in its chain, and the nets that lost a pin are routed again.
 #. After legalization, with every released cell locked, the flip-flops are
    stitched into the ``clk_sample`` part of the top chain that holds
    ``access_rdata[7]``, ahead of it, ordered from the east.
 #. Placement parasitics are estimated on every net, and release 1.1's
    extraction is read back on every net that the change did not touch
-   (``eco/spef_without.py`` drops the touched nets from it). Only then are
+   (``eco/spef_without.py`` drops the touched and removed nets from it, and
+   every coupling to a removed net or cell). Only then are
    the new cells sized and repaired: ``repair_design``, setup repair to 0
    and hold repair to the flow's hold margin, which repair violations only,
    so the released cells, which met timing, are left as they are.
@@ -1708,8 +1720,8 @@ The ECO script works in this order:
    incrementally, with the flow ECO's antenna rounds. The result is written
    as ``9_eco.odb``, the name that the final stage reads.
 
-The script writes ``eco/cells_changed.txt`` (every added, resized or moved
-cell with its place), ``eco/touched_nets.txt``, ``eco/rerouted_nets.txt``
+The script writes ``eco/cells_changed.txt`` (every added, removed, resized
+or moved cell with its place), ``eco/touched_nets.txt``, ``eco/rerouted_nets.txt``
 and the read leg's path at placement (``read_leg_placed.txt``) and after
 sizing (``read_leg_sized.txt``). ``eco/picture.py`` draws the ECO region
 and the die with the new cells marked. The ECO's sign-off configuration

@@ -331,7 +331,11 @@ set names [open $reports/touched_nets.txt w]
 puts $names [join [dict keys $touched] \n]
 close $names
 estimate_parasitics -placement
-exec $::env(PYTHON) eco/spef_without.py $::env(START_SPEF) $reports/touched_nets.txt $reports/untouched.spef
+set names [open $reports/removed.txt w]
+puts $names [join [concat $removed_nets $removed_cells] \n]
+close $names
+exec $::env(PYTHON) eco/spef_without.py $::env(START_SPEF) $reports/touched_nets.txt $reports/untouched.spef \
+  $reports/removed.txt
 read_corner_spefs $reports/untouched.spef
 read_constraints
 

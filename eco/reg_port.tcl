@@ -1,6 +1,6 @@
 # The register port's record of reg_req low (eco/reg_port_rtl.patch), sourced by overrange.tcl after its own edits
-# and before placement. It uses that script's procs, adds to new_cells, and names in removed_cells and
-# reroute_extra what it takes out.
+# and before placement. It uses that script's procs, adds to new_cells, and names in removed_cells, removed_nets
+# and reroute_extra what it takes out.
 
 proc named_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -69,6 +69,7 @@ puts "eco: register reset [$register_reset getName], tie [[driver_of $old_tie] g
 
 # the old record's next state and reset_last: cells whose every load goes, and the nets that lose a pin
 set removed_cells {}
+set removed_nets {}
 set reroute_extra [dict create]
 set chain_in [pin_net $reset_last SCD]
 set chain_out [pin_net $reset_last Q]
@@ -114,6 +115,7 @@ while {[llength $orphans]} {
     odb::dbInst_destroy $inst
   }
   dict unset reroute_extra $name
+  lappend removed_nets $name
   odb::dbNet_destroy $net
 }
 

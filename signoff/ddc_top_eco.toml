@@ -13,24 +13,28 @@ synth = "build/eco/ddc_top/1_synth.v"
 odb = "build/eco/ddc_top/final.odb"
 gds = "build/eco/ddc_top/final.gds"
 
-# Release 1.1's routed top is frozen but for the change: the ECO adds cells by query and routes incrementally, and
-# the clock tree, placement and routing changes are held to the bounds below (derived in runs/eco_overrange.rst).
+# Release 1.1's routed top is frozen but for the change: the ECO adds cells by query, takes out the register port's
+# old record and routes incrementally, and the clock tree, placement and routing changes are held to the bounds
+# below (derived in runs/eco_reg_port.rst).
 [frozen]
 start = "build/ddc_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_reg_port.reset_last$_DFF_P_", "u_reg_port.reset_last$_DFF_P__13156", "u_reg_port.low_seen$_DFF_P__13123", "_14248_", "_14252_", "_14253_", "_14254_", "hold17667"]
+reason = "the register port's old record of reg_req low: the flip-flop reset_last, the ties of reset_last and low_seen, the in_reset gate, the three gates of low_seen's old next state and a hold delay cell that fed them, all left without a load by the new record"
 
-# The ECO script places 86 cells by query: the eight flip-flops, 32 gates of their set, clear, next value and
-# read leg, 7 of the address decode and the read and write selects, 36 buffers that tap released nets beside their
-# drivers, and 3 tree buffers (clock leaf, reset, scan enable). Sizing, repair and antenna diodes may add at most
-# half as many again. No released cell is removed, resized or moved. The script routes again the nets on its new
-# cells, and the router may move as many neighbours aside (runs/eco_overrange.rst, Bounds).
+# The script places 98 cells by query: for OVERRANGE the eight flip-flops, 32 gates of their set, clear, next value
+# and read leg, 7 of the address decode and selects, 36 taps and 3 tree buffers; for the register port's record
+# four flip-flops, a tie, five gates and 2 tree buffers (reset and scan enable). Sizing, repair and antenna diodes
+# may add at most half as many again. It removes the 8 cells of the old record and no other, and resizes or moves
+# no released cell. The script routes again the nets on its new cells and on the removed ones, and the router may
+# move as many neighbours aside.
 [[goal]]
 figure = "cells_added"
-max = 129
+max = 147
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 8
 
 [[goal]]
 figure = "cells_resized"
@@ -42,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 322
+max = 376
 
 [[mode]]
 name = "func"
