@@ -163,8 +163,8 @@ edge ``r`` on, so the first event can be taken at edge ``r + 1``.
    * - ``[63:43]``
      - reserved, must be zero
 
-An event with a reserved bit set is refused. It has no effect and sets the
-event-refused bit of the status.
+An event with a reserved bit set is refused. It issues no command and sets
+the event-refused bit of the status.
 
 .. list-table::
    :header-rows: 1
@@ -228,10 +228,13 @@ The gates ``seq_gate`` follow the same path and reach the channel's
 ``gate`` input register at edge 3.
 
 Commands from the register port (`Register map`_: apply and measure) enter
-the same decode stage. A sequencer event taken in a cycle has the decode
-stage first, and a register command then waits one cycle. A register
-command therefore reaches all channels on one edge, as a sequencer command
-does.
+the same decode stage, so a register command reaches all channels on one
+edge, as a sequencer command does. The edge that performs a write to
+``APPLY`` or ``MEASURE`` is edge 0 of its command. A register command waits
+while events are taken on consecutive edges from its edge 0 on. It is
+decoded one edge after the first edge without one, and its acknowledge
+waits with it. A refused event and a measure event of 0 periods also take
+the decode stage in their cycle.
 
 Shadow writes from commands and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,10 +253,11 @@ Time stamp
 ----------
 
 The top keeps a 48-bit time stamp and each channel a copy of its low 9
-bits. Both count ``clk_sample`` edges and are equal to each other. After
-the sample domain leaves reset both read 0 after the first edge at which
-the channels are out of reset. After a clear time stamp command captured
-at edge ``c`` they read ``t - c`` after edge ``t``.
+bits. Both count ``clk_sample`` edges. After a clear time stamp command
+captured at edge ``c`` the time stamp reads ``t - c`` after edge ``t``, from
+edge ``c + 1`` on. Both read 0 after edge ``r``, so ADC sample 0 has time 0.
+A channel's copy takes a clear at the clear's edge 3 and counts on from its
+old value until then.
 
 The time of an ADC sample is the value of the time stamp after the edge at
 which the channel's ADC input register captures that sample. The time of a
@@ -287,7 +291,9 @@ The filters keep running while the gate is low, so they stay full.
    * - lost
      - 2
      - an output of the band, or an input of one of its filter stages,
-       was dropped since the band's previous sent output
+       was dropped after the band's previous sent output was sent. The
+       flag stands on the next output sent, whose own inputs can all
+       precede the drop.
 
 Output words
 ------------
@@ -367,11 +373,12 @@ access by a channel bus request that waits for the channel's acknowledge.
 The acknowledge returns to ``clk_reg`` through a two-stage synchronizer.
 A top register is written within two ``clk_sample`` cycles after the
 synchronized request rises.
-From ``reg_req`` rising to ``reg_ack`` rising an access takes about 6
-``clk_reg`` cycles to a top register (about 12 for the whole handshake), and longer
-to a coefficient memory, whose access waits for the end of the current
-filter job of that band (at most 48 taps and the turnaround, about 52
-``clk_sample`` cycles).
+From the ``clk_reg`` edge that captures ``reg_req`` to the edge at which
+``reg_ack`` rises an access takes at most 5 ``clk_reg`` cycles to a top
+register, 6 to a channel register and 28 to a coefficient word, whose
+access waits for the end of the current filter job of that band. A write to
+``APPLY`` or ``MEASURE`` takes longer while its command waits for the decode
+stage (see `Command timing`_).
 
 A write is performed at one ``clk_sample`` edge, whole. For a top register
 that is the edge at which the register takes the value, the second
@@ -392,7 +399,8 @@ and ``reg_addr[9:0]`` is that channel's bus address, except where
 ``reg_addr[9:8]`` is 3, which selects the top's registers. These decode
 on ``reg_addr[9:0]`` alone, so they appear in every channel's page (0x3xx,
 0x7xx, 0xBxx and 0xFxx). Of those only the ones in the table decode. Every
-other address reads 0 and ignores a write.
+other address reads 0 and ignores a write. Bits outside a field read 0 and
+ignore a write. ``RATE`` is refused on bits ``[5:0]`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +457,7 @@ other address reads 0 and ignores a write.
      - r, w1c
      - 0
      - release 1.2: bit n set when a sample word of band n with the
-       overrange flag is taken by the packer, see `Overrange by band`_;
-       bits ``[31:8]`` read 0
+       overrange flag is taken by the packer, see `Overrange by band`_
    * - ``k·0x400 + 0x000`` to ``+ 0x0FF``
      - ``COEF0``
      - rw
@@ -530,7 +537,7 @@ registered and follows a change one edge later than ``STATUS``.
    * - 5
      - marker lost
      - sticky
-     - a marker was lost
+     - a marker was lost, set at the lost marker event's edge 2
    * - 6
      - overrange
      - sticky
@@ -538,7 +545,8 @@ registered and follows a change one edge later than ``STATUS``.
    * - 7
      - event refused
      - sticky
-     - a sequencer event had a reserved bit set
+     - a sequencer event had a reserved bit set, set at the refused
+       event's edge 1
 
 Overrange by band
 ~~~~~~~~~~~~~~~~~
@@ -556,7 +564,7 @@ word an edge, so at most one bit is set an edge.
 A write of 1 to bit n clears it, and a write of 0 leaves it. A set and a
 clear of the same bit on one edge leave it set, and a read performed on the
 edge of a set returns the value before the set (see `Where requests
-meet`_). Bits ``[31:8]`` read 0 and ignore a write.
+meet`_).
 
 Status bit 6 and ``seq_status[6]`` keep their meaning. They are cleared
 only by a write to ``STATUS`` or by ``rst_sample_n``, and a write to
@@ -593,8 +601,9 @@ Where requests meet
 
    * - requests
      - outcome
-   * - sequencer event and register command in one cycle
-     - the event is decoded first, the register command one cycle later
+   * - sequencer events and a register command
+     - the events are decoded first, the register command after them (see
+       `Command timing`_)
    * - register write and set command on one shadow field, same edge
      - the command's value remains
    * - two sequencer commands on consecutive edges
@@ -675,8 +684,10 @@ any channel bus access that the sample half has issued has been
 acknowledged. That acknowledge is discarded.
 
 The port serves a request only after it has sampled ``reg_req`` low at a
-``clk_reg`` edge at which it held no captured request. The
-edges before and during a ``rst_sample_n`` reset count. ``rst_reg_n``
+``clk_reg`` edge since it captured the previous one. The edges before and
+during a ``rst_sample_n`` reset count. A request that the port captured
+after ``rst_sample_n`` fell never reaches the sample half, which is already
+in reset, so the port takes it again once it opens and serves it once. ``rst_reg_n``
 clears this record, and the register half leaves its reset at the second
 or third ``clk_reg`` edge after ``rst_reg_n`` rises. Of that reset only the
 edge at which the register half leaves it, the two edges before and the
@@ -882,7 +893,8 @@ grant up to the cycle in which the next grant could be made. With four
 lanes the bank is busy while either lane pair is. A measure command starts
 the busy and total counters at the first 256-cycle boundary of the
 channel's time copy (its low 8 bits at 0) after the command reaches the
-channel, and freezes them after the given number of periods. ``TOTAL`` is
+channel, and freezes them after the given number of periods. The boundary
+is the copy's, also next to a clear. ``TOTAL`` is
 then 256 times that number. ``MSTAT`` bit 0 is set from the command, the
 wait for the boundary included, until the counters freeze. Bit 1 is set
 when the counters freeze and cleared by the next measure command. Until

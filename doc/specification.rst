@@ -295,7 +295,9 @@ assert is given in the Interface manual, section Resets.
 
 The register half serves a request only once it has sampled ``reg_req``
 low since it captured the previous one, so a request that it captured
-before a reset is never served twice. The Interface manual, section
+before a reset is never served twice. It tells a request captured after
+``rst_sample_n`` fell by the clear that follows within two ``clk_reg``
+edges, and takes that request again when the port opens. The Interface manual, section
 Resets, gives the edges that count around each reset. A register reset
 clears the record and holds it, since every flip-flop that the record
 could keep through that reset is in an unknown state after power-up, and
@@ -356,7 +358,8 @@ Mixer
 ADC sample. The saturation matters only for ``x = -8192`` against a table
 value near full scale, which rounds to +8192.
 
-After reset the accumulator, frequency and offset are 0. Samples before
+After reset the accumulator, frequency and offset are 0. Each band's active
+CIC rate is 64, its coefficient set 0 and its output shift 0. Samples before
 sample 0 do not exist: the pipeline holds zeros and the CIC counts from
 sample 0.
 
@@ -490,7 +493,8 @@ leave the lanes idle.
 A CIC output that arrives while its band's previous FIR input has not yet
 been taken is dropped and flagged as lost, and so is one that would start a
 stage-1 job while the band's previous stage-1 job still waits for its
-grant. At R = 64 with LANES = 2 no input may be dropped. A stage-1 result
+grant. At R = 64 with LANES = 2 no input may be dropped. Below R = 64 on
+both bands an input can be dropped, and every drop is flagged. A stage-1 result
 is never dropped at LANES = 2, because a band's pending stage-2 job is
 granted first and no job is queued while the band's state SRAM is read
 (Project checks, Equivalent mutants).

@@ -62,7 +62,8 @@ set request [pin_net $port_buffer X]
 set held [pin_net $req_held Q]
 set kept_state [pin_net $low_seen Q]
 set old_tie [pin_net $low_seen RESET_B]
-set register_reset [tree_net_for [pin_net $req_held RESET_B] 2 reset_tree_record]
+set sample_alive [named_net u_reg_port.sample_alive]
+set register_reset [tree_net_for [pin_net $req_held RESET_B] 3 reset_tree_record]
 set record_leaf [pin_net $low_seen CLK]
 set record_enable [tree_net_for [pin_net $low_seen SCE] 4 scan_enable_record]
 puts "eco: register reset [$register_reset getName], tie [[driver_of $old_tie] getName]"
@@ -128,6 +129,11 @@ set opened_net [add_net u_reg_port.opened]
 connect $opened D $high
 connect $opened Q $opened_net
 connect $opened RESET_B $register_reset
+set held_last [add_cell sg13g2_sdfrbpq_1 {u_reg_port.held_last$_DFF_PN0_} $record_x $record_y]
+set held_last_net [add_net u_reg_port.held_last]
+connect $held_last D $held
+connect $held_last Q $held_last_net
+connect $held_last RESET_B $register_reset
 set request_low [add_cell sg13g2_inv_1 u_reg_port.record_request_low $record_x $record_y]
 set low_net [add_net u_reg_port.request_low]
 connect $request_low A $request
@@ -141,12 +147,13 @@ for {set bit 0} {$bit < 3} {incr bit} {
   connect $history($bit) RESET_B $high
   set previous $history_net($bit)
 }
-foreach cell [list $opened $history(0) $history(1) $history(2)] {
+foreach cell [list $opened $held_last $history(0) $history(1) $history(2)] {
   connect $cell CLK [leaf_near $record_leaf 1 $record_x $record_y clkbuf_leaf_record]
   connect $cell SCE $record_enable
 }
 
-# next state: the last samples at the first edge after the register reset, else kept while no request is held
+# next state: the last samples at the first edge after the register reset, else kept until a request has been
+# held for two edges with the sample half alive
 set any_low [add_cell sg13g2_or4_1 u_reg_port.record_any_low $record_x $record_y]
 set any_net [add_net u_reg_port.record_any_low_net]
 connect $any_low A $low_net
@@ -159,11 +166,17 @@ set kept_net [add_net u_reg_port.record_kept_net]
 connect $kept A $kept_state
 connect $kept B $low_net
 connect $kept X $kept_net
-set free [add_cell sg13g2_nor2b_1 u_reg_port.record_free $record_x $record_y]
+set taken [add_cell sg13g2_nand3_1 u_reg_port.record_taken $record_x $record_y]
+set taken_net [add_net u_reg_port.record_not_taken]
+connect $taken A $held
+connect $taken B $held_last_net
+connect $taken C $sample_alive
+connect $taken Y $taken_net
+set free [add_cell sg13g2_and2_1 u_reg_port.record_free $record_x $record_y]
 set free_net [add_net u_reg_port.record_free_net]
-connect $free A $held
-connect $free B_N $kept_net
-connect $free Y $free_net
+connect $free A $kept_net
+connect $free B $taken_net
+connect $free X $free_net
 set select [add_cell sg13g2_mux2_1 u_reg_port.record_next $record_x $record_y]
 set next_net [add_net u_reg_port.record_next_net]
 connect $select A0 $any_net
@@ -174,9 +187,10 @@ connect $low_seen D $next_net
 
 # the four flip-flops take reset_last's place in its chain
 connect $opened SCD $chain_in
-connect $history(0) SCD $opened_net
+connect $held_last SCD $opened_net
+connect $history(0) SCD $held_last_net
 connect $history(1) SCD $history_net(0)
 connect $history(2) SCD $history_net(1)
 connect [$chain_next getInst] [[$chain_next getMTerm] getName] $history_net(2)
-puts "eco: chain [$chain_in getName] -> opened, low_history 0 1 2 -> [[$chain_next getInst] getName]"
+puts "eco: chain [$chain_in getName] -> opened, held_last, low_history 0 1 2 -> [[$chain_next getInst] getName]"
 puts "eco: [llength $removed_cells] cells removed"

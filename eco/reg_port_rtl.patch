@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
 --- a/rtl/ddc_reg_port.sv	2026-12-29 21:26:06.457781063 +0000
-+++ b/rtl/ddc_reg_port.sv	2026-12-29 21:41:10.854294640 +0000
-@@ -58,20 +58,28 @@
++++ b/rtl/ddc_reg_port.sv	2026-12-30 00:14:54.491287215 +0000
+@@ -58,20 +58,33 @@
      .q    (open_synced)
    );
  
@@ -12,10 +12,13 @@ diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
 -  logic low_seen;
 -
 -  assign in_reset = ~reg_reset_n | ~sample_alive;
-+  // A request is served only after reg_req has been sampled low at an edge at which no request was held. The
-+  // register reset clears the record, which must not sample that reset as data; at the first edge after it the
-+  // record takes the last three samples, all of them taken in the reset.
++  // A request is served only after reg_req has been sampled low since the port last held one for two edges with
++  // the sample half alive. A request that the sample reset drops within those edges was captured after the reset
++  // pin fell, and never reached the sample half, so it is taken again when the port opens. The register reset
++  // clears the record, which must not sample that reset as data; at the first edge after it the record takes the
++  // last three samples, all of them taken in the reset.
 +  logic       opened;
++  logic       held_last;
 +  logic [2:0] low_history;
 +  logic       low_seen;
  
@@ -29,14 +32,16 @@ diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
 +  always_ff @(posedge clk_reg or negedge reg_reset_n) begin
 +    if (!reg_reset_n) begin
 +      opened <= 1'b0;
++      held_last <= 1'b0;
 +      low_seen <= 1'b0;
      end else begin
 -      low_seen <= low_seen | ~reg_req;
 +      opened <= 1'b1;
++      held_last <= req_held;
 +      if (!opened) begin
 +        low_seen <= ~reg_req | (|low_history);
 +      end else begin
-+        low_seen <= (low_seen | ~reg_req) & ~req_held;
++        low_seen <= (low_seen | ~reg_req) & ~(req_held & held_last & sample_alive);
 +      end
      end
    end
