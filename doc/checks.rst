@@ -73,6 +73,12 @@ layout (see `ECO layout`_).
        that take one are printed as notes
      - ``1_synth.v`` of the ECO, the kit's Liberty, the RTL for the
        synchronizers' names
+   * - ``check-power-up``
+     - the top testbench's power-up check (a read of ``STATUS`` held high
+       from time 0 through both resets) at RTL, from 64 random flip-flop
+       states (Verilator's ``+verilator+rand+reset+2``, seeds 1 to 64)
+     - ``reg_ack`` low until ``reg_req`` has been lowered, in every seed
+     - the RTL and testbench of ``designs/ddc_top_eco.json``
    * - ``check-targets``
      - outline, row of channels, starting utilization, keep-outs, pins,
        macros, chains, layers, at both levels
@@ -801,12 +807,15 @@ checks`` counts the failures of both rounds.
        ``3_scan.odb`` and outline of the top
    * - reset as data
      - ``build/eco/ddc_top/1_synth.v``, the patched RTL synthesized
+   * - power-up
+     - the patched RTL and testbench under ``build/eco/``
 
 The ECO leaves the channel as it is, so the channel's own parts of the
 scan, clock-slew, RC, margin and target checks are not run again. The
-reset-as-data check runs in the ECO's round alone, because release 1.1's
-register port takes the register reset as data in ``reset_last`` and
-``low_seen``, which the ECO mends.
+reset-as-data and power-up checks run in the ECO's round alone, because
+release 1.1's register port takes the register reset as data in
+``reset_last`` and ``low_seen`` and can serve a request held high from
+power-up, which the ECO mends.
 
 The ECO has no placement, clock tree or routing stage of its own. Its
 stage margins are therefore judged on release 1.1's stage reports of the
@@ -1053,6 +1062,11 @@ check-cases-keep-out``).
        synthesized top
      - three flip-flops named; an unknown cell; no netlist; no Liberty;
        ``u_reg_port.reset_last`` and ``u_reg_port.low_seen``
+   * - power-up
+     - release 1.2's sources with ``eco/reg_port_rtl.patch`` taken out
+       (``check-cases-power-up``)
+     - the read is acknowledged in part of the seeds (19 of 64 on its
+       first run)
    * - flow commands
      - ``tcl_commands/bad.tcl``, undefined procs called in a ``foreach``
        body and in a command substitution; ``unclosed.tcl``, a proc

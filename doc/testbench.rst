@@ -206,6 +206,49 @@ so the test is added to two of them (``+test=saturate +overrange`` and
 ``+test=config +overrange``). Their seeds differ, so the two runs use other
 clock phases and other bands for the stream.
 
+Register port reset tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's register port is checked against the Interface manual,
+section Resets, by additions to the top testbench in
+``eco/reg_port_tb.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - run
+     - check
+   * - power-up read
+     - every run, first; alone as ``+test=power_up``
+     - both resets low from time 0 for 80 to 140 ns (``rst_reg_n`` up to
+       30 ns later), a read of ``STATUS`` held high from time 0 until 60
+       ``clk_reg`` edges after both pins rise: no acknowledge; the read
+       raised again after a low is served once
+   * - early sample reset
+     - ``reset_sample``
+     - ``rst_sample_n`` just after an edge with ``reg_req`` low, ``reg_req``
+       low for one to three more edges, then a read of ``STATUS`` held: no
+       acknowledge in the reset, served by the twelfth ``clk_reg`` edge after
+       release; 8 offsets in the ``clk_reg`` period and 5 phases against
+       ``clk_sample``
+   * - held requests
+     - ``reset_sample``, ``reset_register``
+     - reads captured before either reset and held through it are served
+       only after ``reg_req`` falls (12 each)
+   * - first cycle after ``rst_reg_n``
+     - ``reset_register``
+     - a read raised 0.5, 9 and 18.5 ns into the first cycle after the pin
+       rises, at 8 release offsets, is served
+   * - double acknowledge
+     - every run
+     - no request acknowledged twice
+
+``reset_sweep``'s held write cut by ``rst_sample_n`` before its capture
+edge now expects the write to be performed once after the reset, as the
+port takes such a request again. ``check-power-up`` (Project checks) runs
+the power-up read from 64 random starts at RTL.
+
 Channel testbench
 -----------------
 
@@ -320,3 +363,15 @@ write is acknowledged.
 Because sign-off allows twelve runs, the overrange test follows the
 ``saturate`` and ``config`` tests in their runs. A failure in either part
 fails the run, and the run's name no longer tells which part failed.
+
+The RTL runs start from flip-flops at 0, from which release 1.1's register
+port also passes the power-up read. Only gate-level simulation's random and
+all-ones starts and ``check-power-up`` reach the states that break it.
+Each test's first reset now follows the power-up read rather than a random
+state. The held-request tests also pass on release 1.1's port, and an
+acknowledge within three edges after an assertion is not checked for its
+data. The twelve-edge bound of the early sample reset was derived from the
+Register port section and the synchronizers (eleven edges were seen), and
+the phases against ``clk_sample`` are the five of the 20 to 8.333 ns ratio,
+not a continuous sweep. A request raised earlier in a ``rst_reg_n`` reset
+than its last edges is not tested.

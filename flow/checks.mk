@@ -22,9 +22,9 @@ level_stages = $(if $(filter ddc_top,$(1)),$(TOP_STAGES),build/$(1))
 MARGIN_STAGES ?= place=6_place cts=7_cts global_route=8_global_route detail_route=10_final
 
 CHECKS := flat-timing scan unknown-outputs latency topmetal2 keep-out clock-slew rc margins targets
-# Release 1.1's register port samples the register reset as data in two flops without reset, which release 1.2
-# mends, so this check runs on the ECO alone.
-ECO_OWN_CHECKS := reset-data
+# Release 1.1's register port samples the register reset as data in two flops without reset, and can serve a
+# request held high from power-up, which release 1.2 mends, so these checks run on the ECO alone.
+ECO_OWN_CHECKS := reset-data power-up
 
 # Release 1.2's ECO is checked as a top of its own, on its layout and sign-off run and on the patched RTL. It has no
 # stages before its final one, and its margins are judged on release 1.1's stage reports. The channel's own checks
@@ -36,7 +36,7 @@ CHECKS_ECO_OUT := $(CHECKS_OUT)/ddc_top_eco
 ECO_CHECK_SETTINGS = TOP_BUILD=$(CHECKS_ECO_BUILD) TOP_SIGNOFF=$(CHECKS_ECO_SIGNOFF) TOP_DESIGN=designs/ddc_top_eco.json \
 	TOP_SOURCES=eco-sources TOP_STAGES=build/ddc_top CHECK_LEVELS=ddc_top CHECKS_OUT=$(CHECKS_ECO_OUT)
 
-.PHONY: checks checks-eco check-cases check-cases-scan-fork check-cases-keep-out check-cases-reset-data rc-table rc-trace \
+.PHONY: checks checks-eco check-cases check-cases-scan-fork check-cases-keep-out check-cases-reset-data check-cases-power-up rc-table rc-trace \
 	$(addprefix check-,$(CHECKS) $(ECO_OWN_CHECKS)) $(addprefix check-eco-,$(CHECKS) $(ECO_OWN_CHECKS))
 
 # one line for each check of a round, its own PASS, FAIL and note lines below it, the failures counted in $$failed
@@ -155,6 +155,11 @@ check-reset-data:
 	$(if $(TOP_SOURCES),$(MAKE) --no-print-directory $(TOP_SOURCES))
 	python3 flow/checks/reset_data.py --top ddc_top --netlist $(TOP_BUILD)/1_synth.v --design $(TOP_DESIGN)
 
+# the testbench's power-up read from 64 random flip-flop states at RTL
+check-power-up:
+	$(if $(TOP_SOURCES),$(MAKE) --no-print-directory $(TOP_SOURCES))
+	python3 flow/checks/power_up.py --design $(TOP_DESIGN) --out $(CHECKS_OUT)/power_up --threads $(CHECKS_THREADS)
+
 # utilization and floorplan targets of both levels, held by the flow's own checker
 check-targets:
 	@status=0; \
@@ -237,6 +242,7 @@ check-cases:
 		--report $(CASES_OUT)/topmetal2_4.5.lyrdb,TopMetal2 at 4.5 um)
 	$(MAKE) --no-print-directory check-cases-keep-out
 	$(MAKE) --no-print-directory check-cases-reset-data
+	$(MAKE) --no-print-directory check-cases-power-up
 	mkdir -p $(CASES_OUT)/clock_slew
 	printf '%s\n' 'source $(KIT)/kit.tcl' 'define_corners slow fast' \
 		'foreach corner {slow fast} { foreach lib $$kit_libs($$corner) { read_liberty -corner $$corner $$lib } }' \
@@ -317,3 +323,16 @@ check-cases-reset-data:
 	@$(call must_fail,$(RESET_DATA_CASE) --netlist $(CASES)/reset_data/none.v,reset data without its netlist)
 	@$(call must_fail,$(RESET_DATA_CASE) --netlist $(CASES)/reset_data/good.v --liberty $(CASES)/reset_data/none.lib,reset data without its Liberty)
 	@$(call must_fail,python3 flow/checks/reset_data.py --top ddc_top --netlist build/ddc_top/1_synth.v --design designs/ddc_top.json,reset data of release 1.1's synthesized top)
+
+# release 1.2's sources with release 1.1's register port, which serves a read held high from power-up in about one
+# start in four
+check-cases-power-up:
+	$(MAKE) --no-print-directory eco-sources
+	rm -rf $(CASES_OUT)/power_up
+	mkdir -p $(CASES_OUT)/power_up/tests
+	cp -r build/eco/rtl build/eco/tb $(CASES_OUT)/power_up/
+	cp -r build/eco/tests/cases $(CASES_OUT)/power_up/tests/
+	patch -s -R -p1 -d $(CASES_OUT)/power_up < eco/reg_port_rtl.patch
+	sed 's#build/eco/#$(CASES_OUT)/power_up/#g' designs/ddc_top_eco.json > $(CASES_OUT)/power_up/design.json
+	@$(call must_fail,python3 flow/checks/power_up.py --design $(CASES_OUT)/power_up/design.json \
+		--out $(CASES_OUT)/power_up/run --threads $(CHECKS_THREADS),power-up with release 1.1's register port)
