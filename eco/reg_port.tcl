@@ -134,10 +134,17 @@ set held_last_net [add_net u_reg_port.held_last]
 connect $held_last D $held
 connect $held_last Q $held_last_net
 connect $held_last RESET_B $register_reset
+# In shift mode reg_req arrives against the mean of both trees, and the flow's hold repair meets that with delay
+# cells that this script's repair, on the functional constraints, does not add: without this cell sign-off read
+# -0.145 ns of shift hold at low_history[0] and -0.020 ns at low_seen (fast corner).
 set request_low [add_cell sg13g2_inv_1 u_reg_port.record_request_low $record_x $record_y]
-set low_net [add_net u_reg_port.request_low]
+set inverted_net [add_net u_reg_port.request_inverted]
 connect $request_low A $request
-connect $request_low Y $low_net
+connect $request_low Y $inverted_net
+set request_delay [add_cell sg13g2_dlygate4sd3_1 u_reg_port.record_request_delay $record_x $record_y]
+set low_net [add_net u_reg_port.request_low]
+connect $request_delay A $inverted_net
+connect $request_delay X $low_net
 set previous $low_net
 for {set bit 0} {$bit < 3} {incr bit} {
   set history($bit) [add_cell sg13g2_sdfrbpq_1 "u_reg_port.low_history\\\[$bit\\\]\$_DFF_P_" $record_x $record_y]

@@ -22,15 +22,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_reg_port.reset_last$_DFF_P_", "u_reg_port.reset_last$_DFF_P__13156", "u_reg_port.low_seen$_DFF_P__13123", "_14248_", "_14252_", "_14253_", "_14254_", "hold17667"]
 reason = "the register port's old record of reg_req low: the flip-flop reset_last, the ties of reset_last and low_seen, the in_reset gate, the three gates of low_seen's old next state and a hold delay cell that fed them, all left without a load by the new record"
 
-# The script places 100 cells by query: for OVERRANGE the eight flip-flops, 32 gates of their set, clear, next value
+# The script places 101 cells by query: for OVERRANGE the eight flip-flops, 32 gates of their set, clear, next value
 # and read leg, 7 of the address decode and selects, 36 taps and 3 tree buffers; for the register port's record
-# five flip-flops, a tie, six gates and 2 tree buffers (reset and scan enable). Sizing, repair and antenna diodes
+# five flip-flops, a tie, six gates, a delay cell and 2 tree buffers (reset and scan enable). Sizing, repair and antenna diodes
 # may add at most half as many again. It removes the 8 cells of the old record and no other, and resizes or moves
 # no released cell. The script routes again the nets on its new cells and on the removed ones, and the router may
 # move as many neighbours aside.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 151
 
 [[goal]]
 figure = "cells_removed"
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 382
+max = 378
 
 [[mode]]
 name = "func"
