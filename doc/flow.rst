@@ -1702,10 +1702,14 @@ The ECO script works in this order:
    that only fed it or ``low_seen``'s old next state (8 cells on release
    1.1's database, among them two ties and a hold delay cell). ``low_seen``
    moves from its tie to the register reset, and the script adds
-   ``opened``, ``low_history[2:0]``, a tie and five gates beside it. The
-   register clock's leaves hold 6 or 7 sinks, so each new flip-flop takes
-   the nearest leaf with room. The four flip-flops take ``reset_last``'s
-   place in its chain, and the nets that lost a pin are routed again.
+   ``opened``, ``held_last``, ``low_history[2:0]``, a tie and six gates
+   beside it, with a delay cell after the inverter on ``reg_req``. The
+   ECO's hold repair reads the functional constraints only, and the delay
+   cell meets the shift mode's earlier input there, which the flow's own
+   hold repair meets with delay cells at the register port. The register
+   clock's leaves hold 6 or 7 sinks, so each new flip-flop takes the
+   nearest leaf with room. The five flip-flops take ``reset_last``'s place
+   in its chain, and the nets that lost a pin are routed again.
 #. After legalization, with every released cell locked, the flip-flops are
    stitched into the ``clk_sample`` part of the top chain that holds
    ``access_rdata[7]``, ahead of it, ordered from the east.

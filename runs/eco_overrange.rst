@@ -1,6 +1,10 @@
 Release 1.2 ECO: OVERRANGE
 ==========================
 
+This is the record of release 1.2's first ECO, ``OVERRANGE`` alone, as it
+ran and was signed off at commit 7bbd2ce. The ECO that release 1.2 now
+signs off adds the register port's record as well (``eco_reg_port.rst``).
+
 The ECO adds the register ``OVERRANGE`` (Specification, Release 1.2:
 overrange by band) to the routed top of release 1.1 with
 ``eco/overrange.tcl`` (Physical design flow, Release 1.2 ECO). The figures
