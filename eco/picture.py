@@ -37,6 +37,7 @@ marks = {
     "added": layout.layer(pya.LayerInfo(250, 0, "ADDED")),
     "resized": layout.layer(pya.LayerInfo(251, 0, "RESIZED")),
     "moved": layout.layer(pya.LayerInfo(252, 0, "MOVED")),
+    "removed": layout.layer(pya.LayerInfo(253, 0, "REMOVED")),
 }
 sizes = {cell.name: cell.bbox() for cell in layout.each_cell()}
 region = pya.Box()
@@ -55,6 +56,13 @@ for kind, name, master, x, y in changed:
         register += pya.Box(point, point)
 if register.empty():
     raise RuntimeError("picture: the register's flip-flops are not among the changed cells")
+record = pya.Box()
+for kind, name, master, x, y in changed:
+    if name.startswith("u_reg_port."):
+        point = pya.Point(round(float(x) / layout.dbu), round(float(y) / layout.dbu))
+        record += pya.Box(point, point)
+if record.empty():
+    raise RuntimeError("picture: the register port's record is not among the changed cells")
 
 # display list, bottom first: the wires, then every changed cell by kind
 names = {layout.get_info(index).name: index for index in layout.layer_indexes()}
@@ -75,6 +83,7 @@ view.clear_layers()
 for metal, colour in metals.items():
     if metal in names:
         show(names[metal], colour)
+show(marks["removed"], 0x404040, 2)
 show(marks["moved"], 0x2ca02c, 2)
 show(marks["resized"], 0x1f77b4, 2)
 show(marks["added"], 0xd62728, 2)
@@ -87,5 +96,6 @@ def picture(path, box):
 
 
 picture(out, register.enlarged(pya.Vector(60000, 60000)).to_dtype(layout.dbu))
+picture(out.replace(".png", "_record.png"), record.enlarged(pya.Vector(30000, 30000)).to_dtype(layout.dbu))
 picture(out.replace(".png", "_die.png"), top.bbox().to_dtype(layout.dbu))
 print(f"picture: {len(changed)} cells marked, ECO region {region.to_dtype(layout.dbu)}, register {register.to_dtype(layout.dbu)}")
