@@ -653,7 +653,7 @@ own global route from the first full pass on.
      - 0
      - 0 markers with density, lvs passes
      - 442,445 um2 cells; 109 cells added, 243 nets rerouted
-   * - `release 1.2 signing run <signoff.rst>`_
+   * - `first ECO's signing run <eco_overrange.rst>`_
      - ``ddc_channel``, ``ddc_top``
      - d433aac then ad1aa83, 8 threads
      - sign-off: PASS (29 and 30 passed); layout equal to the fifth rehearsal's
@@ -663,7 +663,7 @@ own global route from the first full pass on.
      - 0
      - 0 markers with density, lvs passes
      - 736,626 and 440,244 um2 cells
-   * - `release 1.2 signing run <signoff.rst>`_
+   * - `first ECO's signing run <eco_overrange.rst>`_
      - ``ddc_top_eco``
      - ad1aa83, 8 threads
      - sign-off: FAIL on record only (30 passed); layout equal to the 4-thread trial's
@@ -673,3 +673,43 @@ own global route from the first full pass on.
      - 0
      - 0 markers with density, lvs passes
      - 442,445 um2 cells; 109 cells added, 243 nets rerouted
+   * - `ECO with the register port's record, first run <eco_reg_port.rst>`_
+     - ``ddc_top_eco``
+     - 9c62db5, 8 threads
+     - ECO stage: failed its log check (removed nets in the read-back SPEF)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `ECO, second run <eco_reg_port.rst>`_
+     - ``ddc_top_eco``
+     - 56ff69c, 8 threads
+     - sign-off stopped after slack: shift hold -0.145 ns from ``reg_req``
+     -
+     -
+     - -0.145 (shift)
+     - 0
+     -
+     -
+   * - `release 1.2 signing run <signoff.rst>`_
+     - ``ddc_channel``, ``ddc_top``
+     - 7bbd2ce, 8 threads
+     - sign-off: PASS (30 and 31 passed)
+     - +0.411, +0.257
+     - 0
+     - +0.015, +0.037
+     - 0
+     - 0 markers with density, lvs passes
+     - 736,626 and 440,244 um2 cells
+   * - `release 1.2 signing run <signoff.rst>`_
+     - ``ddc_top_eco``
+     - 12be051 (ECO), 645dc33 (release run), 8 threads
+     - sign-off --release: PASS (32 passed)
+     - +0.175
+     - 0
+     - +0.014 (shift), +0.050 (func)
+     - 0
+     - 0 markers with density, lvs passes
+     - 442,743 um2 cells; 125 cells added, 8 removed, 278 nets rerouted

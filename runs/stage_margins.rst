@@ -476,3 +476,28 @@ input of ``make check-cases`` now reads -2.300 ns at sign-off, since
 -1.900 ns lies within the new placement margin::
 
     FAIL  stage margins case place clk_sample setup: stage 0.420 ns, margin 2.450 ns, sign-off -2.300 ns (floor -2.030 ns)
+
+Signing run of release 1.2
+--------------------------
+
+A table fitted on the run that it judges cannot fail that run. The fourth
+rehearsal set the placement setup margin of 2.45 ns, and the fifth
+rehearsal and release 1.2's signing run rebuilt its layout byte for byte,
+so the table no longer counts it. Without it the table is the one printed
+before the rehearsal was added (placement setup 1.75 ns from the second
+rehearsal's 1.612 ns; every other margin unchanged), since that rehearsal
+changed no other row. The runs' folders before the fourth rehearsal are
+gone, so the table was not printed again. The repair margins of the
+Makefile are unchanged.
+
+With that table the signing run of release 1.2 fails one row at the top
+and one on the ECO, and passes every other::
+
+    FAIL  stage margins ddc_top place clk_reg setup: stage 9.072 ns, margin 1.750 ns, sign-off 6.752 ns (floor 7.322 ns)
+    FAIL  stage margins ddc_top place clk_reg setup: stage 9.072 ns, margin 1.750 ns, sign-off 6.707 ns (floor 7.322 ns)
+
+The first line is release 1.1's top (43 of 44 rows with the channel's 16),
+the second the ECO (27 of 28), both judged on release 1.1's stage reports.
+The cause is the shift-hold delay cells on the register port's inputs, as
+above. Both rows stand in ``signoff/pending``. The bad input of ``make
+check-cases`` (-2.300 ns at sign-off) still fails with the table.

@@ -11,49 +11,117 @@ request/acknowledge register port, and packs the eight band streams into a
 512-word output FIFO. The design has two levels: `ddc_channel`, a hardened
 partition placed four times, and `ddc_top`. The sample clock is 120 MHz.
 
-<img src="runs/ddc_top_rehearsal4.png" width="480" alt="routed ddc_top">
+<img src="runs/ddc_top_eco_die.png" width="480" alt="routed ddc_top of release 1.2">
 
-The routed top of the signing run of release 1.1: the four channels in a
-row, the interface, stream and read-cone regions above them with the
-output FIFO on top, the TopMetal2 grid faint (`runs/ddc_top_final_pins.png`
-zooms into a channel's north pins and `runs/ddc_channel_final.png` shows
-the routed channel, both from release 1.0).
+The routed top of release 1.2: release 1.1's layout, with the cells that
+its ECO added in red and those that it removed in grey (the channels in a
+row, the interface, stream and read-cone regions above them, the output
+FIFO on top). `runs/ddc_top_rehearsal4.png` shows release 1.1's top whole,
+and `runs/ddc_channel_final.png` the routed channel of release 1.0.
 
 ## Targets and results
 
-Every figure comes from the signing run of release 1.1 (the fourth
-rehearsal, `make THREADS=8 signoff` from a clean clone of commit d1f0fd6),
-its `signoff run --release` at both levels and its own checks, unless the
-row says otherwise.
+Every figure comes from the signing run of release 1.2, unless the row
+says otherwise. In a build folder that started empty on 29 December, the
+steps of `make THREADS=8 signoff` ran one by one: both levels of release
+1.1 rebuilt at commit 7bbd2ce and signed off, `make THREADS=8 eco` at
+12be051, and the ECO's `signoff run --release` and the own checks at
+645dc33. The top's rows
+give the ECO (`ddc_top_eco`), the top that release 1.2 hands off, and the
+rebuilt top of release 1.1 where it differs.
 
 | target | limit | result | record |
 |---|---|---|---|
-| sample clock, channel (slow, 5% OCV) | 8.333 ns, slack >= 0 | setup +0.411 ns, hold +0.015 ns (fast), shift met (+25.373 ns) | `runs/signoff.rst` |
-| sample clock, top | 8.333 ns, slack >= 0 | setup +0.257 ns, hold +0.037 ns (fast), shift met (+16.898 ns) | `runs/signoff.rst` |
-| register clock, top | 20 ns, slack >= 0 | setup +6.752 ns, hold +0.156 ns | `runs/signoff.rst` |
-| 120 MHz and 50 MHz met flat | slack >= 0 | both modes, both corners: func setup +0.257 ns, hold +0.196 ns (slow) and +0.015 ns (fast); shift setup +16.898 ns | `runs/signoff.rst` |
-| sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, RTL and final netlists | `runs/signoff.rst` |
+| sample clock, channel (slow, 5% OCV) | 8.333 ns, slack >= 0 | setup +0.411 ns, hold +0.015 ns (fast), shift met | `runs/signoff.rst` |
+| sample clock, top | 8.333 ns, slack >= 0 | ECO: setup +0.175 ns, hold +0.050 ns (fast), shift setup +16.899 ns and hold +0.014 ns (fast); release 1.1's top +0.257 and +0.037 ns | `runs/signoff.rst` |
+| register clock, top | 20 ns, slack >= 0 | ECO: setup +6.707 ns, hold +0.156 ns (release 1.1's top +6.752 ns) | `runs/signoff.rst` |
+| 120 MHz and 50 MHz met flat | slack >= 0 | ECO with the channels, both modes and corners: func setup +0.175 ns, hold +0.196 ns (slow) and +0.015 ns (fast); shift setup +16.899 ns, hold +0.014 ns (fast) | `runs/signoff.rst` |
+| sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, RTL and final netlists of the ECO | `runs/signoff.rst` |
 | filter bank busy (bench figure) | at most 54 of 64 | 48.00 in both testbenches | `runs/signoff.rst` |
-| static IR drop | 1.5% per level, 3% in all | channel 0.054%, top 0.526% | `runs/signoff.rst` |
-| power on the workload | no limit, recorded | 254.44 mW, each channel 57.13 mW | `runs/signoff.rst` |
-| RC correlation, 500 worst paths | within 5% | fails, pending: channel 75 of 500 outside (median +3.96%), top 138 (median +0.21%, worst +21.17%); the best, 24 and 63, on the third rehearsal | `runs/rc_causes.rst`, `signoff/pending` |
-| stage margins | no group worse than a stage's slack less its margin | 44 of 44 rows with the table that counts this run (43 of 44 with the earlier table) | `runs/stage_margins.rst`, `doc/flow.rst` |
-| starting utilization | 52% | 51.96% at the channel's floorplan and 52.02% at the top's; the final levels fill 59.29% and 53.70% | `runs/signoff.rst` |
+| static IR drop | 1.5% per level, 3% in all | channel 0.054%, ECO 0.526% | `runs/signoff.rst` |
+| power on the workload | no limit, recorded | ECO 254.55 mW (release 1.1's top 254.44 mW), each channel 57.13 mW | `runs/signoff.rst` |
+| RC correlation, 500 worst paths | within 5% | fails, pending: channel 75 of 500 outside (median +3.96%), ECO 137 (median +0.23%, worst +21.17%), release 1.1's top 138; the best, 24 and 63, on release 1.1's third rehearsal | `runs/rc_causes.rst`, `signoff/pending` |
+| stage margins | no group worse than a stage's slack less its margin, with a table derived from other runs | fails, pending: 43 of 44 rows at the levels and 27 of 28 on the ECO. The top's `clk_reg` setup reads 9.072 ns at placement and 6.752 ns at sign-off (ECO 6.707 ns), under the floor of 7.322 ns that the placement margin of 1.75 ns sets, because the shift-hold delay cells on the register port's inputs are added from the clock tree on | `runs/stage_margins.rst`, `signoff/pending` |
+| starting utilization | 52% | 51.96% at the channel's floorplan and 52.02% at the top's; the final levels fill 59.29% and 53.71% (ECO) | `runs/signoff.rst` |
 | global route | no overflow | none at both levels, no allowance in the flow | `runs/signoff.rst` |
-| layout rules and LVS | no marker, every pin matched | drc with the density rules 0 markers, lvs 11 of 11 at both levels | `runs/signoff.rst` |
-| antenna | no violation | 0 nets at both levels; both abstracts carry the pins' antenna figures | `runs/signoff.rst`, `runs/handoff.rst` |
-| gate-level simulation | every run, random starts and all ones | channel 16 of 16, top 24 of 24 | `runs/signoff.rst` |
-| coverage | 90% of lines and branches | channel 100% / 99.6%, top 100% / 100% | `runs/signoff.rst` |
-| mutants | the limits of `[mutants]` | channel 100% (30 of 30), top 96.7%; the top's survivors are proved equivalent (`make check-mutants-equivalent`) | `runs/mutant_arbiter.rst`, `doc/checks.rst` |
-| planned cells | 49,000 channel, 9,000 top, bar 1.5 times | channel 48,892 at synthesis (40,285 logic cells), top 9,997 (9,184) | `doc/specification.rst` |
+| layout rules and LVS | no marker, every pin matched | drc with the density rules 0 markers, lvs 11 of 11, at both levels and on the ECO | `runs/signoff.rst` |
+| antenna | no violation | 0 nets at both levels and on the ECO; both abstracts carry the pins' antenna figures | `runs/signoff.rst`, `runs/handoff.rst` |
+| gate-level simulation | every run, random starts and all ones | channel 16 of 16, ECO 24 of 24 | `runs/signoff.rst` |
+| coverage | 90% of lines and branches | channel 100% / 99.6%, ECO 100% / 100% | `runs/signoff.rst` |
+| mutants | the limits of `[mutants]` | channel 100% (30 of 30), ECO 96.7% (control logic 95%) | `runs/eco_reg_port.rst`, `doc/checks.rst` |
+| size | about 17,000 cells a channel, about 9,000 at the top, about 77,000 in the vehicle (the requirements' estimates); the locked planned size 49,000 and 9,000, bar 1.5 times | channel 48,892 at synthesis (40,285 logic cells), top 9,886 at synthesis (9,083 logic cells; release 1.1's 9,997), whole design 205,454. The channel is 2.9 times the estimate and the design 2.7 times, because each MAC lane, CIC and mixer is as large as the estimate gave for a third of the channel, and LANES = 2 is already the smallest setting (a miss against the estimate; the planned size is met) | `doc/specification.rst` |
 | die area | 1,746,322 and 14,283,006 um2 | the frozen outlines, equal to the goals | `flow/scripts/outline.py` |
-| scan chains | 4 per channel, 2 at the top, at most 1,200 flops | 18 chains at the top, up to 1,134 flops, shifted on the final netlists | `runs/signoff.rst` |
-| port skew, clock-pin slew | sign-off's limits | channel 0.482 ns (at most 0.5) and 63.8 ps, top 0.309 ns and 86.8 ps | `runs/signoff.rst` |
-| clock-path transition | 0.150 ns on every clock-network pin | channel worst 0.139 ns, top 0.135 ns (slow) | `runs/signoff.rst` |
+| scan chains | 4 per channel, 2 at the top, at most 1,200 flops | 18 chains at the top, up to 1,142 flops, shifted on the ECO's final netlist | `runs/signoff.rst` |
+| port skew, clock-pin slew | sign-off's limits | channel 0.482 ns (at most 0.5) and 63.8 ps, ECO 0.612 ns and 86.8 ps | `runs/signoff.rst` |
+| clock-path transition | 0.150 ns on every clock-network pin | channel worst 0.139 ns, ECO 0.135 ns (slow) | `runs/signoff.rst` |
+| register port after a reset | served once, never twice, none from power-up without a low sample (Interface manual, Resets) | the top testbench's reset tests pass in all 12 runs, at RTL and in gate-level simulation; `check-power-up` passes 64 of 64 random starts and `check-reset-data` finds no reset taken as data. Release 1.1's port fails the early sample reset and the power-up read (19 of 64 starts) | `runs/eco_reg_port.rst`, `doc/testbench.rst` |
+
+## Release 1.2
+
+Release 1.2 adds the register `OVERRANGE` (Specification, Release 1.2:
+overrange by band) and mends the register port's record of `reg_req` low
+(Specification, Reset of one domain alone; Interface manual, Resets), both
+as a functional ECO on release 1.1's routed top. Release 1.1's sources stay
+as they are: the patches in `eco/` are applied to a copy under
+`build/eco`, and `eco/overrange.tcl` with `eco/reg_port.tcl` changes the
+routed database (Physical design flow, Release 1.2 ECO;
+`runs/eco_reg_port.rst`). Release 1.2 is commit the ECO of commit 645dc33: its design, patches, ECO scripts and sign-off configuration are those of that commit.
+
+The signing run, in a build folder that started empty, ran the steps of
+`make THREADS=8 signoff` one by one between 21:05 on 29 December and 01:40
+on 30 December: both levels rebuilt by make at 7bbd2ce (their stages and
+sign-off figures equal release 1.1's), the channel's and release 1.1's
+top's sign-off runs, `make THREADS=8 eco` at 12be051, then the ECO's
+release run at 645dc33, with the lock compared:
+
+    SIGNOFF PASS ddc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ddc_top_eco: 32 passed; not applicable: rebuilt, faults   (signoff run --release)
+
+The ECO added 125 cells and removed 8 (the register port's old record),
+resized and moved none, and rerouted 278 nets (sign-off's frozen figures,
+within the goals of 151, 8, 0, 0 and 378). Own checks: 8 of 10 pass at the
+levels and 10 of 12 on the ECO, with the reset-data and power-up checks of
+the register port; RC correlation and one stage-margin row fail at both
+and stand in `signoff/pending`. `make handoff` wrote the views of the
+channel and of the ECO's top from these runs (`runs/handoff.rst`). The
+run's record is in `runs/signoff.rst` and `runs/eco_reg_port.rst`.
+
+The first ECO of release 1.2, `OVERRANGE` alone, was signed off at commit
+7bbd2ce (`runs/eco_overrange.rst`). Its script and patches are the ones
+that the current ECO runs, so nothing of it is left out of the build.
+
+Known limitations of the release:
+
+- A request that the master raises earlier in a `rst_reg_n` reset than
+  the last edges before the register half leaves it (Interface manual,
+  Resets) waits until the master lowers `reg_req`. Every flip-flop that
+  could keep an earlier sample through that reset is in an unknown state
+  after power-up, so no record can count those edges and still refuse a
+  request held high from power-up.
+- RC correlation and the top's placement stage margin fail, as in the
+  targets above.
+- The eight band clock gates of the register file take the sample reset
+  into their enable (they open while reset is asserted), which the
+  reset-data check prints as a note and does not judge.
+- The ECO's worst setup path (+0.175 ns) runs from `access_addr[3]` to
+  `access_rdata[6]` through the read leg of `OVERRANGE`. The next
+  (+0.222 ns), release 1.1's worst, from `access_wdata[0]` to a clock
+  gate's enable in the register file, carries a hold-repair delay cell of
+  0.677 ns at slow that the short path from the same register to
+  `cfg_freq[192]` needs. The register port's
+  inputs carry shift-mode hold delay cells of about 0.7 ns each on
+  functional `clk_reg` paths.
+- Diodes beside the channels' pins stay: without them the kit's stricter
+  antenna deck marks gates over a ratio of 220 on the top
+  (`runs/antenna_abstract.rst`). That deck was not run on the ECO's GDS.
+- Sign-off's drc leaves out the kit's extra rules in a release of over
+  10,000 cells; the SRAMs and, at the top, the channels are black boxes in
+  drc and lvs, each channel checked by its own run.
 
 ## Release 1.1
 
-Release 1.1 is commit dd88a7c, tagged `v1.1`. Its design, constraints and flow are those
+Release 1.1 is commit dd88a7c. Its design, constraints and flow are those
 of commit d1f0fd6. The later commits add records, the stage-margin table
 of the project's check, the RC tracer and the channel testbench's
 `fairness` case. The signing run is the fourth rehearsal: `make THREADS=8
@@ -83,8 +151,9 @@ Of the own checks, 7 of 9 passed at the end of the fourth rehearsal's
 correlation fails and stays pending. The stage-margin check failed one
 row, the top's `clk_reg` setup at placement, which lost 2.320 ns to the
 shift-hold delay cells added from the clock tree on (the cause of the
-second rehearsal's row). The check's table now counts this run and the
-row passes (Project checks, Stage margins). `make handoff` on the same
+second rehearsal's row). Judged with margins derived from other runs
+alone (Project checks, Stage margins), that row fails and stands in
+`signoff/pending`. `make handoff` on the same
 build wrote every view of both levels, with the pins' antenna figures in
 both LEFs, and clean manifests of commit 37f664d; `make
 integration-figures` collected the integration notes' figures from it
@@ -122,7 +191,7 @@ Known limitations of the release:
 
 ## Release 1.0
 
-Release 1.0 is commit 4e796c7, tagged `v1.0`. Its design, constraints, flow and sign-off
+Release 1.0 is commit 4e796c7. Its design, constraints, flow and sign-off
 configuration are those of commit e1245a8; the later commits add records,
 documents and the script that collects the integration notes' figures. The signing run is the fourth full pass: `make THREADS=8 signoff`
 from a clean checkout of e1245a8, 07:30 to 10:45 on 27 December, which
@@ -199,23 +268,32 @@ that check at both levels.
 
 Closed:
 
+- Release 1.2 (`OVERRANGE` and the register port's record), signed off by
+  `signoff run --release` on the ECO and by the sign-off runs of both
+  levels on one build, with its hand-off views.
 - Release 1.0 and release 1.1, each signed off by `signoff run --release`
   at both levels on the build of one clean `make signoff`, with their
   hand-off views and integration figures.
-- The fifth rehearsal (clean pass of cb058a1, after the tag) repeats the
-  signing run's layout byte for byte with SIGNOFF PASS at both levels in
-  `make signoff` itself.
 
 Open:
 
 - RC correlation, in `signoff/pending` with the best figures (third
   rehearsal, 24 of 500 at the channel and 63 at the top), the signing
-  run's (75 and 138) and the causes by share. At the top the sequencer's
-  port and decode nets cannot stand at the north edge without an RTL
-  change that registers the event decode.
+  run's (75, 138 and on the ECO 137) and the causes by share. At the top
+  the sequencer's port and decode nets cannot stand at the north edge
+  without an RTL change that registers the event decode.
+- The top's placement stage margin (`clk_reg` setup, 0.570 ns under its
+  floor, and 0.615 ns on the ECO), in `signoff/pending`.
+- A request raised earlier in a `rst_reg_n` reset than its last edges
+  waits until `reg_req` is lowered (release 1.2, known limitations).
 - The channel's port skew has 0.018 ns to spare (0.482 ns at
   `u_coef0.we`, whose clock crosses the coefficient row through the
   spine).
+- `make signoff` as one command has not run on release 1.2's ECO. Its
+  steps ran one by one, and `runs/signoff.csv` keeps the record of the
+  first ECO (`OVERRANGE` alone), within whose 2% the release run's
+  figures lie. The integration notes' figures come from release 1.1's top
+  and the first ECO.
 - Left alone: the mutant survivors' proof covers the coefficient wrapper's
   instance `u_coef0` only; the fairness case's rule that the order changes
   exactly once depends on the reads stepping through every cycle of the
