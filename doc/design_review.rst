@@ -240,6 +240,9 @@ simulation of the released register port and register file. That reader
 found the overrange logic itself sound: one word an edge at most, set
 beats clear, a read on a set edge returns the old value, decoding in all
 four pages, bits [31:8] ignored, each reset alone, and the chain length.
+Findings E15 and E16 come from the register port's mend in release 1.2,
+from a top testbench written from the Interface manual by an author who
+had no part in the RTL patch.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +377,25 @@ four pages, bits [31:8] ignored, each reset alone, and the chain length.
        and 1,142 flip-flops, and the integration notes give release 1.2's
        load length.
      - the scan check on the ECO's netlist
+   * - E15
+     - With the register port's first record of ``reg_req`` low for
+       release 1.2, cleared at every edge with a request held, a read
+       raised after one low edge that followed the assertion of
+       ``rst_sample_n`` was captured before ``u_sample_alive`` showed the
+       reset, dropped by it, and then never served (40 of 40 trials of the
+       top testbench written from the Interface manual).
+     - serious
+     - The record is cleared only once a request has been held for two
+       edges with the sample half alive (``held_last``), so a request that
+       the reset drops earlier, captured after the pin fell, is taken
+       again. The Interface manual, section Resets, states it.
+     - the top testbench's early sample reset in ``reset_sample``
+   * - E16
+     - The Interface manual let every ``clk_reg`` edge during a
+       ``rst_reg_n`` reset count as a low sample, which no record can do
+       from an unknown power-up state while refusing a request held high
+       from power-up.
+     - moderate
+     - The manual counts only the edges around the register half's
+       release, and the README lists the limit.
+     - the testbench's power-up read, ``check-power-up``
