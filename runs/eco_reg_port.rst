@@ -96,7 +96,38 @@ couplings), and the second run passed.
 Timing
 ------
 
-@@TIMING@@
+From the ECO's ``signoff run --release`` (``runs/signoff.rst``, Release
+1.2: signing run), against release 1.1's top of the same build and the
+first ECO (``OVERRANGE`` alone, ``eco_overrange.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - first ECO
+     - this ECO
+   * - worst setup (func, slow)
+     - +0.257 ns
+     - +0.189 ns
+     - +0.175 ns, ``access_addr[3]`` to ``access_rdata[6]``
+   * - worst hold (func, fast)
+     - +0.037 ns
+     - +0.048 ns
+     - +0.050 ns
+   * - worst hold (shift, fast)
+     - +0.037 ns
+     - not kept
+     - +0.014 ns, ``reg_req`` to ``u_reg_port.low_history[0]``
+   * - ``clk_reg`` setup
+     - +6.752 ns
+     - not kept
+     - +6.707 ns
+
+The new record's other endpoints keep more shift hold (``low_seen``
++0.133 ns, ``opened`` +0.160 ns). The delay cell on ``reg_req`` leaves
+``low_history[0]`` 14 ps of shift hold at the fast corner, below the
+0.05 ns to which the flow repairs.
 
 Bounds
 ------
@@ -108,7 +139,8 @@ at most 151 cells are added. The old record is 8 cells in release 1.1's
 database, which are removed and listed under ``[frozen] except``, and no
 other cell is removed, resized or moved. The script routes 189 nets again,
 and the router may move as many neighbours aside, so at most 378.
-@@BOUNDS@@
+Sign-off counted 125 cells added (the 6 antenna diodes are not counted),
+8 removed, none resized or moved, and 278 nets rerouted.
 
 Run time
 --------

@@ -48,7 +48,7 @@ rebuilt top of release 1.1 where it differs.
 | antenna | no violation | 0 nets at both levels and on the ECO; both abstracts carry the pins' antenna figures | `runs/signoff.rst`, `runs/handoff.rst` |
 | gate-level simulation | every run, random starts and all ones | channel 16 of 16, ECO 24 of 24 | `runs/signoff.rst` |
 | coverage | 90% of lines and branches | channel 100% / 99.6%, ECO 100% / 100% | `runs/signoff.rst` |
-| mutants | the limits of `[mutants]` | channel 100% (30 of 30), ECO 96.7% (control logic 95%) | `runs/eco_reg_port.rst`, `doc/checks.rst` |
+| mutants | the limits of `[mutants]` | channel 100% (30 of 30), ECO 96.7% (control logic 95%) | `runs/signoff.rst`, `doc/checks.rst` |
 | size | about 17,000 cells a channel, about 9,000 at the top, about 77,000 in the vehicle (the requirements' estimates); the locked planned size 49,000 and 9,000, bar 1.5 times | channel 48,892 at synthesis (40,285 logic cells), top 9,886 at synthesis (9,083 logic cells; release 1.1's 9,997), whole design 205,454. The channel is 2.9 times the estimate and the design 2.7 times, because each MAC lane, CIC and mixer is as large as the estimate gave for a third of the channel, and LANES = 2 is already the smallest setting (a miss against the estimate; the planned size is met) | `doc/specification.rst` |
 | die area | 1,746,322 and 14,283,006 um2 | the frozen outlines, equal to the goals | `flow/scripts/outline.py` |
 | scan chains | 4 per channel, 2 at the top, at most 1,200 flops | 18 chains at the top, up to 1,142 flops, shifted on the ECO's final netlist | `runs/signoff.rst` |
