@@ -101,6 +101,10 @@ Known limitations of the release:
   request held high from power-up.
 - RC correlation and the top's placement stage margin fail, as in the
   targets above.
+- The new record's first history flip-flop, `u_reg_port.low_history[0]`,
+  keeps 14 ps of shift-mode hold at the fast corner behind the delay cell
+  that the ECO puts on `reg_req`, below the 0.05 ns to which the flow
+  repairs hold.
 - The eight band clock gates of the register file take the sample reset
   into their enable (they open while reset is asserted), which the
   reset-data check prints as a note and does not judge.
