@@ -497,8 +497,9 @@ Resets
 
 ``rst_sample_n`` and ``rst_reg_n`` are active low and asynchronous. Each
 asserts its domain at once and is released through a reset synchronizer
-of its own domain, on the second clock edge after the pin rises
-(Specification, Resets). The chip may drive them from any source. In func
+of its own domain, on the second clock edge after the pin rises, or the
+third when the rise falls within the first stage's recovery and removal
+window (Specification, Resets). The chip may drive them from any source. In func
 they are timed only from the pin to their first registers inside the
 block, with no relation to either clock.
 

@@ -688,10 +688,12 @@ The port serves a request only after it has sampled ``reg_req`` low at a
 during a ``rst_sample_n`` reset count. A request that the port captured
 after ``rst_sample_n`` fell never reaches the sample half, which is already
 in reset, so the port takes it again once it opens and serves it once. ``rst_reg_n``
-clears this record, and the register half leaves its reset at the second
-or third ``clk_reg`` edge after ``rst_reg_n`` rises. Of that reset only the
-edge at which the register half leaves it, the two edges before and the
-edge after count. A master that holds
+clears this record, and the register half leaves its reset on the second
+``clk_reg`` edge after ``rst_reg_n`` rises, or the third when the rise
+falls within the first stage's recovery and removal window. Of that reset
+only the edge at which the register half leaves it, the two edges before
+and the edge after count. In test mode the last edge before ``rst_reg_n``
+rises takes the place of that edge. A master that holds
 ``reg_req`` low during a reset and raises it in the first cycle after is
 served once the port opens. A request that the port captured before a
 reset and that stays high through it is not served until the master

@@ -176,7 +176,8 @@ Resets
 Each domain has an active-low reset pin, ``rst_sample_n`` or
 ``rst_reg_n``. A ``ddc_reset_sync`` in the pin's own domain asserts the
 reset asynchronously and releases it on the second clock edge after the
-pin rises. In test mode the synchronizers are bypassed, and the tester
+pin rises, or the third when the rise falls within the first stage's
+recovery and removal window. In test mode the synchronizers are bypassed, and the tester
 controls the reset. The synchronized sample reset goes to all four channels
 as ``rst_sample_n``, so every channel and the top leave reset on the same
 edge (edge ``r``). A channel never resynchronizes it. The top times it to
