@@ -242,7 +242,9 @@ beats clear, a read on a set edge returns the old value, decoding in all
 four pages, bits [31:8] ignored, each reset alone, and the chain length.
 Findings E15 and E16 come from the register port's mend in release 1.2,
 from a top testbench written from the Interface manual by an author who
-had no part in the RTL patch.
+had no part in the RTL patch. Findings E17 and E18 are defects of
+the layout of release 1.2's first signing run, each shown by a failing
+input at the top's pins.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +401,25 @@ had no part in the RTL patch.
      - The manual counts only the edges around the register half's
        release, and the README lists the limit.
      - the testbench's power-up read, ``check-power-up``
+   * - E17
+     - An access captured zero to four ``clk_reg`` cycles before
+       ``rst_sample_n`` fell and abandoned with ``reg_req`` low only at
+       edges at which the port still held it was followed by a read that
+       was never served: the record's clear, acting while ``u_sample_alive``
+       still showed the sample half alive, also dropped the low sample
+       taken at the same edge.
+     - serious
+     - The clear acts on the old record alone, and a low sample of
+       ``reg_req`` at that edge sets it.
+     - the top testbench's abandoned reads in ``reset_sample``
+   * - E18
+     - A write to a channel's ``BUSY``, ``TOTAL`` or ``MSTAT`` whose bit 0
+       read 1 set the refusal bit of ``STATUS``: the channel answers every
+       register access with the register's value, and the top took bit 0
+       of every write's answer as a refusal.
+     - moderate
+     - The top takes the refusal from coefficient-word writes alone, and
+       the ``ddc_channel`` ports table says what the answer to another
+       write carries. The channel is unchanged.
+     - the top testbench's writes to the read-only registers in
+       ``measure``

@@ -1658,17 +1658,19 @@ layout.
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds the register ``OVERRANGE`` to release 1.1's routed top
-and replaces the register port's record of ``reg_req`` low, as a
-functional ECO (Specification, Release 1.2: overrange by band, and Reset
-of one domain alone). The
+Release 1.2 adds the register ``OVERRANGE`` to release 1.1's routed top,
+replaces the register port's record of ``reg_req`` low, and takes the
+refusal bit from coefficient writes alone, as a functional ECO
+(Specification, Release 1.2: overrange by band, and Reset of one domain
+alone; Interface manual, Register map). The
 RTL, constraints, cell lists and flow scripts of release 1.1 are kept as
 they are, so the stages above still rebuild release 1.1 byte for byte. The
 patches in ``eco/`` are applied to a copy under ``build/eco``
 (``make eco-sources``), and the patched RTL is synthesized as the top is
 (``make eco-synth``, ``build/eco/ddc_top/1_synth.v``) for sign-off's
 equivalence check. ``make eco`` then runs ``eco/overrange.tcl``, which sources
-``eco/reg_port.tcl`` for the register port, on
+``eco/reg_port.tcl`` for the register port and ``eco/write_refusal.tcl``
+for the refusal bit, on
 ``build/ddc_top/final.odb``, and the flow's own final stage, GDS and fill
 in ``build/eco/ddc_top``. That folder takes the top's name, because the
 fill script names the GDS's top cell after its folder.
@@ -1702,7 +1704,7 @@ The ECO script works in this order:
    that only fed it or ``low_seen``'s old next state (8 cells on release
    1.1's database, among them two ties and a hold delay cell). ``low_seen``
    moves from its tie to the register reset, and the script adds
-   ``opened``, ``held_last``, ``low_history[2:0]``, a tie and six gates
+   ``opened``, ``held_last``, ``low_history[2:0]``, a tie and five gates
    beside it, with a delay cell after the inverter on ``reg_req``. The
    ECO's hold repair reads the functional constraints only, and the delay
    cell meets the shift mode's earlier input there, which the flow's own
@@ -1710,6 +1712,10 @@ The ECO script works in this order:
    clock's leaves hold 6 or 7 sinks, so each new flip-flop takes the
    nearest leaf with room. The five flip-flops take ``reset_last``'s place
    in its chain, and the nets that lost a pin are routed again.
+#. The channel's term of ``refusal_seen``'s next state, a ``nand3`` on
+   ``u_reg_file.bus_write``, takes that pin from a new ``nor2b`` beside
+   it, which passes ``bus_write`` only with ``access_addr[9]`` low (a
+   coefficient word), through the address's tap.
 #. After legalization, with every released cell locked, the flip-flops are
    stitched into the ``clk_sample`` part of the top chain that holds
    ``access_rdata[7]``, ahead of it, ordered from the east.

@@ -810,7 +810,9 @@ output comes from a register.
    * - ``bus_rdata``
      - out
      - 32
-     - read data with ``bus_ack``; for a write, bit 0 is 1 if refused
+     - read data with ``bus_ack``; for a write of a coefficient word, bit 0
+       is 1 if refused; for a write of any other address, the value that a
+       read of it returns, which the top ignores
    * - ``out0_valid``, ``out1_valid``
      - out
      - 1

@@ -1,6 +1,7 @@
-# Release 1.2's OVERRANGE register and the register port's record of reg_req low (reg_port.tcl), changed on the
-# routed top of release 1.1: new cells by query, placed beside the registers that they join, sized on placement
-# parasitics, and routed incrementally with the channels obstructed.
+# Release 1.2's OVERRANGE register, the register port's record of reg_req low (reg_port.tcl) and the refusal bit
+# from coefficient writes alone (write_refusal.tcl), changed on the routed top of release 1.1: new cells by query,
+# placed beside the registers that they join, sized on placement parasitics, and routed incrementally with the
+# channels obstructed.
 set input_db $::env(START_DB)
 # the tree is built, so port budgets count from its mean arrival
 set ::clock_tree_built 1
@@ -287,6 +288,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 source eco/reg_port.tcl
+source eco/write_refusal.tcl
 
 # new cells placed, every other cell locked where it stands
 foreach inst [$block getInsts] {

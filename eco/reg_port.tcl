@@ -160,7 +160,7 @@ foreach cell [list $opened $held_last $history(0) $history(1) $history(2)] {
 }
 
 # next state: the last samples at the first edge after the register reset, else kept until a request has been
-# held for two edges with the sample half alive
+# held for two edges with the sample half alive, and set by every low sample
 set any_low [add_cell sg13g2_or4_1 u_reg_port.record_any_low $record_x $record_y]
 set any_net [add_net u_reg_port.record_any_low_net]
 connect $any_low A $low_net
@@ -168,21 +168,17 @@ connect $any_low B $history_net(0)
 connect $any_low C $history_net(1)
 connect $any_low D $history_net(2)
 connect $any_low X $any_net
-set kept [add_cell sg13g2_or2_1 u_reg_port.record_kept $record_x $record_y]
-set kept_net [add_net u_reg_port.record_kept_net]
-connect $kept A $kept_state
-connect $kept B $low_net
-connect $kept X $kept_net
 set taken [add_cell sg13g2_nand3_1 u_reg_port.record_taken $record_x $record_y]
 set taken_net [add_net u_reg_port.record_not_taken]
 connect $taken A $held
 connect $taken B $held_last_net
 connect $taken C $sample_alive
 connect $taken Y $taken_net
-set free [add_cell sg13g2_and2_1 u_reg_port.record_free $record_x $record_y]
+set free [add_cell sg13g2_a21o_1 u_reg_port.record_free $record_x $record_y]
 set free_net [add_net u_reg_port.record_free_net]
-connect $free A $kept_net
-connect $free B $taken_net
+connect $free A1 $kept_state
+connect $free A2 $taken_net
+connect $free B1 $low_net
 connect $free X $free_net
 set select [add_cell sg13g2_mux2_1 u_reg_port.record_next $record_x $record_y]
 set next_net [add_net u_reg_port.record_next_net]

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
---- a/rtl/ddc_reg_port.sv	2026-12-29 21:26:06.457781063 +0000
-+++ b/rtl/ddc_reg_port.sv	2026-12-30 00:14:54.491287215 +0000
+--- a/rtl/ddc_reg_port.sv
++++ b/rtl/ddc_reg_port.sv
 @@ -58,20 +58,33 @@
      .q    (open_synced)
    );
@@ -13,10 +13,10 @@ diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
 -
 -  assign in_reset = ~reg_reset_n | ~sample_alive;
 +  // A request is served only after reg_req has been sampled low since the port last held one for two edges with
-+  // the sample half alive. A request that the sample reset drops within those edges was captured after the reset
-+  // pin fell, and never reached the sample half, so it is taken again when the port opens. The register reset
-+  // clears the record, which must not sample that reset as data; at the first edge after it the record takes the
-+  // last three samples, all of them taken in the reset.
++  // the sample half alive, a low sample at that edge included. A request that the sample reset drops within those
++  // edges was captured after the reset pin fell, and never reached the sample half, so it is taken again when the
++  // port opens. The register reset clears the record, which must not sample that reset as data; at the first edge
++  // after it the record takes the last three samples, all of them taken in the reset.
 +  logic       opened;
 +  logic       held_last;
 +  logic [2:0] low_history;
@@ -41,7 +41,7 @@ diff -ruN a/rtl/ddc_reg_port.sv b/rtl/ddc_reg_port.sv
 +      if (!opened) begin
 +        low_seen <= ~reg_req | (|low_history);
 +      end else begin
-+        low_seen <= (low_seen | ~reg_req) & ~(req_held & held_last & sample_alive);
++        low_seen <= (low_seen & ~(req_held & held_last & sample_alive)) | ~reg_req;
 +      end
      end
    end

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ddc_top_tb.sv b/tb/ddc_top_tb.sv
---- a/tb/ddc_top_tb.sv	2026-12-30 00:19:31.757962018 +0000
-+++ b/tb/ddc_top_tb.sv	2026-12-30 00:19:31.761783110 +0000
+--- a/tb/ddc_top_tb.sv	2026-12-30 04:22:34.817575290 +0000
++++ b/tb/ddc_top_tb.sv	2026-12-30 04:34:06.264315525 +0000
 @@ -769,6 +769,22 @@
      end
    end
@@ -73,18 +73,19 @@ diff -ruN a/tb/ddc_top_tb.sv b/tb/ddc_top_tb.sv
          fail($sformatf("%s: write performed though the reset came before the request was captured", where));
        end else if (acked && data != new_value) begin
          fail($sformatf("%s: write acknowledged but not performed", where));
-@@ -1309,6 +1332,10 @@
+@@ -1309,6 +1332,11 @@
      load_case("top_cold");
      play_setup_writes();
  
 +    // the register port across rst_sample_n
 +    sample_reset_gaps();
++    abandoned_reads();
 +    held_reads(1'b1);
 +
      // alone again, and an access in the first cycle after it
      wait_edges(random_below(40));
      reset_pulse(1, 0, 80.0);
-@@ -1378,6 +1405,8 @@
+@@ -1378,6 +1406,8 @@
      sweep_shadow_register();
      sweep_coefficient(1'b0, 1'b1, 0, 0);
      sweep_coefficient(1'b0, 1'b0, 0, 0);
@@ -93,7 +94,7 @@ diff -ruN a/tb/ddc_top_tb.sv b/tb/ddc_top_tb.sv
      wait_case_end();
      expect_read(ADDR_STATUS, 32'h01, 32'hf9, "STATUS at the end");
    endtask
-@@ -1403,6 +1432,227 @@
+@@ -1403,6 +1433,388 @@
      wait_case_end();
    endtask
  
@@ -197,6 +198,167 @@ diff -ruN a/tb/ddc_top_tb.sv b/tb/ddc_top_tb.sv
 +    end
 +    $display("rst_sample_n in a gap: %0d trials, %0d served, latest reg_ack at clk_reg edge %0d after the release",
 +             trials, open_acks, open_ack_worst);
++  endtask
++
++  // A request raised while the port is closed is captured when it opens, and
++  // a top register read is acknowledged at most five clk_reg cycles after its
++  // capture. After rst_sample_n rises the sample half leaves its reset
++  // synchronizer within three clk_sample edges, that is by the third clk_reg
++  // edge, and the register half sees it through two stages of its own, so
++  // the port opens by the sixth clk_reg edge after the release.
++  localparam int ABANDON_OPEN_EDGES = 6;
++  localparam int ABANDON_ACK_EDGES = ABANDON_OPEN_EDGES + 5;
++  localparam logic [11:0] ABANDON_ADDRESS = 12'h602;
++
++  real abandon_offsets [4] = '{1.5, 6.5, 11.5, 17.0};
++  int  abandon_trials = 0;
++  int  abandon_completed = 0;
++  int  abandon_late_acks = 0;
++  int  abandon_late_answers = 0;
++  longint abandon_ack_worst = 0;
++
++  // A channel read is captured at edge c and rst_sample_n falls between
++  // edges f = c + lead and f + 1. The master still holds reg_req at edge
++  // f + 1, lowers it for low_edges edges, and then raises a read of STATUS
++  // at once and holds it through the reset. Unless early is set the master
++  // holds reg_req long enough that the read of STATUS is first sampled at
++  // f + 4.
++  //
++  // reg_ack can still rise at edges f + 1 to f + 3 for an access that the
++  // sample half completed. Where it rises at f + 3 on a read of STATUS raised
++  // at once, the master cannot tell it from an answer to that read, so it is
++  // taken as the channel read's, and the read of STATUS is raised again
++  // once reg_ack falls.
++  task automatic abandoned_read(input int lead, input real offset, input int phase, input int low_edges,
++                                input bit early, output bit served);
++    longint capture_edge;
++    int acks;
++    int hold_edges;
++    longint fall_edge;
++    bit completed;
++    bit previous;
++    logic [31:0] data;
++    string where;
++
++    served = 0;
++    completed = 0;
++    reg_idle();
++    do reg_cycle(); while (master_ack || reg_edge_count % 5 != phase);
++    reg_launch(1'b0, ABANDON_ADDRESS, '0);
++    capture_edge = reg_edge_count + 1;
++    repeat (lead + 1) begin
++      reg_cycle();
++      if (master_ack && !completed) begin
++        completed = 1;
++        reg_idle();
++      end
++    end
++
++    #(offset - 1.0);
++    where = $sformatf("%03h captured %0d clk_reg cycles before rst_sample_n, %0.2f ns after clk_reg and %0.2f ns after clk_sample, %0d low edges%s",
++                      ABANDON_ADDRESS, lead, offset, $realtime - last_sample_edge, low_edges,
++                      early ? ", raised at f + 2 + low edges" : "");
++    assert_resets(1, 0);
++    fall_edge = reg_edge_count;
++    release_reg_edge = -1;
++    fork
++      release_after(160.0);
++    join_none
++
++    // still requested at the first edges into the reset
++    hold_edges = early ? 1 : 3 - low_edges;
++    repeat (hold_edges) begin
++      reg_cycle();
++      if (master_ack && !completed) begin
++        completed = 1;
++        reg_idle();
++      end
++    end
++    reg_idle();
++    repeat (low_edges) reg_cycle();
++    if (master_ack) abandon_late_acks++;
++    while (master_ack) reg_cycle();
++
++    reg_launch(1'b0, ADDR_STATUS, '0);
++    acks = 0;
++    previous = 0;
++    data = '0;
++    while (release_reg_edge < 0 || (acks == 0 && reg_edge_count < release_reg_edge + ABANDON_ACK_EDGES)) begin
++      reg_cycle();
++      if (master_ack && !previous && reg_edge_count <= fall_edge + 3) begin
++        abandon_late_answers++;
++        reg_idle();
++        while (master_ack) reg_cycle();
++        reg_launch(1'b0, ADDR_STATUS, '0);
++        previous = 0;
++        continue;
++      end
++      if (master_ack && !previous) begin
++        acks++;
++        if (release_reg_edge < 0) fail($sformatf("%s: STATUS read acknowledged in the reset", where));
++        data = master_rdata;
++        if (acks == 1 && release_reg_edge >= 0 && reg_edge_count - release_reg_edge > abandon_ack_worst) begin
++          abandon_ack_worst = reg_edge_count - release_reg_edge;
++        end
++      end
++      previous = master_ack;
++    end
++    served = acks > 0;
++    reg_idle();
++    repeat (20) begin
++      reg_cycle();
++      if (!master_ack) break;
++    end
++    if (master_ack) fail($sformatf("%s: reg_ack stuck high after the STATUS read", where));
++    port_idle = 1;
++
++    if (served && data != 32'h1) begin
++      fail($sformatf("%s: STATUS read returns %08h once the port opens, expected 00000001", where, data));
++    end
++    abandon_trials++;
++    if (completed) abandon_completed++;
++    wait_ready(400);
++  endtask
++
++  task automatic abandoned_reads();
++    abandon_trials = 0;
++    abandon_completed = 0;
++    abandon_late_acks = 0;
++    abandon_late_answers = 0;
++    abandon_ack_worst = 0;
++    // the early raise only with one low edge, where it differs
++    for (int early = 0; early <= 1; early++) begin
++      for (int low_edges = 1; low_edges <= (early ? 1 : 2); low_edges++) begin
++        int misses;
++        int tries;
++        string first_miss;
++        misses = 0;
++        tries = 0;
++        for (int lead = 0; lead <= 4; lead++) begin
++          foreach (abandon_offsets[i]) begin
++            for (int phase = 0; phase < 5; phase++) begin
++              bit served;
++              abandoned_read(lead, abandon_offsets[i], phase, low_edges, early, served);
++              if (!served) begin
++                if (misses == 0) begin
++                  first_miss = $sformatf("captured %0d cycles before, %0.2f ns after clk_reg, phase %0d", lead,
++                                         abandon_offsets[i], phase);
++                end
++                misses++;
++              end
++              tries++;
++            end
++          end
++        end
++        if (misses) begin
++          fail($sformatf("%0d of %0d STATUS reads raised %s after an abandoned read and %0d low edges not acknowledged by clk_reg edge %0d after the release, first %s",
++                         misses, tries, early ? "at f + 2 + low edges" : "at f + 4", low_edges, ABANDON_ACK_EDGES,
++                         first_miss));
++        end
++      end
++    end
++    $display("abandoned reads across rst_sample_n: %0d trials, %0d answered before the abandon, %0d late acknowledges with reg_req low, %0d on a read of STATUS raised at once, latest STATUS reg_ack at clk_reg edge %0d after the release",
++             abandon_trials, abandon_completed, abandon_late_acks, abandon_late_answers, abandon_ack_worst);
 +  endtask
 +
 +  real raise_points [3] = '{0.5, 9.0, 18.5};
@@ -321,7 +483,7 @@ diff -ruN a/tb/ddc_top_tb.sv b/tb/ddc_top_tb.sv
    // BUSY and TOTAL reach bit 19, and a new measure leaves them unchanged up
    // to its boundary
    localparam int LONG_PERIODS = 2049;
-@@ -1852,9 +2102,11 @@
+@@ -1852,9 +2264,11 @@
      reg_idle();
      rst_sample_n = 1'b0;
      rst_reg_n = 1'b0;

@@ -44,7 +44,7 @@ ECO_ENV := $(ddc_top_ENV) BUILD=$(ECO_BUILD) START_DB=$(ECO_START) START_SPEF=bu
 	ECO_LOG=$(ECO_BUILD)/12_eco.log PYTHON=$(PYTHON)
 
 $(ECO_BUILD)/12_eco.sum: build/ddc_top/10_final.sum FORCE
-	@$(STAMP) $@ build/ddc_top/10_final.sum eco/overrange.tcl eco/reg_port.tcl eco/spef_without.py $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl \
+	@$(STAMP) $@ build/ddc_top/10_final.sum eco/overrange.tcl eco/reg_port.tcl eco/write_refusal.tcl eco/spef_without.py $(SCRIPTS)/load.tcl $(SCRIPTS)/repair.tcl \
 		$(SCRIPTS)/top.tcl $(SCRIPTS)/corner_spef.tcl -- HOLD_MARGIN=$(HOLD_MARGIN)
 $(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/12_eco.sum build/ddc_top/final.gds
 	mkdir -p $(ECO_BUILD)

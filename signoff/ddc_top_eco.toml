@@ -24,10 +24,10 @@ reason = "the register port's old record of reg_req low: the flip-flop reset_las
 
 # The script places 101 cells by query: for OVERRANGE the eight flip-flops, 32 gates of their set, clear, next value
 # and read leg, 7 of the address decode and selects, 36 taps and 3 tree buffers; for the register port's record
-# five flip-flops, a tie, six gates, a delay cell and 2 tree buffers (reset and scan enable). Sizing, repair and antenna diodes
-# may add at most half as many again. It removes the 8 cells of the old record and no other, and resizes or moves
-# no released cell. The script routes again the nets on its new cells and on the removed ones, and the router may
-# move as many neighbours aside.
+# five flip-flops, a tie, five gates, a delay cell and 2 tree buffers (reset and scan enable); for the refusal bit one
+# gate. Sizing, repair and antenna diodes may add at most half as many again. It removes the 8 cells of the old record
+# and no other, and resizes or moves no released cell. The script routes again the nets on its new cells and on the
+# removed ones, and the router may move as many neighbours aside.
 [[goal]]
 figure = "cells_added"
 max = 151
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 378
+max = 382
 
 [[mode]]
 name = "func"
