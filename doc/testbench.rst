@@ -240,9 +240,24 @@ section Resets, by additions to the top testbench in
      - ``reset_register``
      - a read raised 0.5, 9 and 18.5 ns into the first cycle after the pin
        rises, at 8 release offsets, is served
+   * - abandoned reads
+     - ``reset_sample``
+     - a read of channel 1's ``MSTAT`` captured zero to four ``clk_reg``
+       cycles before ``rst_sample_n`` falls (4 offsets in the ``clk_reg``
+       period, 5 phases against ``clk_sample``), abandoned with ``reg_req``
+       low for one or two edges, then a read of ``STATUS`` held through the
+       160 ns reset: served once by the eleventh ``clk_reg`` edge after
+       release, reading 1
    * - double acknowledge
      - every run
      - no request acknowledged twice
+
+The ``measure`` run writes each channel's ``BUSY``, ``TOTAL`` and ``MSTAT``
+while a measure runs and after it ends. Each write must be acknowledged,
+leave the register as a read showed it (or counted on, while the measure
+runs) and leave ``STATUS`` bit 3 and ``seq_status[3]`` clear. A ``RATE``
+code below 7 and a write into the active coefficient set must still set
+the bit.
 
 ``reset_sweep``'s held write cut by ``rst_sample_n`` before its capture
 edge now expects the write to be performed once after the reset, as the
@@ -375,3 +390,23 @@ Register port section and the synchronizers (eleven edges were seen), and
 the phases against ``clk_sample`` are the five of the 20 to 8.333 ns ratio,
 not a continuous sweep. A request raised earlier in a ``rst_reg_n`` reset
 than its last edges is not tested.
+
+Of the abandoned reads only those whose read of ``STATUS`` is raised at
+once after one low edge fail on the record that dropped the low sample.
+Those raised later pass on it too. ``reg_ack`` may still rise at the
+third edge after the assertion for an access that the sample half had
+completed, and the master cannot tell that acknowledge from an answer to a
+read raised on that edge, so the test takes it as the abandoned read's and
+raises ``STATUS`` again (20 of 300 trials), which gives those trials an
+extra low edge. The bound of eleven edges has no margin (eleven were seen),
+and the read is expected to return exactly 1, with the ready bit set, which
+the Interface manual does not state for the edge at which the port opens.
+
+The bench cannot see ``BUSY`` or ``TOTAL`` at the edge of a write to them.
+Odd values are reached by spreading the writes over five ``clk_reg``
+phases while the counters run (12 of 24 writes each set the refusal bit
+before the mend), and none after the measure, since ``TOTAL`` then holds a
+multiple of 256. The checks that a read-only register is unchanged by the
+write and that the double-acknowledge monitor holds in these trials have
+not been seen to fail on a design that breaks them. The coefficient
+control assumes that ``top_measure`` leaves every band on set 0.

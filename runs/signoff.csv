@@ -27,16 +27,16 @@ ddc_top,synth_cells,9997
 ddc_top,timed_endpoints,14644
 ddc_top,wire_length_um,4.01471e+06
 ddc_top_eco,bench_bank_busy_per_64,48
-ddc_top_eco,cell_area_um2,442445
+ddc_top_eco,cell_area_um2,442792
 ddc_top_eco,core_area_um2,1.41086e+07
 ddc_top_eco,die_area_um2,1.4283e+07
 ddc_top_eco,excepted_endpoints,524
 ddc_top_eco,exceptions,21
-ddc_top_eco,hold_slack_ns,0.048438
+ddc_top_eco,hold_slack_ns,0.013118
 ddc_top_eco,max_delays_ns,8.333
 ddc_top_eco,period_ns,8.333
-ddc_top_eco,power_mw,254.535
-ddc_top_eco,setup_slack_ns,0.188716
-ddc_top_eco,synth_cells,9835
-ddc_top_eco,timed_endpoints,14692
-ddc_top_eco,wire_length_um,4.0482e+06
+ddc_top_eco,power_mw,254.558
+ddc_top_eco,setup_slack_ns,0.186988
+ddc_top_eco,synth_cells,10066
+ddc_top_eco,timed_endpoints,14712
+ddc_top_eco,wire_length_um,4.04958e+06
