@@ -20,8 +20,10 @@ Release 1.2
 
 Release 1.2 adds one register, ``OVERRANGE`` at 0x343 and its page aliases
 0x743, 0xB43 and 0xF43 (Interface manual, Register map and Overrange by
-band), and changes which ``clk_reg`` edges count for the register port
-after a reset (Interface manual, Resets), by an ECO on the top's routed
+band), changes which ``clk_reg`` edges count for the register port
+after a reset (Interface manual, Resets), and sets ``STATUS`` bit 3 for
+refused writes alone, no longer for a write to ``BUSY``, ``TOTAL`` or
+``MSTAT`` (Interface manual, Register map), by an ECO on the top's routed
 layout (Physical design flow, Release 1.2 ECO). The ports, pins, outline,
 supply, SRAMs, constraints and the channels are those of release 1.1, and
 so are the figures of this manual unless a table names the ECO's run.
@@ -29,7 +31,7 @@ so are the figures of this manual unless a table names the ECO's run.
 run (``HANDOFF_TOP=ddc_top`` writes release 1.1's). For the chip these
 change:
 
-.. list-table:: Release 1.2 against release 1.1 (the ECO's release run of 30 December, runs/eco_reg_port.rst)
+.. list-table:: Release 1.2 against release 1.1 (the ECO's signing build of 30 December, runs/eco_reg_port.rst)
    :header-rows: 1
 
    * - item
@@ -43,16 +45,16 @@ change:
      - 1,138
    * - top's worst setup slack (slow, 8.333 ns)
      - +0.257 ns
-     - +0.175 ns, ``access_addr[3]`` to ``access_rdata[6]``
+     - +0.187 ns, ``access_addr[3]`` to ``access_rdata[6]``
    * - top's worst hold slack (fast)
      - +0.037 ns
-     - +0.050 ns in func, +0.014 ns in shift
+     - +0.050 ns in func, +0.013 ns in shift
    * - power on the workload
      - 254.44 mW
-     - 254.55 mW
+     - 254.56 mW
    * - cells in the top
      - release 1.1's
-     - 125 more and 8 fewer (the register port's old record), none resized
+     - 126 more and 8 fewer (the register port's old record), none resized
        or moved
 
 Hand-off views

@@ -24,6 +24,9 @@ faint), drawn by ``make eco-picture``. ``ddc_top_eco_die.png`` shows the
 whole die: the set gates between the stream arbiter and each band's
 ``band_ready`` register run along the channels' north edge, and the taps,
 decode and clear gates stand at the register port's registers in the east.
+The pictures are drawn again after each ECO run and now show release
+1.2's signed ECO, which adds the register port's record and the refusal
+bit's gate to this one (``eco_reg_port.rst``).
 
 Cells and nets
 --------------

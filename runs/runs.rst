@@ -693,7 +693,7 @@ own global route from the first full pass on.
      - 0
      -
      -
-   * - `release 1.2 signing run <signoff.rst>`_
+   * - `release 1.2 first signing run <signoff.rst>`_
      - ``ddc_channel``, ``ddc_top``
      - 7bbd2ce, 8 threads
      - sign-off: PASS (30 and 31 passed)
@@ -703,7 +703,7 @@ own global route from the first full pass on.
      - 0
      - 0 markers with density, lvs passes
      - 736,626 and 440,244 um2 cells
-   * - `release 1.2 signing run <signoff.rst>`_
+   * - `release 1.2 first signing run <signoff.rst>`_
      - ``ddc_top_eco``
      - 12be051 (ECO), 645dc33 (release run), 8 threads
      - sign-off --release: PASS (32 passed)
@@ -713,3 +713,23 @@ own global route from the first full pass on.
      - 0
      - 0 markers with density, lvs passes
      - 442,743 um2 cells; 125 cells added, 8 removed, 278 nets rerouted
+   * - `release 1.2 signing run, record <signoff.rst>`_
+     - ``ddc_top_eco``
+     - 0ee6c96 (ECO and tests), 8 threads, on the first signing run's levels
+     - sign-off --record: PASS (31 passed)
+     - +0.187
+     - 0
+     - +0.013 (shift), +0.050 (func)
+     - 0
+     - 0 markers with density, lvs passes
+     - 442,792 um2 cells; 126 cells added, 8 removed, 282 nets rerouted
+   * - `release 1.2 signing run <signoff.rst>`_
+     - ``ddc_top_eco``
+     - ab1e8e8 (release run), the same ECO database
+     - sign-off --release: PASS (32 passed)
+     - +0.187
+     - 0
+     - +0.013 (shift), +0.050 (func)
+     - 0
+     - 0 markers with density, lvs passes
+     - 442,792 um2 cells

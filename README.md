@@ -21,27 +21,27 @@ and `runs/ddc_channel_final.png` the routed channel of release 1.0.
 
 ## Targets and results
 
-Every figure comes from the signing run of release 1.2, unless the row
+Every figure comes from the signing build of release 1.2, unless the row
 says otherwise. In a build folder that started empty on 29 December, the
 steps of `make THREADS=8 signoff` ran one by one: both levels of release
-1.1 rebuilt at commit 7bbd2ce and signed off, `make THREADS=8 eco` at
-12be051, and the ECO's `signoff run --release` and the own checks at
-645dc33. The top's rows
-give the ECO (`ddc_top_eco`), the top that release 1.2 hands off, and the
+1.1 rebuilt at commit 7bbd2ce and signed off, then on 30 December `make
+THREADS=8 eco` at 0ee6c96, the ECO's `signoff run --record` and own
+checks, and its `signoff run --release` at ab1e8e8. The top's rows give
+the ECO (`ddc_top_eco`), the top that release 1.2 hands off, and the
 rebuilt top of release 1.1 where it differs.
 
 | target | limit | result | record |
 |---|---|---|---|
 | sample clock, channel (slow, 5% OCV) | 8.333 ns, slack >= 0 | setup +0.411 ns, hold +0.015 ns (fast), shift met | `runs/signoff.rst` |
-| sample clock, top | 8.333 ns, slack >= 0 | ECO: setup +0.175 ns, hold +0.050 ns (fast), shift setup +16.899 ns and hold +0.014 ns (fast); release 1.1's top +0.257 and +0.037 ns | `runs/signoff.rst` |
-| register clock, top | 20 ns, slack >= 0 | ECO: setup +6.707 ns, hold +0.156 ns (release 1.1's top +6.752 ns) | `runs/signoff.rst` |
-| 120 MHz and 50 MHz met flat | slack >= 0 | ECO with the channels, both modes and corners: func setup +0.175 ns, hold +0.196 ns (slow) and +0.015 ns (fast); shift setup +16.899 ns, hold +0.014 ns (fast) | `runs/signoff.rst` |
+| sample clock, top | 8.333 ns, slack >= 0 | ECO: setup +0.187 ns, hold +0.050 ns (fast), shift setup +16.899 ns and hold +0.013 ns (fast); release 1.1's top +0.257 and +0.037 ns | `runs/signoff.rst` |
+| register clock, top | 20 ns, slack >= 0 | ECO: setup +6.706 ns, hold +0.156 ns (release 1.1's top +6.752 ns) | `runs/signoff.rst` |
+| 120 MHz and 50 MHz met flat | slack >= 0 | ECO with the channels, both modes and corners: func setup +0.187 ns, hold +0.196 ns (slow) and +0.015 ns (fast); shift setup +16.899 ns, hold +0.013 ns (fast) | `runs/signoff.rst` |
 | sequencer event to mixer output | at most 11 cycles, equal in all channels | 10 edges in all four channels and both bands, RTL and final netlists of the ECO | `runs/signoff.rst` |
 | filter bank busy (bench figure) | at most 54 of 64 | 48.00 in both testbenches | `runs/signoff.rst` |
 | static IR drop | 1.5% per level, 3% in all | channel 0.054%, ECO 0.526% | `runs/signoff.rst` |
-| power on the workload | no limit, recorded | ECO 254.55 mW (release 1.1's top 254.44 mW), each channel 57.13 mW | `runs/signoff.rst` |
-| RC correlation, 500 worst paths | within 5% | fails, pending: channel 75 of 500 outside (median +3.96%), ECO 137 (median +0.23%, worst +21.17%), release 1.1's top 138; the best, 24 and 63, on release 1.1's third rehearsal | `runs/rc_causes.rst`, `signoff/pending` |
-| stage margins | no group worse than a stage's slack less its margin, with a table derived from other runs | fails, pending: 43 of 44 rows at the levels and 27 of 28 on the ECO. The top's `clk_reg` setup reads 9.072 ns at placement and 6.752 ns at sign-off (ECO 6.707 ns), under the floor of 7.322 ns that the placement margin of 1.75 ns sets, because the shift-hold delay cells on the register port's inputs are added from the clock tree on | `runs/stage_margins.rst`, `signoff/pending` |
+| power on the workload | no limit, recorded | ECO 254.56 mW (release 1.1's top 254.44 mW), each channel 57.13 mW | `runs/signoff.rst` |
+| RC correlation, 500 worst paths | within 5% | fails, pending: channel 75 of 500 outside (median +3.96%), ECO 136 (median +0.39%, worst +21.17%), release 1.1's top 138; the best, 24 and 63, on release 1.1's third rehearsal | `runs/rc_causes.rst`, `signoff/pending` |
+| stage margins | no group worse than a stage's slack less its margin, with a table derived from other runs | fails, pending: 43 of 44 rows at the levels and 27 of 28 on the ECO. The top's `clk_reg` setup reads 9.072 ns at placement and 6.752 ns at sign-off (ECO 6.706 ns), under the floor of 7.322 ns that the placement margin of 1.75 ns sets, because the shift-hold delay cells on the register port's inputs are added from the clock tree on | `runs/stage_margins.rst`, `signoff/pending` |
 | starting utilization | 52% | 51.96% at the channel's floorplan and 52.02% at the top's; the final levels fill 59.29% and 53.71% (ECO) | `runs/signoff.rst` |
 | global route | no overflow | none at both levels, no allowance in the flow | `runs/signoff.rst` |
 | layout rules and LVS | no marker, every pin matched | drc with the density rules 0 markers, lvs 11 of 11, at both levels and on the ECO | `runs/signoff.rst` |
@@ -49,47 +49,56 @@ rebuilt top of release 1.1 where it differs.
 | gate-level simulation | every run, random starts and all ones | channel 16 of 16, ECO 24 of 24 | `runs/signoff.rst` |
 | coverage | 90% of lines and branches | channel 100% / 99.6%, ECO 100% / 100% | `runs/signoff.rst` |
 | mutants | the limits of `[mutants]` | channel 100% (30 of 30), ECO 96.7% (control logic 95%) | `runs/signoff.rst`, `doc/checks.rst` |
-| size | about 17,000 cells a channel, about 9,000 at the top, about 77,000 in the vehicle (the requirements' estimates); the locked planned size 49,000 and 9,000, bar 1.5 times | channel 48,892 at synthesis (40,285 logic cells), top 9,886 at synthesis (9,083 logic cells; release 1.1's 9,997), whole design 205,454. The channel is 2.9 times the estimate and the design 2.7 times, because each MAC lane, CIC and mixer is as large as the estimate gave for a third of the channel, and LANES = 2 is already the smallest setting (a miss against the estimate; the planned size is met) | `doc/specification.rst` |
+| size | about 17,000 cells a channel, about 9,000 at the top, about 77,000 in the vehicle (the requirements' estimates); the locked planned size 49,000 and 9,000, bar 1.5 times | channel 48,892 at synthesis (40,285 logic cells), top 10,066 at synthesis (9,259 logic cells; release 1.1's 9,997), whole design 205,634. The channel is 2.9 times the estimate and the design 2.7 times, because each MAC lane, CIC and mixer is as large as the estimate gave for a third of the channel, and LANES = 2 is already the smallest setting (a miss against the estimate; the planned size is met) | `doc/specification.rst` |
 | die area | 1,746,322 and 14,283,006 um2 | the frozen outlines, equal to the goals | `flow/scripts/outline.py` |
 | scan chains | 4 per channel, 2 at the top, at most 1,200 flops | 18 chains at the top, up to 1,142 flops, shifted on the ECO's final netlist | `runs/signoff.rst` |
 | port skew, clock-pin slew | sign-off's limits | channel 0.482 ns (at most 0.5) and 63.8 ps, ECO 0.612 ns and 86.8 ps | `runs/signoff.rst` |
 | clock-path transition | 0.150 ns on every clock-network pin | channel worst 0.139 ns, ECO 0.135 ns (slow) | `runs/signoff.rst` |
-| register port after a reset | served once, never twice, none from power-up without a low sample (Interface manual, Resets) | the top testbench's reset tests pass in all 12 runs, at RTL and in gate-level simulation; `check-power-up` passes 64 of 64 random starts and `check-reset-data` finds no reset taken as data. Release 1.1's port fails the early sample reset and the power-up read (19 of 64 starts) | `runs/eco_reg_port.rst`, `doc/testbench.rst` |
+| register port after a reset | served once, never twice, none from power-up without a low sample (Interface manual, Resets) | the top testbench's reset tests, the abandoned reads among them, pass in all 12 runs, at RTL and in gate-level simulation; `check-power-up` passes 64 of 64 random starts and `check-reset-data` finds no reset taken as data. Release 1.1's port fails the early sample reset and the power-up read (19 of 64 starts), and the first signing run's ECO the abandoned reads |
+| refusal bit | `STATUS` bit 3 set by refused writes alone (Interface manual, Register map) | the `measure` run's writes to `BUSY`, `TOTAL` and `MSTAT` leave it clear, and a `RATE` code below 7 and a write into the active coefficient set still set it; the first signing run's ECO set it on 12 to 20 of each register's 24 writes | `runs/eco_reg_port.rst`, `doc/testbench.rst` | `runs/eco_reg_port.rst`, `doc/testbench.rst` |
 
 ## Release 1.2
 
 Release 1.2 adds the register `OVERRANGE` (Specification, Release 1.2:
-overrange by band) and mends the register port's record of `reg_req` low
-(Specification, Reset of one domain alone; Interface manual, Resets), both
-as a functional ECO on release 1.1's routed top. Release 1.1's sources stay
-as they are: the patches in `eco/` are applied to a copy under
-`build/eco`, and `eco/overrange.tcl` with `eco/reg_port.tcl` changes the
-routed database (Physical design flow, Release 1.2 ECO;
-`runs/eco_reg_port.rst`). Release 1.2 is commit the ECO of commit 645dc33: its design, patches, ECO scripts and sign-off configuration are those of that commit.
+overrange by band), mends the register port's record of `reg_req` low
+(Specification, Reset of one domain alone; Interface manual, Resets) and
+sets the refusal bit from coefficient writes alone (Interface manual,
+Register map), all as a functional ECO on release 1.1's routed top.
+Release 1.1's sources stay as they are: the patches in `eco/` are applied
+to a copy under `build/eco`, and `eco/overrange.tcl`, which sources
+`eco/reg_port.tcl` and `eco/write_refusal.tcl`, changes the routed
+database (Physical design flow, Release 1.2 ECO; `runs/eco_reg_port.rst`).
+Release 1.2 is commit ab1e8e8. Its design, patches, ECO scripts and
+sign-off configuration are those of commit 0ee6c96; the later commits add
+records and documents.
 
-The signing run, in a build folder that started empty, ran the steps of
-`make THREADS=8 signoff` one by one between 21:05 on 29 December and 01:40
-on 30 December: both levels rebuilt by make at 7bbd2ce (their stages and
-sign-off figures equal release 1.1's), the channel's and release 1.1's
-top's sign-off runs, `make THREADS=8 eco` at 12be051, then the ECO's
-release run at 645dc33, with the lock compared:
+The signing build started empty: make rebuilt both levels at 7bbd2ce on
+29 December (their stages and sign-off figures equal release 1.1's), and
+the channel's and release 1.1's top's sign-off runs passed. On 30
+December `make THREADS=8 eco` ran at 0ee6c96 (04:17 to 04:31), `signoff
+run --record` renewed the ECO's rows of `runs/signoff.csv` (06:42 to
+07:18), and the release run at ab1e8e8, with the lock compared, gave
 
     SIGNOFF PASS ddc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS ddc_top_eco: 32 passed; not applicable: rebuilt, faults   (signoff run --release)
 
-The ECO added 125 cells and removed 8 (the register port's old record),
-resized and moved none, and rerouted 278 nets (sign-off's frozen figures,
-within the goals of 151, 8, 0, 0 and 378). Own checks: 8 of 10 pass at the
+The ECO added 126 cells and removed 8 (the register port's old record),
+resized and moved none, and rerouted 282 nets (sign-off's frozen figures,
+within the goals of 151, 8, 0, 0 and 382). Own checks: 8 of 10 pass at the
 levels and 10 of 12 on the ECO, with the reset-data and power-up checks of
 the register port; RC correlation and one stage-margin row fail at both
-and stand in `signoff/pending`. `make handoff` wrote the views of the
-channel and of the ECO's top from these runs (`runs/handoff.rst`). The
-run's record is in `runs/signoff.rst` and `runs/eco_reg_port.rst`.
+and stand in `signoff/pending`. HANDOFF_LINE The run's record is in
+`runs/signoff.rst` (Release 1.2: signing run) and `runs/eco_reg_port.rst`.
 
-The first ECO of release 1.2, `OVERRANGE` alone, was signed off at commit
-7bbd2ce (`runs/eco_overrange.rst`). Its script and patches are the ones
-that the current ECO runs, so nothing of it is left out of the build.
+Release 1.2 was first signed off on 30 December with an ECO (commits
+12be051 and 645dc33) whose record lost a low sample of `reg_req` at its
+clear and whose top took a write to `BUSY`, `TOTAL` or `MSTAT` as refused
+(`runs/signoff.rst`, Release 1.2: first signing run). The current scripts
+and patches replace it. The first ECO of release 1.2, `OVERRANGE` alone,
+was signed off at commit 7bbd2ce (`runs/eco_overrange.rst`); its script
+and patches are among the ones that the current ECO runs, so nothing of
+either is left out of the build.
 
 Known limitations of the release:
 
@@ -102,13 +111,13 @@ Known limitations of the release:
 - RC correlation and the top's placement stage margin fail, as in the
   targets above.
 - The new record's first history flip-flop, `u_reg_port.low_history[0]`,
-  keeps 14 ps of shift-mode hold at the fast corner behind the delay cell
+  keeps 13 ps of shift-mode hold at the fast corner behind the delay cell
   that the ECO puts on `reg_req`, below the 0.05 ns to which the flow
   repairs hold.
 - The eight band clock gates of the register file take the sample reset
   into their enable (they open while reset is asserted), which the
   reset-data check prints as a note and does not judge.
-- The ECO's worst setup path (+0.175 ns) runs from `access_addr[3]` to
+- The ECO's worst setup path (+0.187 ns) runs from `access_addr[3]` to
   `access_rdata[6]` through the read leg of `OVERRANGE`. The next
   (+0.222 ns), release 1.1's worst, from `access_wdata[0]` to a clock
   gate's enable in the register file, carries a hold-repair delay cell of
@@ -272,9 +281,9 @@ that check at both levels.
 
 Closed:
 
-- Release 1.2 (`OVERRANGE` and the register port's record), signed off by
-  `signoff run --release` on the ECO and by the sign-off runs of both
-  levels on one build, with its hand-off views.
+- Release 1.2 (`OVERRANGE`, the register port's record and the refusal
+  bit), signed off by `signoff run --release` on the ECO and by the
+  sign-off runs of both levels on one build, with its hand-off views.
 - Release 1.0 and release 1.1, each signed off by `signoff run --release`
   at both levels on the build of one clean `make signoff`, with their
   hand-off views and integration figures.
@@ -283,21 +292,21 @@ Open:
 
 - RC correlation, in `signoff/pending` with the best figures (third
   rehearsal, 24 of 500 at the channel and 63 at the top), the signing
-  run's (75, 138 and on the ECO 137) and the causes by share. At the top
+  run's (75, 138 and on the ECO 136) and the causes by share. At the top
   the sequencer's port and decode nets cannot stand at the north edge
   without an RTL change that registers the event decode.
 - The top's placement stage margin (`clk_reg` setup, 0.570 ns under its
-  floor, and 0.615 ns on the ECO), in `signoff/pending`.
+  floor, and 0.616 ns on the ECO), in `signoff/pending`.
 - A request raised earlier in a `rst_reg_n` reset than its last edges
   waits until `reg_req` is lowered (release 1.2, known limitations).
 - The channel's port skew has 0.018 ns to spare (0.482 ns at
   `u_coef0.we`, whose clock crosses the coefficient row through the
   spine).
-- `make signoff` as one command has not run on release 1.2's ECO. Its
-  steps ran one by one, and `runs/signoff.csv` keeps the record of the
-  first ECO (`OVERRANGE` alone), within whose 2% the release run's
-  figures lie. The integration notes' figures come from release 1.1's top
-  and the first ECO.
+- `make signoff` as one command has not run on release 1.2's ECO; its
+  steps ran one by one. `runs/signoff.csv` holds the record run's figures
+  of the signed ECO. The integration notes' figures come from release
+  1.1's top, but for the table of section Release 1.2, which gives the
+  signed ECO's.
 - Left alone: the mutant survivors' proof covers the coefficient wrapper's
   instance `u_coef0` only; the fairness case's rule that the order changes
   exactly once depends on the reads stepping through every cycle of the
