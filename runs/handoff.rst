@@ -3,7 +3,34 @@ Hand-off views of release 1.2
 
 ``make handoff SIGNOFF_OUT=build/signoff_release`` wrote the hand-off
 folders from release 1.2's signing build (`signoff.rst <signoff.rst>`_,
-Release 1.2: signing run) at commit e103d4a, 01:46 to 01:50 on 30
+Release 1.2: signing run) at commit 1338279 with a clean tree, 15:23 to
+15:27 on 30 December. The top's views come from the signed ECO's layout
+and its ``signoff run --release`` (verdict PASS), under the name
+``ddc_top``; the channel's from the channel's run of the same build::
+
+    PASS  hand-off ddc_channel: 15 files as sign-off read them
+    PASS  views ddc_channel: LEF with 420 ports, their antenna figures and both supplies, slow typ fast Liberty with 679 arcs each, clock to output faster at each faster corner
+    PASS  view ddc_channel slow: 677 arcs within 0.167 ns
+    PASS  view ddc_channel typ: 677 arcs within 0.167 ns
+    PASS  view ddc_channel fast: 677 arcs within 0.167 ns
+    PASS  manifest ddc_channel: 18 files, 234.6 MB, commit 1338279
+    PASS  hand-off ddc_top: 14 files as sign-off read them
+    PASS  views ddc_top: LEF with 328 ports, their antenna figures and both supplies, obstructed over the die, slow typ fast Liberty with 514 arcs each, clock to output faster at each faster corner
+    PASS  view ddc_top slow: 468 arcs within 0.167 ns
+    PASS  view ddc_top typ: 468 arcs within 0.167 ns
+    PASS  view ddc_top fast: 468 arcs within 0.167 ns
+    PASS  manifest ddc_top: 18 files, 336.0 MB, commit 1338279
+
+The manifests record the build folder by its absolute path. ``make
+integration-figures`` was not run on this build; it reads release 1.1's
+top.
+
+Hand-off views of release 1.2's first signing run
+=================================================
+
+``make handoff SIGNOFF_OUT=build/signoff_release`` wrote the hand-off
+folders from release 1.2's first signing build (`signoff.rst
+<signoff.rst>`_, Release 1.2: first signing run) at commit e103d4a, 01:46 to 01:50 on 30
 December. The top's views come from the ECO's layout and its ``signoff
 run --release`` (verdict PASS), under the name ``ddc_top``; the channel's
 from the channel's run of the same build. The tree held one changed

@@ -490,7 +490,7 @@ changed no other row. The runs' folders before the fourth rehearsal are
 gone, so the table was not printed again. The repair margins of the
 Makefile are unchanged.
 
-With that table the signing run of release 1.2 fails one row at the top
+With that table the first signing run of release 1.2 fails one row at the top
 and one on the ECO, and passes every other::
 
     FAIL  stage margins ddc_top place clk_reg setup: stage 9.072 ns, margin 1.750 ns, sign-off 6.752 ns (floor 7.322 ns)
@@ -498,6 +498,8 @@ and one on the ECO, and passes every other::
 
 The first line is release 1.1's top (43 of 44 rows with the channel's 16),
 the second the ECO (27 of 28), both judged on release 1.1's stage reports.
+On the signed ECO (Sign-off runs, Release 1.2: signing run) the ECO's row
+reads sign-off 6.706 ns, and the other 27 rows pass.
 The cause is the shift-hold delay cells on the register port's inputs, as
 above. Both rows stand in ``signoff/pending``. The bad input of ``make
 check-cases`` (-2.300 ns at sign-off) still fails with the table.

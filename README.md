@@ -88,7 +88,9 @@ resized and moved none, and rerouted 282 nets (sign-off's frozen figures,
 within the goals of 151, 8, 0, 0 and 382). Own checks: 8 of 10 pass at the
 levels and 10 of 12 on the ECO, with the reset-data and power-up checks of
 the register port; RC correlation and one stage-margin row fail at both
-and stand in `signoff/pending`. HANDOFF_LINE The run's record is in
+and stand in `signoff/pending`. `make handoff` wrote the views of the
+channel and of the ECO's top from these runs at commit 1338279
+(`runs/handoff.rst`). The run's record is in
 `runs/signoff.rst` (Release 1.2: signing run) and `runs/eco_reg_port.rst`.
 
 Release 1.2 was first signed off on 30 December with an ECO (commits
