@@ -97,7 +97,8 @@ Release 1.2 was first signed off on 30 December with an ECO (commits
 12be051 and 645dc33) whose record lost a low sample of `reg_req` at its
 clear and whose top took a write to `BUSY`, `TOTAL` or `MSTAT` as refused
 (`runs/signoff.rst`, Release 1.2: first signing run). The current scripts
-and patches replace it. The first ECO of release 1.2, `OVERRANGE` alone,
+and patches replace it: that ECO runs from the same files as they stand at
+commit 12be051, and no ECO script or patch in the tree is left unused. The first ECO of release 1.2, `OVERRANGE` alone,
 was signed off at commit 7bbd2ce (`runs/eco_overrange.rst`); its script
 and patches are among the ones that the current ECO runs, so nothing of
 either is left out of the build.
